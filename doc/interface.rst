@@ -1,0 +1,322 @@
+ddc_pool interface
+==================
+
+This document gives what is seen at the ports and registers of ``ddc_pool``.
+Behaviour behind them, the arithmetic and the timing rules are in the
+specification.
+
+Ports
+-----
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``dsp_clk``
+     - in
+     - 1
+     -
+     - Sample clock, 138.24 MHz
+   * - ``dsp_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``dsp_clk`` domain, active low
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``dsp_clk``
+     - A sample is present
+   * - ``rx_frame``
+     - in
+     - 1
+     - ``dsp_clk``
+     - The sample is the frame strobe sample (read only with ``rx_valid``)
+   * - ``rx_i``, ``rx_q``
+     - in
+     - 16 each
+     - ``dsp_clk``
+     - Complex sample, signed
+   * - ``cx_valid``
+     - out
+     - 1
+     - ``dsp_clk``
+     - A carrier output is present, for one clock
+   * - ``cx_tag``
+     - out
+     - 4
+     - ``dsp_clk``
+     - Tag of the carrier (``CONFIG.TAG`` of its bank), 0 without
+       ``cx_valid``
+   * - ``cx_i``, ``cx_q``
+     - out
+     - 16 each
+     - ``dsp_clk``
+     - Carrier output, signed, 0 without ``cx_valid``
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - Register clock, 50 MHz
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``apb_clk`` domain, active low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - Byte address, bits 1:0 ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``apb_clk``
+     - APB3 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - Read data, valid with ``apb_pready`` in a read, else 0
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - Transfer ends in this cycle
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - Transfer refused, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable; also holds clock gates open and memory enables low
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Bypasses the reset synchronizers; 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     -
+     - Scan chains 0 to 6 (``dsp_clk``) and 7 (``apb_clk``)
+
+Sample input
+~~~~~~~~~~~~
+
+A sample is accepted at a ``dsp_clk`` edge where ``rx_valid`` is high, the
+``dsp_clk`` domain is out of reset, and the previous edge accepted no sample.
+Samples are expected on alternate clocks. A sample presented at the edge right
+after an accepted one is dropped and sets ``ERROR.CADENCE``. The latency is
+guaranteed only while the samples arrive on alternate clocks without gaps.
+``rx_frame`` marks the strobe sample. Strobes may come at any spacing, back to
+back included.
+
+Carrier output
+~~~~~~~~~~~~~~
+
+Each output appears for one clock with ``cx_valid`` high, exactly L = 28 clocks
+after the edge at which its reference sample was accepted. Two outputs never
+fall on the same clock, because they never share a reference sample. Outputs of
+one carrier appear in the order of their reference samples.
+
+APB
+~~~
+
+The slave follows APB3. Every transfer to a register or to the coefficient
+window is carried into the ``dsp_clk`` domain and executed there, so
+``apb_pready`` is low for about four to six ``apb_clk`` cycles of the access
+phase. A transfer to an unmapped address, a write to a read-only register, or a
+read of a write-only register completes with PSLVERR and has no effect.
+
+Registers
+---------
+
+All registers are 32 bits. Fields not listed read 0 and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0DDC0104 (design 0DDC, U = 4 in bits 7:4, four positions)
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - Pool state, see below
+   * - 0x008
+     - ``ERROR``
+     - RW1C
+     - Sticky errors, a 1 written clears the bit
+   * - 0x00C
+     - ``ARM``
+     - WO
+     - Arm or disarm one position
+   * - 0x100 + 16p
+     - ``FREQ[p]``
+     - RW
+     - Shadow bank NCO increment per raw sample
+   * - 0x104 + 16p
+     - ``PHASE[p]``
+     - RW
+     - Shadow bank initial NCO phase
+   * - 0x108 + 16p
+     - ``CONFIG[p]``
+     - RW
+     - Shadow bank plan, profile, tag and enable; phases once armed
+   * - 0x10C + 16p
+     - ``LIVE[p]``
+     - RO
+     - Live bank plan, profile, tag, enable and phases
+   * - 0x400 + 4a
+     - ``COEF[a]``
+     - RW
+     - Coefficient word a (0 to 255), bits 15:0, signed; a = profile*64 +
+       phase*6 + tap
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``LIVE``
+     - Position p carries a live carrier
+   * - 7:4
+     - ``ARMED``
+     - Position p is armed
+   * - 11:8
+     - ``PRIMED``
+     - Position p is armed and its shadow region is primed
+   * - 12
+     - ``BUSY``
+     - An admission check is running
+   * - 13
+     - ``SETTLING``
+     - New carriers' outputs are being withheld
+   * - 18:16
+     - ``RESULT``
+     - Result code of the last arming (0 none, 1 ACCEPTED, 2 CAPACITY,
+       3 PHASE, 4 WAIT, 5 ARMED, 6 DISARMED)
+   * - 21:20
+     - ``RESULT_POS``
+     - Position of the last arming
+
+.. list-table:: ERROR
+   :header-rows: 1
+
+   * - Bit
+     - Field
+     - Set when
+   * - 0
+     - ``LATE``
+     - An output was dropped at its deadline
+   * - 1
+     - ``CADENCE``
+     - A sample came in the clock after an accepted one
+
+.. list-table:: ARM (write)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``POS``
+     - Position
+   * - 8
+     - ``DISARM``
+     - 0 arms the position's shadow bank, 1 disarms it
+
+.. list-table:: CONFIG and LIVE
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``ENABLE``
+     - 1 for a carrier, 0 for an empty position (arming it is a drop)
+   * - 5:4
+     - ``PLAN``
+     - Rate plan code, 0 = 20 MHz, 1 = 15 MHz, 2 = 10 MHz, 3 = 5 MHz
+   * - 9:8
+     - ``PROFILE``
+     - Coefficient profile
+   * - 15:12
+     - ``TAG``
+     - Carrier tag
+   * - 18:16
+     - ``DPHASE``
+     - Decimation phase chosen at arming (read only)
+   * - 27:24
+     - ``RPHASE``
+     - Resampler phase chosen at arming (read only)
+
+Arming
+~~~~~~
+
+A write to ``ARM`` with ``DISARM`` clear starts the admission check of the
+position's shadow bank and sets ``STATUS.BUSY`` until the result is in
+``STATUS.RESULT``, at most 2,000 ``dsp_clk`` cycles later. A
+write to ``ARM`` while ``STATUS.BUSY`` is set completes with PSLVERR and has no
+effect. Arming an armed position gives ``ARMED`` and changes nothing. A write
+with ``DISARM`` set clears the position's armed and primed state at once,
+without a check, and gives ``DISARMED``. Software polls ``STATUS`` and waits
+for ``PRIMED`` before it relies on a switch at the next strobe.
+
+Requests that meet
+------------------
+
+.. list-table:: Outcomes where requests meet on one address or resource
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``ARM`` write and a frame strobe in the same clock of the
+       ``dsp_clk`` domain
+     - The strobe is judged first with the state before the write. A newly
+       armed position is never primed in the clock of its arming, so it
+       waits for a later strobe.
+   * - Frame strobe while a position is armed but not yet primed
+     - No armed position switches at that strobe.
+   * - Coefficient write and MAC reads
+     - A write into a profile in use is refused, so it never meets a MAC read
+       of the same word. Writes into other profiles go ahead in any clock.
+   * - History write and MAC reads, priming and reads
+     - A word is read at the earliest in the clock after its write, by the
+       pipeline timing. Priming writes only a region that no output reads.
+   * - CIC write and priming write
+     - The CIC write goes first, and priming waits for a free clock.
+   * - Two carriers at the output
+     - Cannot meet, since reference samples differ.
+   * - Write to an armed bank
+     - Refused with PSLVERR, bank unchanged.
+   * - Write to a bank or a coefficient in the clock of a strobe that makes
+       its profile free or in use
+     - Judged against the state after the strobe.
+   * - Any APB transfer while the ``dsp_clk`` domain is in reset
+     - Completes in its first access cycle with PSLVERR, no effect.
+   * - APB transfer under way when ``dsp_rst_n`` is asserted
+     - Completes with PSLVERR. Whatever it wrote is cleared by the reset.
+   * - APB transfer under way when ``apb_rst_n`` is asserted
+     - Does not complete on APB. If the ``dsp_clk`` side had taken the
+       request, it is executed exactly once.
