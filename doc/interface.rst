@@ -121,6 +121,8 @@ A sample is accepted at a ``dsp_clk`` edge where ``rx_valid`` is high, the
 Samples are expected on alternate clocks. A sample presented at the edge right
 after an accepted one is dropped and sets ``ERROR.CADENCE``. The latency is
 guaranteed only while the samples arrive on alternate clocks without gaps.
+Start slots come with accepted samples, so outputs still queued when the
+samples stop are delivered only once they resume.
 ``rx_frame`` marks the strobe sample. Strobes may come at any spacing, back to
 back included.
 
@@ -189,7 +191,7 @@ All registers are 32 bits. Fields not listed read 0 and ignore writes.
      - ``COEF[a]``
      - RW
      - Coefficient word a (0 to 255), bits 15:0, signed; a = profile*64 +
-       phase*6 + tap
+       phase*6 + tap; reads return bits 31:16 as 0
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -275,12 +277,12 @@ Arming
 ~~~~~~
 
 A write to ``ARM`` with ``DISARM`` clear starts the admission check of the
-position's shadow bank and sets ``STATUS.BUSY`` until the result is in
-``STATUS.RESULT``, at most 2,000 ``dsp_clk`` cycles later. A
-write to ``ARM`` while ``STATUS.BUSY`` is set completes with PSLVERR and has no
-effect. Arming an armed position gives ``ARMED`` and changes nothing. A write
-with ``DISARM`` set clears the position's armed and primed state at once,
-without a check, and gives ``DISARMED``. Software polls ``STATUS`` and waits
+position's shadow bank and sets ``STATUS.BUSY`` for exactly 2,000 ``dsp_clk``
+cycles, after which the result is in ``STATUS.RESULT``. A write to ``ARM``
+while ``STATUS.BUSY`` is set completes with PSLVERR and has no effect, a disarm
+included. Arming an armed position gives ``ARMED`` and changes nothing. A write
+with ``DISARM`` set clears the armed and primed state of every armed position
+at once, without a check, and gives ``DISARMED`` with the position written. Software polls ``STATUS`` and waits
 for ``PRIMED`` before it relies on a switch at the next strobe.
 
 Requests that meet

@@ -265,7 +265,10 @@ address ``32*region + word``). Software writes the shadow bank and arms the
 position. The hardware then runs the admission check described below. When it
 accepts, the position is armed, and the scheduler primes the shadow region by
 writing zeros into its 32 words of every history RAM, using clocks in which no
-CIC output is written. Positions are primed in order of position number.
+CIC output is written. The lowest-numbered armed position that is not yet
+primed and whose shadow region is free is primed first, one word in each free
+clock. A position armed as a drop is primed too. When a lower-numbered position
+is armed meanwhile, it takes over, and the other keeps the words it has.
 
 At a frame strobe, all armed positions switch together, and only if every one
 of them is primed. Otherwise none switches, and they wait for a later strobe.
@@ -274,12 +277,17 @@ NCO starts at its initial phase, its CIC starts from zero state with the strobe
 sample, and its write pointer starts at word 0 of the new region, whose older
 words are zero. A dropped or replaced carrier's last output is the last whose
 reference sample precedes the strobe sample, and outputs of the old carrier still
-in flight keep reading the old region. That region, the old bank and the old
-profile stay in use until c0 + 28 of the strobe sample, so the region is primed
-for a later switch no sooner than that. Other positions are not touched, so
-their outputs stay bit-exact and keep their output clocks.
+in flight keep reading the old region. Every output carries its own tag,
+profile, phase and addresses from its reference sample on. The old region and
+the old profile stay in use until c0 + 28 of the strobe sample, so the region
+is primed for a later switch no sooner than that. The banks swap, so after the
+switch the shadow bank holds the configuration that was live before it, and it
+can be written at once. Other positions are not touched, so their outputs stay
+bit-exact and keep their output clocks.
 
 A bank armed with its enable bit clear is a drop, which is always accepted.
+A disarm clears the armed and primed state of every armed position, because
+each check after the first counted the positions armed before it.
 
 Settling
 ~~~~~~~~
@@ -333,8 +341,9 @@ Phases are chosen by searching every decimation phase d in increasing order,
 skipping those that break the phase rule, and for each every resampler phase r
 in increasing order. For each candidate a shadow scheduler runs the resulting
 set from an empty queue over two periods of 72 raw samples, with the ready
-times, slots and queue order stated above and the raw sample counter running
-from 0. It records the largest ``start - (c0 + 6)`` over the outputs whose
+times, slots and queue order stated above, the raw sample counter running from
+0, and no deadline. The slots go on until every output of the second period
+has started. It records the largest ``start - (c0 + 6)`` over the outputs whose
 reference sample lies in the second period. The candidate with the smallest
 figure is kept, the first one on a tie. The set is accepted when that figure is
 at most 10. Live carriers never change phase.
@@ -342,10 +351,18 @@ at most 10. Live carriers never change phase.
 After one period the queue of a set started empty is periodic, so the second
 period's largest wait is the worst wait of the set's steady state. The
 reference model runs the same search, so the chosen phases and every result
-are known to the testbench.
+are known to the testbench. The check holds ``STATUS.BUSY`` for exactly 2,000
+clocks from the clock in which the ARM write executes, whatever its result.
+While it runs, the position being checked counts as armed.
 
-From an empty pool, every set within capacity is accepted in every order of
-arming. After drops the phases of the carriers that stay can block a later add
+From an empty pool, every set of one or two carriers, and the sets 10 + 10 +
+10, 10 + 10 + 5, 10 + 5 + 5, 5 + 5 + 5, 10 + 5 + 5 + 5 and 5 + 5 + 5 + 5 MHz,
+are accepted on every choice of positions and in every order of arming. This
+includes one 20 MHz and one 10 MHz carrier. The sets 20 + 5 + 5, 15 + 10 + 5,
+15 + 5 + 5, 15 + 5 + 5 + 5 and 10 + 10 + 5 + 5 MHz can be refused, depending on
+the positions and the order, because a decimation phase chosen for an early
+carrier can block a later one. The scheduling tables give every case.
+After drops the phases of the carriers that stay can block a later add
 (for example three 5 MHz carriers on decimation phases 2, 5 and 6 leave no free
 phase for a 15 MHz carrier). Such an add is refused with ``PHASE`` or ``WAIT``
 and leaves the live carriers untouched. The remedy is to replace the blocking
@@ -393,8 +410,9 @@ error, the raw sample counter and the ``dsp_clk`` end of the APB crossing. It
 also clears, asynchronously, the ``apb_clk`` end of the crossing. While the
 ``dsp_clk`` domain is in reset or has not yet reported itself ready to the APB
 side, an APB transfer completes in its first access cycle with PSLVERR and has
-no effect, and ``rx_valid`` is ignored. The RAM contents are not cleared, so
-coefficients must be loaded again after a ``dsp_clk`` reset.
+no effect, and ``rx_valid`` is ignored. The RAM contents are kept, so the
+coefficients survive a ``dsp_clk`` reset, and every history region is primed
+before a carrier uses it.
 
 An ``apb_clk`` reset clears the APB slave and the ``apb_clk`` end of the
 crossing. A request already taken by the ``dsp_clk`` side is executed exactly
