@@ -134,7 +134,8 @@ CIC
    run after the integrators: ``c1 = i3 - d1; d1 = i3``,
    ``c2 = c1 - d2; d2 = c1``, ``c3 = c2 - d3; d3 = c2``. The output is
    ``sat16(rnd(c3, 3*log2(D) + 1))`` with ``c3`` taken as a signed 27-bit
-   number. When a carrier becomes live every integrator and comb delay of its
+   number. A mixer output never exceeds 46,341 in magnitude, so the result
+   stays within 23,171 and the clip never acts. The RTL therefore has none. When a carrier becomes live every integrator and comb delay of its
    position is zero before the strobe sample is integrated.
 
 FIR

@@ -415,9 +415,10 @@ class Pool:
                 return True, 0
             number = data & 3
             if data & 0x100:
-                position = self.positions[number]
-                position.armed = False
-                position.primed_words = 0
+                # every armed position, since each later check counted the earlier ones
+                for position in self.positions:
+                    position.armed = False
+                    position.primed_words = 0
                 self.result = DISARMED
                 self.result_position = number
             else:

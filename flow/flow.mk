@@ -1,0 +1,100 @@
+FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_DIR ?= build/flow
+KIT_DIR ?= build/kit
+DESIGN_JSON ?= design.json
+THREADS ?= 4
+PYTHON ?= python3
+
+TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
+RTL := $(shell $(PYTHON) -c 'import json, glob; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + [f for i in d["inc"] for f in sorted(glob.glob(i + "/*"))]))' 2>/dev/null)
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+KIT_SOURCES := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+    sg13g2_stdcell/lef/sg13g2_tech.lef sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
+    $(foreach macro,$(MACROS),sg13g2_sram/lef/$(macro).lef \
+        $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,sg13g2_sram/lib/$(macro)_$(corner).lib)))
+
+OPENROAD = FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) SDC=constraints/func.sdc \
+    openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# A stage runs again when the content of its inputs changes: its stamp holds
+# their hashes and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: kit synth floorplan pdn scan place flow-ci flow-ci-test check-floorplan check-floorplan-test FORCE
+
+kit: $(KIT_DIR)/kit.done
+synth: $(FLOW_DIR)/synth/$(TOP).v
+floorplan: $(FLOW_DIR)/scan_replace/$(TOP).odb
+pdn: $(FLOW_DIR)/pdn/$(TOP).odb
+scan: $(FLOW_DIR)/scan_stitch/$(TOP).odb
+place: $(FLOW_DIR)/place/$(TOP).odb
+
+# kit copy
+$(KIT_DIR)/inputs.stamp: FORCE
+	$(call stamp,$(FLOW)/platform.py $(KIT_SOURCES))
+
+# later stages hash the copy's content (kit.stamp), so a rebuilt but equal
+# copy reruns nothing
+$(KIT_DIR)/kit.done: $(KIT_DIR)/inputs.stamp
+	$(PYTHON) $(FLOW)/platform.py --out $(KIT_DIR)/partial
+	rm -rf $(KIT_DIR)/lef $(KIT_DIR)/lib
+	mv $(KIT_DIR)/partial/lef $(KIT_DIR)/partial/lib $(KIT_DIR)/
+	rmdir $(KIT_DIR)/partial
+	sha256sum $(KIT_DIR)/lef/* $(KIT_DIR)/lib/* > $(KIT_DIR)/kit.stamp
+	touch $@
+
+# synthesis
+$(FLOW_DIR)/synth/inputs.stamp: $(KIT_DIR)/kit.done FORCE
+	@test -n "$(TOP)" || { echo "flow: $(DESIGN_JSON) is missing or has no top"; exit 1; }
+	$(call stamp,$(DESIGN_JSON) $(RTL) $(FLOW)/synth.tcl $(FLOW)/cell_report.py $(KIT_DIR)/kit.stamp)
+
+$(FLOW_DIR)/synth/$(TOP).v: $(FLOW_DIR)/synth/inputs.stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) DESIGN_JSON=$(DESIGN_JSON) \
+	    yosys -q -l $(FLOW_DIR)/logs/synth.log -c $(FLOW)/synth.tcl
+	$(PYTHON) $(FLOW)/cell_report.py $(FLOW_DIR)/synth/$(TOP).json $(FLOW_DIR)/reports/synth_cells.txt
+
+# openroad stages: name, script, inputs
+define stage
+$(FLOW_DIR)/$(1)/inputs.stamp: $(3) $(KIT_DIR)/kit.done FORCE
+	$$(call stamp,$(FLOW)/setup.tcl $(FLOW)/$(2) $(3) $(KIT_DIR)/kit.stamp)
+
+$(FLOW_DIR)/$(1)/$(TOP).odb: $(FLOW_DIR)/$(1)/inputs.stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	$$(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log $(FLOW)/$(2)
+endef
+
+checkpoint = $(FLOW_DIR)/$(1)/$(TOP).odb $(FLOW_DIR)/$(1)/$(TOP).sdc
+
+$(eval $(call stage,floorplan,floorplan.tcl,$(FLOW_DIR)/synth/$(TOP).v constraints/func.sdc))
+$(eval $(call stage,scan_replace,scan_replace.tcl,$(call checkpoint,floorplan)))
+$(eval $(call stage,pdn,pdn.tcl,$(call checkpoint,scan_replace)))
+$(eval $(call stage,global_place,global_place.tcl,$(call checkpoint,pdn)))
+$(eval $(call stage,scan_stitch,scan_stitch.tcl,$(call checkpoint,global_place)))
+$(eval $(call stage,place,place.tcl,$(call checkpoint,scan_stitch)))
+
+# the constraints travel with each database
+$(FLOW_DIR)/%/$(TOP).sdc: $(FLOW_DIR)/%/$(TOP).odb ;
+
+# continuous integration: through global placement, then the checks that
+# must hold there
+flow-ci: $(FLOW_DIR)/global_place/$(TOP).odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/ci_check.log $(FLOW)/ci_check.tcl
+
+# floorplan and scan targets on the placed database
+check-floorplan: $(FLOW_DIR)/place/$(TOP).odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# each check once on a bad input, which it must reject
+flow-ci-test: $(FLOW_DIR)/global_place/$(TOP).odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/bad_constraints.log tests/cases/flow_ci/bad_constraints.tcl
+
+check-floorplan-test: $(FLOW_DIR)/place/$(TOP).odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/bad_floorplan.log tests/cases/floorplan/bad_floorplan.tcl
+
+FORCE:

@@ -1,0 +1,93 @@
+source [file dirname [info script]]/setup.tcl
+load_checkpoint scan_stitch
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# tie cells
+# Synthesis leaves one tie cell of each kind. Their loads, mostly the macros'
+# unused inputs, are taken in strips 50 um wide and shared out in runs of at
+# most 16, the fanout limit, each run with its own tie cell at its centre.
+set strip [expr {50 * [$block getDbUnitsPerMicron]}]
+foreach {kind port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+    set loads {}
+    set shared {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $kind} {
+            continue
+        }
+        set net [[$inst findITerm $port] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [concat [[$iterm getBBox] xCenter] [[$iterm getBBox] yCenter] $iterm]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend loads [concat [[$bterm getBBox] xCenter] [[$bterm getBBox] yCenter] $bterm]
+        }
+        lappend shared $inst $net
+    }
+
+    set ordered {}
+    foreach load $loads {
+        set column [expr {[lindex $load 0] / $strip}]
+        set height [expr {$column % 2 ? -[lindex $load 1] : [lindex $load 1]}]
+        lappend ordered [list $column $height {*}$load]
+    }
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+
+    set master [$db findMaster $kind]
+    set count 0
+    for {set first 0} {$first < [llength $ordered]} {incr first 16} {
+        set run [lrange $ordered $first [expr {$first + 15}]]
+        set name "tie_${kind}_$count"
+        set net [odb::dbNet_create $block $name]
+        set tie [odb::dbInst_create $block $master $name]
+        [$tie findITerm $port] connect $net
+        set x 0
+        set y 0
+        foreach load $run {
+            set x [expr {$x + [lindex $load 2]}]
+            set y [expr {$y + [lindex $load 3]}]
+            [lindex $load 4] connect $net
+        }
+        $tie setLocation [expr {$x / [llength $run]}] [expr {$y / [llength $run]}]
+        $tie setPlacementStatus PLACED
+        incr count
+    }
+
+    # a destroyed net takes its ports with it, so it goes only once they have moved
+    foreach {inst net} $shared {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    puts "place: [llength $loads] loads of $kind on $count cells"
+}
+
+# electrical repair and legal placement
+# Legalizing stretched a few write-bus nets to the history RAMs past the slew
+# limit (0.62 ns at the far RAM pins), so repair runs again on the legal
+# placement and the few new buffers are legalized in turn.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# timing at the slow corner, clocks still ideal
+estimate_parasitics -placement
+set report $flow/reports/place_timing.txt
+report_wns > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -scenes slow >> $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -scenes slow -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -scenes slow >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts "place: [exec head -2 $report]"
+
+save_checkpoint place

@@ -1,0 +1,216 @@
+source [file dirname [info script]]/setup.tcl
+load_checkpoint global_place
+
+set block [ord::get_db_block]
+
+# clock port and active edge of a register, followed back through buffers,
+# inverters and clock gates
+proc clock_of {inst} {
+    set edge rise
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $edge]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        if {[regexp {^sg13g2_(s?lgcp)_} $cell]} {
+            set net [[[$driver getInst] findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $cell -> kind]} {
+            if {$kind eq "inv"} {
+                set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    error "scan_stitch: no clock port found for [$inst getName]"
+}
+
+# scan elements: a register, or the stages of one synchronizer in order, so
+# that a chain never leaves a synchronizer between its stages and never ends
+# on a first stage. Synthesis may name a last stage after the net it drives,
+# so the stages after the first are found by connection: a stage whose output
+# goes to exactly one register input and nowhere else is followed by that
+# register.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+
+proc driver_of {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return ""
+    }
+    return [[$net getFirstOutput] getInst]
+}
+
+proc successor {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ne "SCD"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+        return ""
+    }
+    set next [[lindex $loads 0] getInst]
+    if {![string match sg13g2_sdf* [[$next getMaster] getName]]} {
+        return ""
+    }
+    return $next
+}
+
+set named {}
+foreach inst $flops {
+    if {[string match *u_sync* [$inst getName]]} {
+        dict set named $inst 1
+    }
+}
+set first_stages {}
+foreach inst [dict keys $named] {
+    set driver [driver_of $inst D]
+    if {$driver eq "" || ![dict exists $named $driver]} {
+        lappend first_stages $inst
+    }
+}
+
+set grouped {}
+set elements {}
+foreach inst $first_stages {
+    set stages [list $inst]
+    set next [successor $inst]
+    while {$next ne "" && ([llength $stages] == 1 || [dict exists $named $next])} {
+        lappend stages $next
+        set next [successor $next]
+    }
+    if {[llength $stages] < 2} {
+        error "scan_stitch: synchronizer stage [$inst getName] feeds no second stage"
+    }
+    foreach stage $stages {
+        dict set grouped $stage 1
+    }
+    lappend elements $stages
+}
+foreach inst $flops {
+    if {![dict exists $grouped $inst]} {
+        lappend elements [list $inst]
+    }
+}
+puts "scan_stitch: [llength $first_stages] synchronizers, [llength $flops] registers"
+
+# group by clock; a falling-edge register goes ahead of the rising-edge ones of
+# its chain, so that no chain needs a lockup latch
+set domains {}
+foreach element $elements {
+    set head [lindex $element 0]
+    lassign [clock_of $head] clock edge
+    foreach inst $element {
+        if {[clock_of $inst] ne [list $clock $edge]} {
+            error "scan_stitch: the stages of [$head getName] have different clocks"
+        }
+    }
+    set location [$head getLocation]
+    dict lappend domains $clock [list [lindex $location 0] [lindex $location 1] $edge $element]
+}
+
+# chains 0 to 6 on dsp_clk, chain 7 on apb_clk
+set plan {dsp_clk {0 1 2 3 4 5 6} apb_clk {7}}
+dict for {clock elements} $domains {
+    if {![dict exists $plan $clock]} {
+        error "scan_stitch: [llength $elements] registers on $clock have no chain"
+    }
+}
+
+# Each chain takes a strip of the core, ordered west to east; it runs north
+# along the west half of its strip and comes back south along the east half,
+# so that it starts and ends near the scan ports on the south edge.
+set chains {}
+dict for {clock indexes} $plan {
+    if {![dict exists $domains $clock]} {
+        error "scan_stitch: no registers on $clock"
+    }
+    set elements [lsort -integer -index 0 [dict get $domains $clock]]
+    set count [llength $elements]
+    set strips [llength $indexes]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set first [expr {$strip * $count / $strips}]
+        set last [expr {($strip + 1) * $count / $strips - 1}]
+        set members [lrange $elements $first $last]
+        set middle [expr {[llength $members] / 2}]
+        set north [lsort -integer -index 1 [lrange $members 0 [expr {$middle - 1}]]]
+        set south [lsort -integer -decreasing -index 1 [lrange $members $middle end]]
+        set ordered {}
+        foreach edge {fall rise} {
+            foreach element [concat $north $south] {
+                if {[lindex $element 2] eq $edge} {
+                    lappend ordered {*}[lindex $element 3]
+                }
+            }
+        }
+        dict set chains [lindex $indexes $strip] $ordered
+    }
+}
+
+# stitch: scan_in[i] to the first scan input, each output to the next scan
+# input, the last output to scan_out[i] in place of its tie cell
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan_stitch: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+set report [open $flow/reports/scan_chains.txt w]
+puts $report "chain  clock    length  head  tail"
+dict for {index members} [lsort -integer -stride 2 $chains] {
+    set previous [port_net "scan_in\[$index\]"]
+    foreach inst $members {
+        set scan_input [$inst findITerm SCD]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set output [$inst findITerm Q]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            $output connect $previous
+        }
+    }
+    set tail [$block findBTerm "scan_out\[$index\]"]
+    $tail disconnect
+    $tail connect $previous
+    puts $report [format "%5d  %-7s  %6d  %s  %s" $index [lindex [clock_of [lindex $members 0]] 0] \
+        [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+close $report
+
+# a tie cell that drove only scan outputs is left without loads
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+save_checkpoint scan_stitch

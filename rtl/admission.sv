@@ -1,0 +1,344 @@
+module admission
+  import ddc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic                      arm_start,
+  input  logic                      disarm,
+  input  logic [1:0]                command_position,
+
+  input  logic [POSITIONS-1:0]      armed,
+  input  logic [POSITIONS-1:0]      switch_now,
+  input  logic [POSITIONS-1:0]      live_enable,
+  input  logic [POSITIONS-1:0][1:0] live_plan,
+  input  logic [POSITIONS-1:0][2:0] live_dphase,
+  input  logic [POSITIONS-1:0][3:0] live_rphase,
+  input  logic [POSITIONS-1:0]      shadow_enable,
+  input  logic [POSITIONS-1:0][1:0] shadow_plan,
+  input  logic [POSITIONS-1:0][2:0] shadow_dphase,
+  input  logic [POSITIONS-1:0][3:0] shadow_rphase,
+
+  output logic                      busy,
+  output logic [1:0]                check_position,
+  output logic                      arm_accept,
+  output logic [2:0]                arm_dphase,
+  output logic [3:0]                arm_rphase,
+  output logic [2:0]                result,
+  output logic [1:0]                result_position
+);
+
+  localparam logic [2:0] RESULT_ACCEPTED = 3'd1;
+  localparam logic [2:0] RESULT_CAPACITY = 3'd2;
+  localparam logic [2:0] RESULT_PHASE = 3'd3;
+  localparam logic [2:0] RESULT_WAIT = 3'd4;
+  localparam logic [2:0] RESULT_ARMED = 3'd5;
+  localparam logic [2:0] RESULT_DISARMED = 3'd6;
+
+  localparam int LANES = 9;
+  localparam logic [7:0] LAST_STEP = 8'(2 * FRAME_SAMPLES - 1);
+  localparam logic [6:0] LAST_COUNT = 7'(FRAME_SAMPLES - 1);
+
+  // start - (c0 + 6) at most 10
+  localparam logic [4:0] WORST_ALLOWED = 5'd16;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WEIGH,
+    SEARCH,
+    RUN,
+    DRAIN,
+    PICK,
+    NEXT,
+    FINISH
+  } state_t;
+
+  state_t state;
+
+  assign busy = state != IDLE;
+
+  // resulting set: armed positions with their armed bank, the others live
+  logic [POSITIONS-1:0]      set_enable;
+  logic [POSITIONS-1:0][1:0] set_plan;
+  logic [POSITIONS-1:0][2:0] set_dphase;
+  logic [POSITIONS-1:0][3:0] set_rphase;
+  logic                      own_enable;
+  logic [1:0]                own_plan;
+
+  // an arming in the clock of a strobe is judged after the strobe
+  logic [POSITIONS-1:0] armed_after;
+  logic                 start_check;
+
+  assign armed_after = armed & ~switch_now;
+  assign start_check = state == IDLE && arm_start && !armed_after[command_position];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_enable <= '0;
+      set_plan <= '0;
+      set_dphase <= '0;
+      set_rphase <= '0;
+      own_enable <= 1'b0;
+      own_plan <= '0;
+      check_position <= '0;
+    end else if (start_check) begin
+      for (int position = 0; position < POSITIONS; position++) begin
+        if (armed[position]) begin
+          set_enable[position] <= shadow_enable[position] && position != int'(command_position);
+          set_plan[position] <= shadow_plan[position];
+          set_dphase[position] <= shadow_dphase[position];
+          set_rphase[position] <= shadow_rphase[position];
+        end else begin
+          set_enable[position] <= live_enable[position] && position != int'(command_position);
+          set_plan[position] <= live_plan[position];
+          set_dphase[position] <= live_dphase[position];
+          set_rphase[position] <= live_rphase[position];
+        end
+      end
+      own_enable <= shadow_enable[command_position];
+      own_plan <= shadow_plan[command_position];
+      check_position <= command_position;
+    end
+  end
+
+  // capacity
+  logic [5:0] load;
+
+  always_comb begin
+    load = 6'(plan_weight(own_plan));
+    for (int position = 0; position < POSITIONS; position++) begin
+      if (set_enable[position])
+        load = load + 6'(plan_weight(set_plan[position]));
+    end
+  end
+
+  // decimation phase free of the other positions' emitting samples
+  logic [2:0] dphase;
+  logic [2:0] own_mask;
+  logic [2:0] last_dphase;
+  logic       phase_free;
+
+  assign own_mask = 3'((4'd1 << plan_log2_decimation(own_plan)) - 4'd1);
+  assign last_dphase = own_mask;
+
+  always_comb begin
+    phase_free = 1'b1;
+    for (int position = 0; position < POSITIONS; position++) begin
+      logic [2:0] common_mask;
+      common_mask = own_mask & 3'((4'd1 << plan_log2_decimation(set_plan[position])) - 4'd1);
+      if (set_enable[position] && ((dphase ^ set_dphase[position]) & common_mask) == '0)
+        phase_free = 1'b0;
+    end
+  end
+
+  // shadow run from an empty queue over two periods of raw samples
+  logic [7:0] step;
+  logic [6:0] count;
+  logic [1:0] count_mod3;
+
+  logic [POSITIONS-1:0]      other_emit;
+  logic [POSITIONS-1:0][3:0] other_index;
+  logic [POSITIONS-1:0]      other_output;
+  logic                      own_emit;
+  logic [3:0]                own_index;
+  logic                      output_odd;
+  logic [3:0]                earliest;
+
+  for (genvar position = 0; position < POSITIONS; position++) begin : g_other
+    sample_index u_index (
+      .sample_count(count),
+      .enable      (set_enable[position]),
+      .plan        (set_plan[position]),
+      .dphase      (set_dphase[position]),
+      .emit        (other_emit[position]),
+      .index       (other_index[position])
+    );
+
+    assign other_output[position] = other_emit[position] && other_index[position] != set_rphase[position];
+  end
+
+  sample_index u_own_index (
+    .sample_count(count),
+    .enable      (1'b1),
+    .plan        (own_plan),
+    .dphase      (dphase),
+    .emit        (own_emit),
+    .index       (own_index)
+  );
+
+  // slot-aligned earliest start relative to 2n: ready at 2n + 6 (even) or 2n + 7 (odd)
+  assign output_odd = own_emit ? check_position[0] : |(other_output & 4'b1010);
+
+  always_comb begin
+    case (count_mod3)
+      2'd0: earliest = 4'd7;
+      2'd1: earliest = 4'd8;
+      default: earliest = output_odd ? 4'd9 : 4'd6;
+    endcase
+  end
+
+  logic       lane_clear;
+  logic       lane_step;
+  logic       lane_other;
+  logic       lane_own_emit;
+  logic [3:0] lane_own_index;
+  logic [3:0] lane_earliest;
+  logic       lane_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_step <= 1'b0;
+      lane_other <= 1'b0;
+      lane_own_emit <= 1'b0;
+      lane_own_index <= '0;
+      lane_earliest <= '0;
+      lane_second <= 1'b0;
+    end else begin
+      lane_step <= state == RUN;
+      lane_other <= |other_output;
+      lane_own_emit <= own_emit;
+      lane_own_index <= own_index;
+      lane_earliest <= earliest;
+      lane_second <= step > 8'(LAST_COUNT);
+    end
+  end
+
+  assign lane_clear = state == SEARCH;
+
+  logic [LANES-1:0][4:0] worst;
+
+  shadow_sched #(.LANES(LANES)) u_shadow (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (lane_clear),
+    .step         (lane_step),
+    .other_output (lane_other),
+    .own_emit     (lane_own_emit),
+    .own_index    (lane_own_index),
+    .earliest     (lane_earliest),
+    .second_period(lane_second),
+    .worst        (worst)
+  );
+
+  // search, smallest figure kept, first on a tie
+  logic [3:0] lane;
+  logic [3:0] last_lane;
+  logic [4:0] best;
+  logic [2:0] best_dphase;
+  logic [3:0] best_rphase;
+  logic       any_free;
+
+  assign last_lane = plan_decimation_ratio(own_plan) - 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      dphase <= '0;
+      step <= '0;
+      count <= '0;
+      count_mod3 <= '0;
+      lane <= '0;
+      best <= '0;
+      best_dphase <= '0;
+      best_rphase <= '0;
+      any_free <= 1'b0;
+      result <= '0;
+      result_position <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (arm_start && armed_after[command_position]) begin
+            result <= RESULT_ARMED;
+            result_position <= command_position;
+          end else if (arm_start) begin
+            state <= WEIGH;
+          end else if (disarm) begin
+            result <= RESULT_DISARMED;
+            result_position <= command_position;
+          end
+        end
+
+        WEIGH: begin
+          dphase <= '0;
+          best <= '1;
+          any_free <= 1'b0;
+          if (!own_enable) begin
+            state <= IDLE;
+            result <= RESULT_ACCEPTED;
+            result_position <= check_position;
+          end else if (load > 6'(CAPACITY)) begin
+            state <= IDLE;
+            result <= RESULT_CAPACITY;
+            result_position <= check_position;
+          end else begin
+            state <= SEARCH;
+          end
+        end
+
+        SEARCH: begin
+          step <= '0;
+          count <= '0;
+          count_mod3 <= '0;
+          if (phase_free) begin
+            state <= RUN;
+            any_free <= 1'b1;
+          end else begin
+            state <= NEXT;
+          end
+        end
+
+        RUN: begin
+          step <= step + 8'd1;
+          count <= (count == LAST_COUNT) ? 7'd0 : count + 7'd1;
+          count_mod3 <= (count_mod3 == 2'd2) ? 2'd0 : count_mod3 + 2'd1;
+          if (step == LAST_STEP)
+            state <= DRAIN;
+        end
+
+        DRAIN: begin
+          lane <= '0;
+          state <= PICK;
+        end
+
+        PICK: begin
+          if (worst[lane] < best) begin
+            best <= worst[lane];
+            best_dphase <= dphase;
+            best_rphase <= lane;
+          end
+          lane <= lane + 4'd1;
+          if (lane == last_lane)
+            state <= NEXT;
+        end
+
+        NEXT: begin
+          dphase <= dphase + 3'd1;
+          if (dphase == last_dphase)
+            state <= FINISH;
+          else
+            state <= SEARCH;
+        end
+
+        FINISH: begin
+          state <= IDLE;
+          result_position <= check_position;
+          if (!any_free) begin
+            result <= RESULT_PHASE;
+          end else if (best <= WORST_ALLOWED) begin
+            result <= RESULT_ACCEPTED;
+          end else begin
+            result <= RESULT_WAIT;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // the position is armed at the edge that ends the check
+  assign arm_accept = (state == WEIGH && !own_enable) || (state == FINISH && any_free && best <= WORST_ALLOWED);
+  assign arm_dphase = (state == FINISH) ? best_dphase : '0;
+  assign arm_rphase = (state == FINISH) ? best_rphase : '0;
+
+endmodule
