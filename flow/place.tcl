@@ -81,13 +81,21 @@ check_placement -verbose
 # timing at the slow corner, clocks still ideal
 estimate_parasitics -placement
 set report $flow/reports/place_timing.txt
-report_wns > $report
+set file [open $report w]
+puts $file "placed timing at the slow corner, ideal clocks, written by flow/place.tcl\n"
+close $file
+report_wns >> $report
 report_tns >> $report
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -scenes slow >> $report
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -scenes slow -fields {slew cap fanout} >> $report
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -scenes slow >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-puts "place: [exec head -2 $report]"
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / [$block getDbUnitsPerMicron] ** 2}]
+set file [open $report a]
+puts $file [format "design area %s um2, %.1f%% of the core" [sta::format_area [rsz::design_area] 0] \
+    [expr {100 * [rsz::design_area] * 1e12 / $core_area}]]
+close $file
+puts "place: [exec sed -n 3,4p $report]"
 
 save_checkpoint place

@@ -56,7 +56,8 @@ def write_tech_lef(source, target):
     if "NONDEFAULTRULE %s" % TRUNK_RULE in text:
         sys.exit("platform: the technology LEF already has a rule named %s" % TRUNK_RULE)
     head, tail = text.rsplit("END LIBRARY", 1)
-    target.write_text(head + "\n".join(lines) + "\n\nEND LIBRARY" + tail)
+    banner = "# copy of the kit's %s with the clock trunk rule, made by flow/platform.py\n" % source.name
+    target.write_text(banner + head + "\n".join(lines) + "\n\nEND LIBRARY" + tail)
     return rules
 
 
@@ -97,7 +98,8 @@ def tighten_liberty(source, target):
         output.append(line)
         stack_close(line, header, stack)
 
-    target.write_text("".join(output))
+    banner = "/* copy of the kit's %s with lower transition limits, made by flow/platform.py */\n" % source.name
+    target.write_text(banner + "".join(output))
     return changed, len(clock_groups)
 
 

@@ -163,23 +163,16 @@ dict for {clock indexes} $plan {
 
 # stitch: scan_in[i] to the first scan input, each output to the next scan
 # input, the last output to scan_out[i] in place of its tie cell
-proc port_net {name} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "scan_stitch: no port $name"
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
 set report [open $flow/reports/scan_chains.txt w]
+puts $report "scan chains, written by flow/scan_stitch.tcl\n"
 puts $report "chain  clock    length  head  tail"
 dict for {index members} [lsort -integer -stride 2 $chains] {
-    set previous [port_net "scan_in\[$index\]"]
+    set head [$block findBTerm "scan_in\[$index\]"]
+    set previous [$head getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+        $head connect $previous
+    }
     foreach inst $members {
         set scan_input [$inst findITerm SCD]
         $scan_input disconnect
@@ -209,6 +202,7 @@ foreach inst [$block getInsts] {
         if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
+            break
         }
     }
 }
