@@ -42,7 +42,10 @@ module admission
   // start - (c0 + 6) at most 10
   localparam logic [4:0] WORST_ALLOWED = 5'd16;
 
-  typedef enum logic [2:0] {
+  // the result is given exactly 2,000 clocks after the ARM write
+  localparam logic [10:0] HOLD_CLOCKS = 11'd1999;
+
+  typedef enum logic [3:0] {
     IDLE,
     WEIGH,
     SEARCH,
@@ -50,7 +53,8 @@ module admission
     DRAIN,
     PICK,
     NEXT,
-    FINISH
+    FINISH,
+    HOLD
   } state_t;
 
   state_t state;
@@ -68,9 +72,10 @@ module admission
   // an arming in the clock of a strobe is judged after the strobe
   logic [POSITIONS-1:0] armed_after;
   logic                 start_check;
+  logic                 already_armed;
 
   assign armed_after = armed & ~switch_now;
-  assign start_check = state == IDLE && arm_start && !armed_after[command_position];
+  assign start_check = state == IDLE && arm_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,6 +86,7 @@ module admission
       own_enable <= 1'b0;
       own_plan <= '0;
       check_position <= '0;
+      already_armed <= 1'b0;
     end else if (start_check) begin
       for (int position = 0; position < POSITIONS; position++) begin
         if (armed[position]) begin
@@ -98,6 +104,7 @@ module admission
       own_enable <= shadow_enable[command_position];
       own_plan <= shadow_plan[command_position];
       check_position <= command_position;
+      already_armed <= armed_after[command_position];
     end
   end
 
@@ -227,6 +234,9 @@ module admission
   logic [2:0] best_dphase;
   logic [3:0] best_rphase;
   logic       any_free;
+  logic       accepting;
+  logic [2:0] verdict;
+  logic [10:0] timer;
 
   assign last_lane = plan_decimation_ratio(own_plan) - 4'd1;
 
@@ -242,15 +252,20 @@ module admission
       best_dphase <= '0;
       best_rphase <= '0;
       any_free <= 1'b0;
+      accepting <= 1'b0;
+      verdict <= '0;
+      timer <= '0;
       result <= '0;
       result_position <= '0;
     end else begin
+      if (state == IDLE)
+        timer <= HOLD_CLOCKS;
+      else if (timer != '0)
+        timer <= timer - 11'd1;
+
       case (state)
         IDLE: begin
-          if (arm_start && armed_after[command_position]) begin
-            result <= RESULT_ARMED;
-            result_position <= command_position;
-          end else if (arm_start) begin
+          if (arm_start) begin
             state <= WEIGH;
           end else if (disarm) begin
             result <= RESULT_DISARMED;
@@ -261,15 +276,18 @@ module admission
         WEIGH: begin
           dphase <= '0;
           best <= '1;
+          best_dphase <= '0;
+          best_rphase <= '0;
           any_free <= 1'b0;
-          if (!own_enable) begin
-            state <= IDLE;
-            result <= RESULT_ACCEPTED;
-            result_position <= check_position;
+          if (already_armed) begin
+            state <= HOLD;
+            verdict <= RESULT_ARMED;
+          end else if (!own_enable) begin
+            state <= HOLD;
+            verdict <= RESULT_ACCEPTED;
           end else if (load > 6'(CAPACITY)) begin
-            state <= IDLE;
-            result <= RESULT_CAPACITY;
-            result_position <= check_position;
+            state <= HOLD;
+            verdict <= RESULT_CAPACITY;
           end else begin
             state <= SEARCH;
           end
@@ -313,6 +331,7 @@ module admission
 
         NEXT: begin
           dphase <= dphase + 3'd1;
+          accepting <= any_free && best <= WORST_ALLOWED;
           if (dphase == last_dphase)
             state <= FINISH;
           else
@@ -320,14 +339,20 @@ module admission
         end
 
         FINISH: begin
-          state <= IDLE;
-          result_position <= check_position;
-          if (!any_free) begin
-            result <= RESULT_PHASE;
-          end else if (best <= WORST_ALLOWED) begin
-            result <= RESULT_ACCEPTED;
-          end else begin
-            result <= RESULT_WAIT;
+          state <= HOLD;
+          if (!any_free)
+            verdict <= RESULT_PHASE;
+          else if (accepting)
+            verdict <= RESULT_ACCEPTED;
+          else
+            verdict <= RESULT_WAIT;
+        end
+
+        HOLD: begin
+          if (timer == '0) begin
+            state <= IDLE;
+            result <= verdict;
+            result_position <= check_position;
           end
         end
 
@@ -337,8 +362,8 @@ module admission
   end
 
   // the position is armed at the edge that ends the check
-  assign arm_accept = (state == WEIGH && !own_enable) || (state == FINISH && any_free && best <= WORST_ALLOWED);
-  assign arm_dphase = (state == FINISH) ? best_dphase : '0;
-  assign arm_rphase = (state == FINISH) ? best_rphase : '0;
+  assign arm_accept = state == HOLD && timer == '0 && verdict == RESULT_ACCEPTED;
+  assign arm_dphase = best_dphase;
+  assign arm_rphase = best_rphase;
 
 endmodule

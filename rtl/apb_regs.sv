@@ -37,16 +37,19 @@ module apb_regs (
   logic acknowledge;
   logic acknowledge_seen;
 
+  // Both synchronizers follow the dsp_clk side through an apb_clk reset. A
+  // transfer right after that reset then sees the domain ready, and waits for
+  // the acknowledge of a request cut by the reset to fall before it issues.
   sync_cell u_sync_ready (
     .clk  (apb_clk),
-    .rst_n(crossing_rst_n),
+    .rst_n(dsp_rst_async_n),
     .d    (dsp_ready),
     .q    (ready)
   );
 
   sync_cell u_sync_ack (
     .clk  (apb_clk),
-    .rst_n(crossing_rst_n),
+    .rst_n(dsp_rst_async_n),
     .d    (acknowledge),
     .q    (acknowledge_seen)
   );
@@ -80,25 +83,35 @@ module apb_regs (
 
   // completion, with the response that the dsp_clk side holds until its next
   // request, or at once with PSLVERR while that domain is not ready
+  logic        pready_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
+
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q <= '0;
     end else if (finish) begin
-      apb_pready <= 1'b1;
-      apb_pslverr <= reg_error;
-      apb_prdata <= (reg_write || reg_error) ? '0 : reg_rdata;
+      pready_q <= 1'b1;
+      pslverr_q <= reg_error;
+      prdata_q <= (reg_write || reg_error) ? '0 : reg_rdata;
     end else if (waiting && !ready) begin
-      apb_pready <= 1'b1;
-      apb_pslverr <= 1'b1;
-      apb_prdata <= '0;
+      pready_q <= 1'b1;
+      pslverr_q <= 1'b1;
+      prdata_q <= '0;
     end else begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q <= '0;
     end
   end
+
+  // A dsp_clk reset in the completing cycle turns the response into PSLVERR,
+  // since whatever the transfer wrote is being cleared.
+  assign apb_pready = pready_q;
+  assign apb_pslverr = pslverr_q || (pready_q && !ready);
+  assign apb_prdata = ready ? prdata_q : '0;
 
   apb_cross_dsp u_cross (
     .clk        (dsp_clk),

@@ -18,7 +18,6 @@ module context_banks
   input  logic [2:0]                 arm_dphase,
   input  logic [3:0]                 arm_rphase,
   input  logic                       disarm,
-  input  logic [1:0]                 disarm_position,
   input  logic [POSITIONS-1:0]       prime_done,
 
   output logic [POSITIONS-1:0]       switch_now,
@@ -84,6 +83,7 @@ module context_banks
   assign new_carrier = switch_now & shadow_enable;
 
   // banks
+  logic [POSITIONS-1:0][31:0] live_phase;
   logic [POSITIONS-1:0][4:0] word;
   logic [POSITIONS-1:0][4:0] hold;
   logic [POSITIONS-1:0]      left_enable;
@@ -92,13 +92,12 @@ module context_banks
   for (genvar position = 0; position < POSITIONS; position++) begin : g_position
     logic write_here;
     logic arm_here;
-    logic disarm_here;
 
     assign write_here = bank_write && bank_position == 2'(position);
     assign arm_here = arm_accept && arm_position == 2'(position);
-    assign disarm_here = disarm && disarm_position == 2'(position);
 
-    // shadow bank
+    // The banks swap at the strobe, so the shadow bank takes the configuration
+    // that was live. A write in that clock lands on it.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         shadow_enable[position] <= 1'b0;
@@ -107,17 +106,25 @@ module context_banks
         shadow_tag[position] <= '0;
         shadow_dphase[position] <= '0;
         shadow_rphase[position] <= '0;
-      end else begin
-        if (write_here && bank_field == FIELD_CONFIG) begin
-          shadow_enable[position] <= bank_wdata[0];
-          shadow_plan[position] <= bank_wdata[5:4];
-          shadow_profile[position] <= bank_wdata[9:8];
-          shadow_tag[position] <= bank_wdata[15:12];
+      end else if (write_here && bank_field == FIELD_CONFIG) begin
+        shadow_enable[position] <= bank_wdata[0];
+        shadow_plan[position] <= bank_wdata[5:4];
+        shadow_profile[position] <= bank_wdata[9:8];
+        shadow_tag[position] <= bank_wdata[15:12];
+        if (switch_now[position]) begin
+          shadow_dphase[position] <= live_dphase[position];
+          shadow_rphase[position] <= live_rphase[position];
         end
-        if (arm_here) begin
-          shadow_dphase[position] <= arm_dphase;
-          shadow_rphase[position] <= arm_rphase;
-        end
+      end else if (switch_now[position]) begin
+        shadow_enable[position] <= live_enable[position];
+        shadow_plan[position] <= live_plan[position];
+        shadow_profile[position] <= live_profile[position];
+        shadow_tag[position] <= live_tag[position];
+        shadow_dphase[position] <= live_dphase[position];
+        shadow_rphase[position] <= live_rphase[position];
+      end else if (arm_here) begin
+        shadow_dphase[position] <= arm_dphase;
+        shadow_rphase[position] <= arm_rphase;
       end
     end
 
@@ -128,15 +135,20 @@ module context_banks
       end else begin
         if (write_here && bank_field == FIELD_FREQ)
           shadow_freq[position] <= bank_wdata;
+        else if (switch_now[position])
+          shadow_freq[position] <= live_freq[position];
+
         if (write_here && bank_field == FIELD_PHASE)
           shadow_phase[position] <= bank_wdata;
+        else if (switch_now[position])
+          shadow_phase[position] <= live_phase[position];
       end
     end
 
-    // live bank, loaded from the shadow bank at the strobe
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         live_freq[position] <= '0;
+        live_phase[position] <= '0;
         live_enable[position] <= 1'b0;
         live_plan[position] <= '0;
         live_profile[position] <= '0;
@@ -146,6 +158,7 @@ module context_banks
         live_region[position] <= 1'b0;
       end else if (switch_now[position]) begin
         live_freq[position] <= shadow_freq[position];
+        live_phase[position] <= shadow_phase[position];
         live_enable[position] <= shadow_enable[position];
         live_plan[position] <= shadow_plan[position];
         live_profile[position] <= shadow_profile[position];
@@ -162,12 +175,12 @@ module context_banks
         armed[position] <= 1'b0;
         primed[position] <= 1'b0;
       end else begin
-        if (switch_now[position] || disarm_here)
+        if (switch_now[position] || disarm)
           armed[position] <= 1'b0;
         else if (arm_here)
           armed[position] <= 1'b1;
 
-        if (switch_now[position] || disarm_here)
+        if (switch_now[position] || disarm)
           primed[position] <= 1'b0;
         else if (prime_done[position])
           primed[position] <= 1'b1;

@@ -64,7 +64,8 @@ module out_queue
       slot_ahead <= {slot_ahead[4:1], slot_ahead[0] || slot_early, slot_late};
   end
 
-  // settling
+  // carriers new since the last idle slot have their outputs withheld, until an
+  // idle slot at or after c0 + 6 of the latest strobe that added one
   logic [POSITIONS-1:0] settle_mask;
   logic [2:0]           settle_hold;
   logic                 settle_end;
@@ -244,9 +245,8 @@ module out_queue
     end
   end
 
-  // The expiry of the next head is registered, so that the pop count starts
-  // from flip-flops. An entry pushed now is at least ten clocks from its
-  // deadline.
+  // The expiry of the next head is registered so that the pop count starts
+  // from flip-flops. A pushed entry is never within ten clocks of its deadline.
   logic [5:0] next_release;
   logic [5:0] next_lateness;
 

@@ -34,37 +34,39 @@ module prime_ctrl
       cic_ahead <= {cic_ahead[4:1], cic_ahead[0] || emit_even, emit_odd};
   end
 
-  // lowest position waiting for its shadow region
+  // A position armed in the last clock waits one more, so it is never primed
+  // in the clock of its arming. One finished in the last clock is marked
+  // primed only at the next edge.
+  logic [POSITIONS-1:0] armed_before;
   logic [POSITIONS-1:0] waiting;
-  logic                 any_waiting;
-  logic [1:0]           first_waiting;
+  logic [1:0]           target;
 
-  // a position finished in the last clock is marked primed only at the next edge
-  assign waiting = armed & ~primed & ~prime_done & ~region_busy;
-  assign any_waiting = |waiting;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      armed_before <= '0;
+    else
+      armed_before <= armed;
+  end
+
+  assign waiting = armed & armed_before & ~primed & ~prime_done & ~region_busy;
 
   always_comb begin
-    first_waiting = '0;
+    target = '0;
     for (int position = POSITIONS - 1; position >= 0; position--) begin
       if (waiting[position])
-        first_waiting = 2'(position);
+        target = 2'(position);
     end
   end
 
-  // one position at a time, 32 words in clocks free of cic writes
-  logic       active;
-  logic [1:0] position;
-  logic [4:0] word;
-  logic       abort;
-  logic       write_word;
+  // lowest position first, one word in each clock free of cic writes; a
+  // position keeps its words while a lower one takes over
+  logic [POSITIONS-1:0][4:0] word;
+  logic                      write_word;
 
-  assign abort = active && !armed[position];
-  assign write_word = active && !abort && !cic_next;
+  assign write_word = |waiting && !cic_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active <= 1'b0;
-      position <= '0;
       word <= '0;
       prime_valid <= 1'b0;
       prime_addr <= '0;
@@ -72,20 +74,15 @@ module prime_ctrl
     end else begin
       prime_valid <= write_word;
       prime_done <= '0;
-
-      if (!active) begin
-        active <= any_waiting;
-        position <= first_waiting;
-        word <= '0;
-      end else if (abort) begin
-        active <= 1'b0;
-      end else if (write_word) begin
-        prime_addr <= {position, !live_region[position], word};
-        word <= word + 5'd1;
-        if (word == 5'd31) begin
-          active <= 1'b0;
-          prime_done[position] <= 1'b1;
-        end
+      for (int position = 0; position < POSITIONS; position++) begin
+        if (!armed[position])
+          word[position] <= '0;
+      end
+      if (write_word) begin
+        prime_addr <= {target, !live_region[target], word[target]};
+        word[target] <= word[target] + 5'd1;
+        if (word[target] == 5'd31)
+          prime_done[target] <= 1'b1;
       end
     end
   end

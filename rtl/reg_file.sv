@@ -213,8 +213,7 @@ module reg_file
   end
 
   // Port A read data of unit 0 is taken two clocks after the read edge, a
-  // multicycle path, because the macro's output is slow and far from here. The
-  // macro holds it until the next port A read.
+  // multicycle path, since the macro holds it until its next port A read.
   logic coef_wait;
   logic coef_ready;
 

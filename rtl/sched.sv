@@ -162,7 +162,6 @@ module sched
     .arm_dphase     (arm_dphase),
     .arm_rphase     (arm_rphase),
     .disarm         (disarm),
-    .disarm_position(command_position),
     .prime_done     (prime_done),
     .switch_now     (switch_now),
     .new_carrier    (new_carrier),

@@ -15,11 +15,8 @@ module shadow_sched #(
   output logic [LANES-1:0][4:0] worst
 );
 
-  // Each lane is one resampler phase r of the position being armed. Times are
-  // counted from 2n, twice the sample number of the step, so a lane keeps the
-  // earliest start left free by the outputs before it (free) and the latest
-  // start - 2n seen in the second period (worst). Five bits hold the largest
-  // free time, 23, of any set within capacity.
+  // One lane per resampler phase, with times counted from 2n at step n. Five
+  // bits hold the largest free time (23) that any set within capacity reaches.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [4:0] free;
     logic       has_output;

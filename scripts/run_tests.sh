@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+# the flow is pinned at 4 threads, as the recorded runs were made
+FLOW_THREADS=4
 mkdir -p build/test
 passed=0
 failed=0
@@ -76,9 +78,10 @@ step model python3 -m pytest -q model/tests
 step vectors vectors_current
 step bench signoff_only build/signoff/bench lock,design,bench
 step mutants signoff_only build/signoff/mutants mutants
-step flow make -s flow-ci THREADS="$THREADS"
+step flow make -s flow-ci flow-ci-test THREADS="$FLOW_THREADS"
+step place make -s place THREADS="$FLOW_THREADS"
 step early signoff_early
-step floorplan make -s check-floorplan THREADS="$THREADS"
+step floorplan make -s check-floorplan check-floorplan-test THREADS="$FLOW_THREADS"
 
 echo "tests: ${passed} passed, ${failed} failed"
 if ((failed > 0)); then
