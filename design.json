@@ -72,7 +72,9 @@
       "+scenario=tests/cases/backlog",
       "+scenario=tests/cases/odd_positions",
       "+scenario=tests/cases/resets_traffic",
-      "+scenario=tests/cases/resets_minimum"
+      "+scenario=tests/cases/resets_minimum",
+      "+scenario=tests/cases/engine_drop",
+      "+scenario=tests/cases/overload +test_mode=1"
     ]
   },
   "spec": "doc/specification.rst",

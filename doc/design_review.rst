@@ -44,8 +44,10 @@ tables are those printed by the reference model (model/tables.py).
      - Macros and write paths on the ungated clock; an engine is idle only
        with no live or armed position and an empty pipeline; arming opens
        the gate.
-     - Bench: coefficient load and add from reset, one 5 MHz carrier alone,
-       drop of an engine's only carrier followed by an add.
+     - Bench: coefficient load and add from reset, one 5 MHz carrier alone
+       (single_carrier), and engine_drop, which drops both carriers of engine
+       1 at a strobe just after an output sample, so the last output is still
+       in the CIC when the engine's gate may close, then adds on it.
    * - 4
      - A reset synchronizer in a scan chain resets its domain when a shifted
        0 reaches it.
@@ -110,5 +112,6 @@ tables are those printed by the reference model (model/tables.py).
      - Armed profiles count as in use, and every coefficient and bank write
        is checked in the dsp_clk domain, with PREADY held until the result
        returns.
-     - Bench: a coefficient write into a profile right after arming a
-       position that uses it.
+     - Bench: add_drop writes a coefficient in the transfer right after the
+       ARM write (during the check, accepted) and after the acceptance
+       (refused); refusals covers the armed bank and profiles in use.

@@ -354,7 +354,10 @@ period's largest wait is the worst wait of the set's steady state. The
 reference model runs the same search, so the chosen phases and every result
 are known to the testbench. The check holds ``STATUS.BUSY`` for exactly 2,000
 clocks from the clock in which the ARM write executes, whatever its result.
-While it runs, the position being checked counts as armed.
+While it runs, the bank of the position being checked cannot be written, and
+its profile is in use from the clock in which the check accepts it. A
+coefficient write that executes during the check therefore goes ahead, and one
+that executes after the acceptance is refused.
 
 From an empty pool, every set of one or two carriers, and the sets 10 + 10 +
 10, 10 + 10 + 5, 10 + 5 + 5, 5 + 5 + 5, 10 + 5 + 5 + 5 and 5 + 5 + 5 + 5 MHz,

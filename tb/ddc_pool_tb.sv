@@ -5,6 +5,7 @@ module ddc_pool_tb;
   localparam int LATENCY = 28;
   localparam int INITIAL_RESET_CLOCKS = 12;
   localparam int SETTLE_CLOCKS = 24;
+  localparam int SYNC_CLOCKS = 2;
   localparam int TAIL_CLOCKS = 40;
   localparam int END_CLOCKS = 200;
   localparam int MISSING_SLACK = 8;
@@ -86,6 +87,13 @@ module ddc_pool_tb;
     $finish;
   endtask
 
+  // With +test_mode=1 the reset synchronizers pass their ports straight through,
+  // and the pool must otherwise work as in functional use.
+  initial begin
+    int value;
+    if ($value$plusargs("test_mode=%d", value)) test_mode = value[0];
+  end
+
   // clocks
 
   real dsp_half_ns = 3.617;
@@ -149,7 +157,9 @@ module ddc_pool_tb;
   // follows the capture of sample N, so an output presented at that edge is cut
   // and one presented at the capture edge is not. Write apb_reset ahead of
   // dsp_reset where both take the same sample. After a dsp_clk reset, sample 0
-  // follows 24 idle clocks, and the source goes on from where it stopped.
+  // follows 24 idle clocks, and the source goes on from where it stopped. The
+  // first two of those clocks carry rx_valid with junk, which must be ignored,
+  // except in test mode.
   //
   // A transfer that a dsp_clk reset meets must end with PSLVERR, and one that
   // an apb_clk reset meets is given up, whatever its command expected. The
@@ -666,7 +676,15 @@ module ddc_pool_tb;
   task automatic play_segment();
     int length = segment_length[segment_now];
     int index = 0;
-    repeat (SETTLE_CLOCKS) idle_clock();
+
+    // The synchronizer holds the domain in reset up to the second edge after the
+    // release, so samples at those edges must still be ignored.
+    if (!test_mode) begin
+      repeat (SYNC_CLOCKS) reset_clock(1'b1);
+      repeat (SETTLE_CLOCKS - SYNC_CLOCKS) idle_clock();
+    end else begin
+      repeat (SETTLE_CLOCKS) idle_clock();
+    end
     while (index < length) begin
       sample_clock(index);
       if (index < length - 1 && doubles.exists(key(segment_now, index))) begin

@@ -21,11 +21,11 @@ yet met or not yet measured.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function, bit-exact to the reference model | every output | 10 bench runs, 26,130 outputs checked | `make bench`, 012390a | closed at RTL |
+| Function, bit-exact to the reference model | every output | 12 bench runs, every output checked | `make bench`, 012390a | closed at RTL |
 | Latency | at most 28 clocks, same for every carrier | 28 on every output | `make bench`, 012390a | closed at RTL |
 | Aggregate throughput | at least 46.08 Msps | 46.08 Msps (20 + 10 MHz at full load) | bench run workload, 012390a | closed at RTL |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | `make coverage`, 012390a | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 (3 proved equal), control 75% against 70% | `make mutants`, 012390a | open |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (3 proved equal), 17 of 20 in control | `make mutants`, see the commit adding the engine_drop and overload runs | closed |
 | Size | about 34,000 instances | 42,669 logic cells, 2,212 buffers, 334 shared tie cells | synthesis, 012390a | recorded, see below |
 | Setup at the slow corner, aging and OCV | slack not negative at 7.234 ns | -0.30 ns WNS, -6.27 ns TNS, placed, ideal clocks | runs/placement_adders.rst, 012390a | open |
 | Hold at the slow and fast corners | slack not negative | not yet measured (no clock tree) | | open |
@@ -82,7 +82,6 @@ again only when the content of its inputs changes.
 ## Open items
 
 - Clock tree, routing, fill, GDS, ECO and a full `signoff run` in both modes.
-- Mutants at 23 of 30 against 26.
 - Gate-level simulation, scan shift simulation through every chain, four-state
   simulation of the control outputs after reset, clock slew at every tree pin
   and the trunk layer check.
