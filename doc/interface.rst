@@ -158,7 +158,8 @@ All registers are 32 bits. Fields not listed read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0DDC0104 (design 0DDC, U = 4 in bits 7:4, four positions)
+     - 0x0DDC0104: bits 31:16 are 0x0DDC, bits 11:8 the revision (1), bits
+       3:0 the number of MAC units (4)
    * - 0x004
      - ``STATUS``
      - RO

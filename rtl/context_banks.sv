@@ -84,10 +84,10 @@ module context_banks
 
   // banks
   logic [POSITIONS-1:0][31:0] live_phase;
-  logic [POSITIONS-1:0][4:0] word;
-  logic [POSITIONS-1:0][4:0] hold;
-  logic [POSITIONS-1:0]      left_enable;
-  logic [POSITIONS-1:0][1:0] left_profile;
+  logic [POSITIONS-1:0][4:0]  word;
+  logic [POSITIONS-1:0][4:0]  hold;
+  logic [POSITIONS-1:0]       left_enable;
+  logic [POSITIONS-1:0][1:0]  left_profile;
 
   for (genvar position = 0; position < POSITIONS; position++) begin : g_position
     logic write_here;
