@@ -2,6 +2,8 @@ FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_DIR ?= build/flow
 KIT_DIR ?= build/kit
 DESIGN_JSON ?= design.json
+CORNERS := slow fast
+MODES := func shift
 THREADS ?= 4
 PYTHON ?= python3
 
@@ -25,7 +27,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: kit synth floorplan pdn scan place flow-ci flow-ci-test check-floorplan check-floorplan-test FORCE
+.PHONY: kit synth floorplan pdn scan place cts route eco final pictures flow-ci flow-ci-test check-floorplan check-floorplan-test \
+    check-trunks check-trunks-test check-clock-slew check-clock-slew-test signoff FORCE
+
+timing = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_timing_$(corner).txt)
 
 kit: $(KIT_DIR)/kit.done
 synth: $(FLOW_DIR)/synth/$(TOP).v
@@ -33,6 +38,10 @@ floorplan: $(FLOW_DIR)/scan_replace/$(TOP).odb
 pdn: $(FLOW_DIR)/pdn/$(TOP).odb
 scan: $(FLOW_DIR)/scan_stitch/$(TOP).odb
 place: $(FLOW_DIR)/place/$(TOP).odb
+cts: $(FLOW_DIR)/cts/$(TOP).odb $(call timing,cts)
+route: $(FLOW_DIR)/route/$(TOP).odb $(call timing,route)
+eco: $(FLOW_DIR)/eco/$(TOP).odb
+final: $(FLOW_DIR)/final/$(TOP).gds
 
 # kit copy
 $(KIT_DIR)/inputs.stamp: FORCE
@@ -77,9 +86,69 @@ $(eval $(call stage,pdn,pdn.tcl,$(call checkpoint,scan_replace)))
 $(eval $(call stage,global_place,global_place.tcl,$(call checkpoint,pdn)))
 $(eval $(call stage,scan_stitch,scan_stitch.tcl,$(call checkpoint,global_place)))
 $(eval $(call stage,place,place.tcl,$(call checkpoint,scan_stitch)))
+$(eval $(call stage,cts,cts.tcl,$(call checkpoint,place)))
+$(eval $(call stage,route,route.tcl,$(call checkpoint,cts)))
+$(eval $(call stage,eco,eco.tcl,$(call checkpoint,route) $(FLOW_DIR)/route/$(TOP).slow.spef $(FLOW_DIR)/route/$(TOP).fast.spef))
+$(eval $(call stage,final,final.tcl,$(call checkpoint,eco)))
 
 # the constraints travel with each database
 $(FLOW_DIR)/%/$(TOP).sdc: $(FLOW_DIR)/%/$(TOP).odb ;
+
+# timing of a checkpoint, one session for each corner; a routed checkpoint
+# also leaves its parasitics
+define report
+$(FLOW_DIR)/reports/%_timing_$(1).txt: $(FLOW_DIR)/%/$(TOP).odb $(FLOW)/report.tcl
+	STAGE=$$* CORNER=$(1) $$(OPENROAD) -log $(FLOW_DIR)/logs/$$*_timing_$(1).log $(FLOW)/report.tcl
+
+$(FLOW_DIR)/route/$(TOP).$(1).spef: $(FLOW_DIR)/reports/route_timing_$(1).txt ;
+endef
+$(foreach corner,$(CORNERS),$(eval $(call report,$(corner))))
+
+# stream out
+KIT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
+
+$(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).odb $(FLOW)/stream.py
+	klayout -zz -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd gds_file=$@.partial -rd top=$(TOP) \
+	    -rd kit_lef="$(KIT_LEFS)" -rd pdk_root=$(PDK_ROOT) -r $(FLOW)/stream.py
+	mv -f $@.partial $@
+
+# pictures of the placed and routed block
+pictures: runs/placed.png runs/routed.png
+
+runs/placed.png: $(FLOW_DIR)/place/$(TOP).odb $(FLOW)/stream.py $(FLOW)/picture.py
+	STAGE=place $(OPENROAD) $(FLOW)/write_def.tcl
+	klayout -zz -rd def_file=$(FLOW_DIR)/place/$(TOP).def -rd gds_file=$(FLOW_DIR)/place/$(TOP).gds -rd top=$(TOP) \
+	    -rd kit_lef="$(KIT_LEFS)" -rd pdk_root=$(PDK_ROOT) -r $(FLOW)/stream.py
+	klayout -zz -rd layout_file=$(FLOW_DIR)/place/$(TOP).gds -rd image=$@ -rd routed=0 -r $(FLOW)/picture.py
+
+runs/routed.png: $(FLOW_DIR)/final/$(TOP).gds $(FLOW)/picture.py
+	klayout -zz -rd layout_file=$< -rd image=$@ -rd routed=1 -r $(FLOW)/picture.py
+
+# clock trunks and clock slew on the final database
+check-trunks: $(FLOW_DIR)/final/$(TOP).odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/check_trunks.log scripts/check_trunks.tcl
+
+check-trunks-test: $(FLOW_DIR)/final/$(TOP).odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/bad_trunks.log tests/cases/trunks/bad_trunks.tcl
+
+check_clock_slew = for mode in $(MODES); do for corner in $(CORNERS); do \
+    MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(FLOW_DIR)/logs/clock_slew_$${mode}_$$corner.log \
+        scripts/check_clock_slew.tcl || status=1; \
+    done; done
+
+check-clock-slew: $(FLOW_DIR)/final/$(TOP).odb
+	@status=0; $(check_clock_slew); exit $$status
+
+check-clock-slew-test: $(FLOW_DIR)/final/$(TOP).odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/bad_clock_slew.log tests/cases/clock_slew/bad_clock_slew.tcl
+
+# full sign-off: every stage to GDS, the command, then the checks of our own
+signoff: $(FLOW_DIR)/final/$(TOP).gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || status=1; \
+	$(OPENROAD) -log $(FLOW_DIR)/logs/check_trunks.log scripts/check_trunks.tcl || status=1; \
+	$(check_clock_slew); \
+	exit $$status
 
 # continuous integration: through global placement, then the checks that
 # must hold there

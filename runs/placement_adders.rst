@@ -63,3 +63,15 @@ registers, where the slot select of the two shared positions fans out to
 every state bit. They are within 5% of the period (0.36 ns) and were left
 for timing repair after the clock tree. Hold, routing and extraction were
 not run here.
+
+Layout
+------
+
+runs/placed.png shows the placed block of commit 012390a's RTL. The macro
+stack sits flush with the north edge, rows 0 and 1 facing each other across
+the upper channel and rows 2 and 3 across the lower one. The lower channel is
+filled with logic, but the upper channel holds only a few cells, so most of
+units 0 and 1's MAC logic was placed outside its channel, east and west of
+the stack. Nothing in the timing report points at those units yet, and the
+placement of the MAC logic against its own macros is to be looked at before
+routing is judged.

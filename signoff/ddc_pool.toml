@@ -7,6 +7,11 @@ synth = "build/flow/synth/ddc_pool.v"
 odb = "build/flow/final/ddc_pool.odb"
 gds = "build/flow/final/ddc_pool.gds"
 
+# The database is built on the run-time copy of the technology LEF, which
+# adds the CLOCK_TRUNK rule of the clock trunks.
+[platform]
+lef = ["build/kit/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

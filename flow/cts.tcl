@@ -1,0 +1,194 @@
+source [file dirname [info script]]/setup.tcl
+load_checkpoint place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macro clock pins
+# The RAMs' inputs need about 1.0 ns of hold at the slow corner, so their
+# clock pins are taken off the tree while it is built and served later from
+# a level about 0.5 ns ahead of the registers.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach name {A_CLK B_CLK} {
+        set iterm [$inst findITerm $name]
+        if {[$iterm getNet] ne "NULL"} {
+            dict lappend macro_clocks $inst $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# tree
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at
+# most 8 sinks.
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 \
+    -balance_levels \
+    -apply_ndr none \
+    -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# clock nets, traced from the ports through buffers and inverters, and
+# through clock gates unless only the free-running tree is asked for
+proc clock_nets {block {ports {dsp_clk apb_clk}} {cells {buf|inv|slgcp|lgcp}}} {
+    set found {}
+    set queue {}
+    foreach port $ports {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found $net]} {
+            continue
+        }
+        dict set found $net 1
+        foreach iterm [$net getITerms] {
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp "^sg13g2_($cells)_" $cell]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+foreach net [clock_nets $block] {
+    $net setSigType CLOCK
+}
+
+# macro clock buffers
+# The RAMs take the free-running dsp_clk, so they are tapped only from the
+# part of the tree that no clock gate drives.
+set register_arrival [mean_clock_arrival dsp_clk slow]
+set free_running {}
+foreach net [clock_nets $block dsp_clk {buf|inv}] {
+    dict set free_running $net 1
+}
+set clock_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [dict exists $free_running $net]} {
+        set pin [get_pins [$inst getName]/X]
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $arrivals dsp_clk slow]} {
+            lappend clock_buffers [list $inst $net [sta::time_sta_ui [dict get $arrivals dsp_clk slow]]]
+        }
+    }
+}
+if {![llength $clock_buffers]} {
+    error "cts: no buffer of the dsp_clk tree found"
+}
+set early 0.5
+set own_delay 0.25
+puts [format "cts: dsp_clk registers at %.3f ns (slow), %d tree buffers" $register_arrival [llength $clock_buffers]]
+
+set master [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {macro iterms} $macro_clocks {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+
+    # nearest tapping point at about the right arrival, on a net with room
+    # under the fanout limit
+    set best ""
+    foreach entry $clock_buffers {
+        lassign $entry inst net arrival
+        if {[llength [$net getITerms]] > 8} {
+            continue
+        }
+        set box [$inst getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+        set score [expr {abs($arrival + $own_delay - ($register_arrival - $early)) + 0.001 * $distance}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $inst $net $arrival $distance]
+        }
+    }
+    lassign $best score source net arrival distance
+    set name "macro_clock_[$macro getName]"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $iterms {
+        $iterm connect $output
+    }
+    # below the pin edge for rows facing south, above it for rows facing north
+    set offset [expr {[$macro getOrient] eq "MX" ? 6 * $dbu : -8 * $dbu}]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y + $offset}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s from %s (%.3f ns, %.0f um away)" [$macro getName] [$source getName] $arrival $distance]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+
+# timing repair at both corners
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_connect
+
+# trunks
+# Every clock net that drives only buffers and inverters is a trunk. It takes the double
+# width rule of the kit copy, and the global router keeps non-leaf clock nets
+# on the clock layers, Metal4 and Metal5.
+set rule [[[ord::get_db] getTech] findNonDefaultRule CLOCK_TRUNK]
+if {$rule eq "NULL"} {
+    error "cts: the technology LEF has no CLOCK_TRUNK rule"
+}
+set trunks 0
+foreach net [clock_nets $block] {
+    $net setSigType CLOCK
+    set loads 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+            if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            }
+        }
+    }
+    if {$loads && $loads == $buffers} {
+        $net setNonDefaultRule $rule
+        incr trunks
+    }
+}
+puts "cts: $trunks trunk nets on CLOCK_TRUNK"
+
+save_checkpoint cts

@@ -1,0 +1,108 @@
+set flow $::env(FLOW_DIR)
+set kit $::env(KIT_DIR)
+set top $::env(TOP)
+set stage $::env(STAGE)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+# One corner in each session: with both loaded, the fast corner's clock
+# latency was read with the slow corner's delays.
+set views [dict create slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
+lassign [dict get $views $corner] cells macros
+read_liberty $kit/lib/sg13g2_stdcell_$cells.lib
+foreach view [glob $kit/lib/RM_*_$macros.lib] {
+    read_liberty $view
+}
+read_db $flow/$stage/$top.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $flow/$stage/$top.sdc
+
+# the next stage reads the routed parasitics of each corner
+if {$stage in {route eco final}} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    write_spef $flow/$stage/$top.$corner.spef
+} else {
+    estimate_parasitics -placement
+}
+
+set macro_inputs {}
+set macro_clocks {}
+foreach pin [get_pins -of_objects [get_cells -filter {ref_name =~ RM_*} *] -filter {direction == input}] {
+    if {[get_property $pin name] in {A_CLK B_CLK}} {
+        lappend macro_clocks $pin
+    } else {
+        lappend macro_inputs $pin
+    }
+}
+
+set report $flow/reports/${stage}_timing_$corner.txt
+set file [open $report w]
+puts $file "timing of the $stage checkpoint at the $corner corner alone, written by flow/report.tcl\n"
+close $file
+
+proc section {title} {
+    set file [open $::report a]
+    puts $file "\n$title\n"
+    close $file
+}
+
+section "summary"
+report_wns >> $report
+report_tns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+section "setup, worst endpoints"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end >> $report
+report_checks -path_delay max -fields {slew cap fanout} >> $report
+
+section "hold, worst endpoints"
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end >> $report
+report_checks -path_delay min >> $report
+
+# hold at every macro input, one line each, and the worst of them in full
+section "hold at the macro inputs"
+sta::redirect_string_begin
+report_checks -path_delay min -to $macro_inputs -group_path_count 100000 -endpoint_path_count 1 -format end
+set text [sta::redirect_string_end]
+set slacks {}
+foreach line [split $text \n] {
+    if {[regexp {(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+        lappend slacks $slack
+    }
+}
+set negative 0
+foreach slack $slacks {
+    if {$slack < 0} {
+        incr negative
+    }
+}
+set file [open $report a]
+puts $file [format "macro input hold: %d pins with a check of %d, worst %s ns, %d negative" \
+    [llength $slacks] [llength $macro_inputs] [tcl::mathfunc::min {*}$slacks 1e9] $negative]
+puts $file $text
+close $file
+report_checks -path_delay min -to $macro_inputs >> $report
+
+# read path: macro clock pins to the capture registers
+section "SRAM read path"
+report_checks -path_delay max -from $macro_clocks -group_path_count 16 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -from $macro_clocks >> $report
+
+section "clock latency"
+report_clock_latency -clocks dsp_clk >> $report
+set file [open $report a]
+puts $file [format "mean dsp_clk register arrival %.3f ns" [mean_clock_arrival dsp_clk]]
+foreach pin $macro_clocks {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict for {clock times} $arrivals {
+        dict for {scene time} $times {
+            puts $file [format "%s %s %.3f ns" [get_full_name $pin] $clock [sta::time_sta_ui $time]]
+        }
+    }
+}
+close $file
+
+puts "report: $corner [exec grep -m2 -E {^(wns|tns)} $report]"

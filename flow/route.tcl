@@ -1,0 +1,83 @@
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_checkpoint cts
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# global route
+# Metal1 carries the rails and most pins, and Metal2 and Metal3 fill up
+# along the channels first, so they keep the most room free. Clock trunks
+# stay on Metal4 and Metal5.
+set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.2
+set_global_routing_layer_adjustment Metal5 0.2
+global_route -congestion_iterations 50 -congestion_report_file $flow/reports/congestion.rpt -verbose
+
+# The trunk rule has widths for Metal4 and Metal5 only, and the parasitic
+# estimate crashes on its pin-access segments below them, so the rule is off
+# the nets while timing is estimated and repaired.
+set rule [[[ord::get_db] getTech] findNonDefaultRule CLOCK_TRUNK]
+set trunks {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $rule} {
+        lappend trunks $net
+        $net setNonDefaultRule NULL
+    }
+}
+
+estimate_parasitics -global_routing
+puts "route: global route"
+report_wns
+report_tns
+report_worst_slack -min
+
+# electrical repair at global route
+# Setup repair here ran for over nine minutes without ending its first pass,
+# so timing is repaired on the extracted layout in the ECO stage instead.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $flow/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "route: global route after repair"
+report_wns
+report_tns
+report_worst_slack -min
+foreach net $trunks {
+    $net setNonDefaultRule $rule
+}
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+global_connect
+
+# detailed route
+set_thread_count 8
+set arguments [list \
+    -droute_end_iter 64 -output_drc $flow/reports/route_drc.rpt -verbose 1]
+detailed_route {*}$arguments
+
+# antenna rounds on the detailed wires
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp
+    global_connect
+    detailed_route {*}$arguments
+}
+check_antennas -report_file $flow/reports/route_antennas.txt
+
+# fill
+# Decap cells break Metal1 spacing next to some wires, so only plain fill
+# cells are used.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before any extraction, which would drop
+# the router's patches.
+save_checkpoint route
+write_def $flow/route/$top.def

@@ -1,0 +1,148 @@
+if {[info exists ::env(ODB)]} {
+    set database $::env(ODB)
+} else {
+    set database $::env(FLOW_DIR)/final/$::env(TOP).odb
+}
+read_db $database
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+# A wire below Metal4 may only reach a pin: a cell's clock pins are on
+# Metal1 and the clock port is on Metal3.
+set pin_access 5.0
+
+proc judge {passed what} {
+    puts [format "%-4s  %s" [expr {$passed ? "pass" : "FAIL"}] $what]
+    if {!$passed} {
+        incr ::failures
+    }
+}
+
+# the rule
+set rule [$tech findNonDefaultRule CLOCK_TRUNK]
+judge [expr {$rule ne "NULL"}] "the technology has the CLOCK_TRUNK rule"
+if {$rule eq "NULL"} {
+    exit 1
+}
+set trunk_layers {Metal4 Metal5}
+set widths {}
+foreach name $trunk_layers {
+    set layer [$tech findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    set width [expr {$layer_rule eq "NULL" ? 0 : [$layer_rule getWidth]}]
+    dict set widths $name $width
+    judge [expr {$width >= 2 * [$layer getWidth]}] \
+        [format "CLOCK_TRUNK is %.3f um wide on %s, at least twice %.3f um" [expr {double($width) / $dbu}] $name [expr {double([$layer getWidth]) / $dbu}]]
+}
+
+# clock nets, traced from the ports through buffers, inverters and gates
+set clock_nets {}
+set queue {}
+foreach port {dsp_clk apb_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+}
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $clock_nets $net]} {
+        continue
+    }
+    dict set clock_nets $net 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+}
+
+# trunks: clock nets that drive buffers and inverters only
+set trunks {}
+foreach net [dict keys $clock_nets] {
+    set loads 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+            if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            }
+        }
+    }
+    if {$loads && $loads == $buffers} {
+        lappend trunks $net
+    }
+}
+judge [expr {[llength $trunks] > 0}] "[llength $trunks] trunk nets found of [dict size $clock_nets] clock nets"
+
+# each trunk's wires
+set without_rule {}
+set unrouted {}
+set low {}
+set narrow {}
+set length_high 0.0
+set length_low 0.0
+foreach net $trunks {
+    set name [$net getName]
+    if {[$net getNonDefaultRule] ne $rule} {
+        lappend without_rule $name
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        lappend unrouted $name
+        continue
+    }
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+        while {[odb::dbWirePathItr_getNextShape $paths $shape]} {
+            set box [odb::dbWirePathShape_shape_get $shape]
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            set long [expr {double(max([$box getDX], [$box getDY])) / $dbu}]
+            set wide [expr {min([$box getDX], [$box getDY])}]
+            if {$layer ni $trunk_layers} {
+                set length_low [expr {$length_low + $long}]
+                if {$long > $pin_access} {
+                    lappend low [format "%s %.1f um on %s" $name $long $layer]
+                }
+            } else {
+                set length_high [expr {$length_high + $long}]
+                if {$wide < [dict get $widths $layer] && $long > $pin_access} {
+                    lappend narrow [format "%s %.1f um on %s at %.3f um" $name $long $layer [expr {double($wide) / $dbu}]]
+                }
+            }
+        }
+    }
+    odb::delete_dbWirePathShape $shape
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathItr $paths
+}
+puts [format "trunk wire: %.0f um on Metal4 and Metal5, %.0f um below them in pin access" $length_high $length_low]
+
+proc judge_list {items what} {
+    judge [expr {![llength $items]}] $what
+    foreach item [lrange $items 0 9] {
+        puts "        $item"
+    }
+}
+judge_list $without_rule "every trunk net carries CLOCK_TRUNK ([llength $without_rule] without)"
+judge_list $unrouted "every trunk net is routed ([llength $unrouted] without wires)"
+judge_list $low "trunk wires run on Metal4 and Metal5 only ([llength $low] longer than $pin_access um below)"
+judge_list $narrow "trunk wires on Metal4 and Metal5 are at double width ([llength $narrow] narrower)"
+
+if {$failures} {
+    puts "check_trunks: $failures failures"
+    exit 1
+}
+puts "check_trunks: every trunk is on Metal4 or Metal5 at double width"
