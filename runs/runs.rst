@@ -48,3 +48,33 @@ cell area without macros (macros add 615,149 um2).
      - not run
      - 705,999 (estimate at floorplan)
      - placement_adders.rst
+   * - first clock tree
+     - 800d84c (flow), RTL of 676d1d5
+     - clock tree and repair
+     - -0.16
+     - -0.70
+     - -0.02 slow, +0.02 fast
+     - not run
+     - not run
+     - not measured
+     - below
+
+First clock tree
+----------------
+
+flow/cts.tcl built the tree, sourced the SDC again with the tree built,
+and repaired setup and hold at both corners. Timing was then read in one
+session per corner (flow/report.tcl).
+
+::
+
+   slow: wns max -0.16   tns max -0.70   worst slack min -0.02
+   fast: wns max 0.00    tns max 0.00    worst slack min 0.02
+   macro input hold: 353 pins with a check of 1936, worst 0.04 ns, 0 negative
+
+Hold at every macro input is met at the fast corner without delay cells
+(review finding 7). The slow-corner report still lists slew violations of
+up to 0.84 ns against 0.6 ns on the scan enable tree (SCE pins and the
+clock gates' GATE pins of the MAC units), which repair has to clear before
+routing is judged. Routing of this checkpoint was started and had not
+finished when this record was written.

@@ -11,8 +11,9 @@ clocks after its newest input sample.
 
 ![placed block](runs/placed.png)
 
-The block is **not signed off**. The design is placed on its floorplan, and
-the stages from the clock tree to GDS are being brought up.
+The block is **not signed off**. The design is placed on its floorplan and
+has a clock tree; routing, GDS and the first full sign-off run are still to
+come.
 
 ## Targets and results
 
@@ -26,11 +27,11 @@ yet met or not yet measured.
 | Aggregate throughput | at least 46.08 Msps | 46.08 Msps (20 + 10 MHz at full load) | bench run workload, 012390a | closed at RTL |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | `make coverage`, 012390a | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (3 proved equal), 17 of 20 in control | `make mutants`, see the commit adding the engine_drop and overload runs | closed |
-| Size | about 34,000 instances | 42,669 logic cells, 2,212 buffers, 334 shared tie cells | synthesis, 012390a | recorded, see below |
-| Setup at the slow corner, aging and OCV | slack not negative at 7.234 ns | -0.30 ns WNS, -6.27 ns TNS, placed, ideal clocks | runs/placement_adders.rst, 012390a | open |
-| Hold at the slow and fast corners | slack not negative | not yet measured (no clock tree) | | open |
+| Size | about 34,000 instances | 42,669 logic cells, 2,212 buffers, 334 shared tie cells | runs/synthesis_count.rst, 012390a | recorded, see below |
+| Setup at the slow corner, aging and OCV | slack not negative at 7.234 ns | placed, ideal clocks: -0.30 ns WNS, -6.27 ns TNS (012390a); after the clock tree: -0.16 ns, -0.70 ns (800d84c) | runs/ | open |
+| Hold at the slow and fast corners | slack not negative | -0.02 ns slow, +0.02 ns fast after the clock tree; every macro input met | runs/runs.rst, first clock tree, 800d84c | open |
 | Outline | 3:2 at 53% | die 2046.72 x 1364.58 um (1.4999), 50.8% placed | check-floorplan, 012390a | floorplan closed, freeze open |
-| Max transition, fanout | 0.6 ns data, 0.3 ns clock, 16 | no violation after placement | place, 012390a | open until routed |
+| Max transition, fanout | 0.6 ns data, 0.3 ns clock, 16 | none after placement; up to 0.84 ns on the scan enable tree after the clock tree | place 012390a, cts 800d84c | open |
 | Scan | 8 chains, 7 dsp_clk and 1 apb_clk | 7 chains of 712 to 714 and one of 84 flip-flops | check-floorplan, 012390a | stitched, shift simulation open |
 | Clock trunks | Metal4 and Metal5 at double width | rule in the kit copy, tree not built | | open |
 | Static IR drop | 3% per rail | not yet measured | | open |
@@ -81,7 +82,8 @@ again only when the content of its inputs changes.
 
 ## Open items
 
-- Clock tree, routing, fill, GDS, ECO and a full `signoff run` in both modes.
+- Routing, fill, GDS, ECO and a full `signoff run` in both modes (the stages and `make signoff` are written; no routed result yet).
+- Crossing entries for signoff (synchronizers, held data, the raw dsp_clk reset clearing the APB end).
 - Gate-level simulation, scan shift simulation through every chain, four-state
   simulation of the control outputs after reset, clock slew at every tree pin
   and the trunk layer check.
