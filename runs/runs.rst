@@ -58,6 +58,16 @@ cell area without macros (macros add 615,149 um2).
      - not run
      - not measured
      - below
+   * - first routing
+     - 800d84c
+     - detailed route, not written
+     - -0.71 at global route
+     - -138.8 at global route
+     - -0.56 at global route
+     - 0
+     - 0 router markers, then a crash
+     - not measured
+     - below
 
 First clock tree
 ----------------
@@ -78,3 +88,35 @@ up to 0.84 ns against 0.6 ns on the scan enable tree (SCE pins and the
 clock gates' GATE pins of the MAC units), which repair has to clear before
 routing is judged. Routing of this checkpoint was started and had not
 finished when this record was written.
+
+First routing
+-------------
+
+flow/route.tcl ran global routing on Metal1 to Metal5 with zero overflow
+(usage 21.4%, 3.37 m of wire), repaired slew and capacitance (132 and 2
+nets, 144 buffers) and antennas (32 diodes, then none at global route).
+Timing repair at global route had not finished its first pass after nine
+minutes and was stopped, so the stage now leaves timing to the ECO stage.
+Setup at global route was -0.71 ns (TNS -138.8 ns) and hold -0.56 ns.
+
+Detailed routing cleared its markers (17,771, 3,288, 2,973, then 0) in
+31 minutes and then crashed while writing the routes into the database:
+
+::
+
+   dbWireEncoder::newPath  (segmentation fault at the end of detailed_route)
+
+The CLOCK_TRUNK rule of the kit copy defines only Metal4 and Metal5, but
+every trunk net also has pin-access wires on Metal1 to Metal3. The same gap
+had already crashed the parasitic estimate (MakeWireParasitics::layerRC),
+which route.tcl and eco.tcl now avoid by taking the rule off the trunk nets
+while timing is estimated. The fix is to give the rule entries for Metal1 to
+Metal3 at the default width and spacing in flow/platform.py, or to build the
+rule in cts.tcl. Neither is tested yet. No routed database, GDS or sign-off
+run exists, and check_trunks.tcl has so far run only on the clock tree
+database, where it failed as it must (382 trunk nets not yet routed).
+
+The SRAM read path had +0.21 ns of slack at the slow corner and +4.38 ns at
+the fast corner after the clock tree, with the macro clock pins 0.3 to 0.5 ns
+ahead of their registers.
+

@@ -82,7 +82,7 @@ again only when the content of its inputs changes.
 
 ## Open items
 
-- Routing, fill, GDS, ECO and a full `signoff run` in both modes (the stages and `make signoff` are written; no routed result yet).
+- Routing, fill, GDS, ECO and a full `signoff run` in both modes. The stages and `make signoff` are written. Detailed routing reached zero markers but crashed while writing the routes, because the clock trunk rule lacks entries for Metal1 to Metal3 (runs/runs.rst, first routing).
 - Crossing entries for signoff (synchronizers, held data, the raw dsp_clk reset clearing the APB end).
 - Gate-level simulation, scan shift simulation through every chain, four-state
   simulation of the control outputs after reset, clock slew at every tree pin
