@@ -19,6 +19,11 @@ CLOCK_TRANSITION_NS = 0.3
 
 TRUNK_RULE = "CLOCK_TRUNK"
 TRUNK_LAYERS = ["Metal4", "Metal5"]
+# Trunk nets reach their buffers' pins through Metal1 to Metal3, so the rule
+# also names those layers, at their default width and spacing. Without them
+# the router cannot write a trunk's pin-access wires (it stopped in
+# dbWireEncoder::newPath).
+ACCESS_LAYERS = ["Metal1", "Metal2", "Metal3"]
 
 GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
 CLOCK = re.compile(r'^\s*clock\s*:\s*"?true"?\s*;')
@@ -40,10 +45,19 @@ def layer_rules(tech_lef, names):
 def write_tech_lef(source, target):
     text = source.read_text()
     rules = layer_rules(text, TRUNK_LAYERS)
+    access = layer_rules(text, ACCESS_LAYERS)
 
-    # double width and double spacing, so the trunk keeps its neighbours at the
-    # distance that a plain wire of twice the width would need
+    # double width and double spacing on the trunk layers, so the trunk keeps
+    # its neighbours at the distance that a plain wire of twice the width
+    # would need; default width and spacing on the pin-access layers
     lines = ["NONDEFAULTRULE %s" % TRUNK_RULE]
+    for name, (width, spacing) in access.items():
+        lines += [
+            "  LAYER %s" % name,
+            "    WIDTH %.3f ;" % width,
+            "    SPACING %.3f ;" % spacing,
+            "  END %s" % name,
+        ]
     for name, (width, spacing) in rules.items():
         lines += [
             "  LAYER %s" % name,
