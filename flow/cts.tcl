@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
 load_checkpoint place
 
 set block [ord::get_db_block]
@@ -134,7 +135,7 @@ dict for {macro iterms} $macro_clocks {
     set name "macro_clock_[$macro getName]"
     regsub -all {[^A-Za-z0-9_]} $name _ name
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
@@ -157,7 +158,17 @@ read_sdc $sdc
 estimate_parasitics -placement
 
 # timing repair at both corners
+# Setup repair can string single-fanout rebuffer cells along a critical path
+# (17 buf_1 in a row, 1.9 ns, on a CIC path of the first clock tree run).
+# Such chains are removed after each pass (remove_rebuffer_chains in
+# repair.tcl), which alone took that run from -0.16 to -0.07 ns, and the
+# repair is run again.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+remove_rebuffer_chains $block
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+remove_rebuffer_chains $block
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
 set ::clock_tree_built 1
 load_checkpoint route
 
@@ -51,6 +52,9 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
+remove_rebuffer_chains $block
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+remove_rebuffer_chains $block
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_connect

@@ -86,9 +86,9 @@ $(eval $(call stage,pdn,pdn.tcl,$(call checkpoint,scan_replace)))
 $(eval $(call stage,global_place,global_place.tcl,$(call checkpoint,pdn)))
 $(eval $(call stage,scan_stitch,scan_stitch.tcl,$(call checkpoint,global_place)))
 $(eval $(call stage,place,place.tcl,$(call checkpoint,scan_stitch)))
-$(eval $(call stage,cts,cts.tcl,$(call checkpoint,place)))
+$(eval $(call stage,cts,cts.tcl,$(call checkpoint,place) $(FLOW)/repair.tcl))
 $(eval $(call stage,route,route.tcl,$(call checkpoint,cts)))
-$(eval $(call stage,eco,eco.tcl,$(call checkpoint,route) $(FLOW_DIR)/route/$(TOP).slow.spef $(FLOW_DIR)/route/$(TOP).fast.spef))
+$(eval $(call stage,eco,eco.tcl,$(call checkpoint,route) $(FLOW_DIR)/route/$(TOP).slow.spef $(FLOW_DIR)/route/$(TOP).fast.spef $(FLOW)/repair.tcl))
 $(eval $(call stage,final,final.tcl,$(call checkpoint,eco)))
 
 # the constraints travel with each database

@@ -40,9 +40,9 @@ foreach {kind port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     set count 0
     for {set first 0} {$first < [llength $ordered]} {incr first 16} {
         set run [lrange $ordered $first [expr {$first + 15}]]
-        set name "tie_${kind}_$count"
-        set net [odb::dbNet_create $block $name]
-        set tie [odb::dbInst_create $block $master $name]
+        # instance and net need different names in a Verilog netlist
+        set net [odb::dbNet_create $block "tie_${kind}_${count}_net"]
+        set tie [odb::dbInst_create $block $master "tie_${kind}_$count"]
         [$tie findITerm $port] connect $net
         set x 0
         set y 0
