@@ -4,6 +4,53 @@ load_checkpoint cts
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# antenna diodes at the RAMs
+# The RAMs' LEF gives their pins no antenna area, so check_antennas and
+# repair_antennas see no risk on the nets that reach them. Every logic-driven
+# RAM input gets a diode just off its pin, and every gate that a RAM output
+# drives gets one beside it. Tied inputs have short nets and get none.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {block master net x y} {
+    set name "ram_diode_$::diodes"
+    incr ::diodes
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $net
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set offset [expr {[$macro getOrient] eq "MX" ? 6 * $dbu : -10 * $dbu}]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            add_diode $block $diode $net [$box xCenter] [expr {[$box yCenter] + $offset}]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $macro} {
+                    set box [[$load getInst] getBBox]
+                    add_diode $block $diode $net [$box xMax] [$box yMin]
+                }
+            }
+        }
+    }
+}
+detailed_placement
+global_connect
+puts "route: $diodes antenna diodes at the RAMs"
 
 # global route
 # Metal1 carries the rails and most pins, and Metal2 and Metal3 fill up
