@@ -22,11 +22,14 @@ proc microns {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-# utilization: cells and macros over the core
+# utilization: cells and macros over the core, fill cells aside
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst

@@ -78,6 +78,7 @@ step model python3 -m pytest -q model/tests
 step vectors vectors_current
 step bench signoff_only build/signoff/bench lock,design,bench
 step mutants signoff_only build/signoff/mutants mutants
+step coverage signoff_only build/signoff/coverage coverage
 step flow make -s flow-ci flow-ci-test THREADS="$FLOW_THREADS"
 step place make -s place THREADS="$FLOW_THREADS"
 step early signoff_early

@@ -31,3 +31,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis, and the RTL ties scan_out low"
+
+# crossings between apb_clk and dsp_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_reg", "u_apb_regs.acknowledge_reg", "dsp_ready_reg"]
+reason = "four-phase request and acknowledge of the register crossing, and the dsp_clk domain's ready flag, each into a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write_reg", "reg_addr[*]_reg", "reg_wdata[*]_reg"]
+reason = "held in apb_clk from the request's rise until the acknowledge falls, and captured in dsp_clk on the pulse made from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_rdata[*]_reg", "reg_error_reg"]
+reason = "held in dsp_clk from the acknowledge's rise until the next request, and captured in apb_clk when the synchronized acknowledge completes the transfer"
+
+[[crossing]]
+scheme = "other"
+from = ["dsp_rst_n"]
+to = ["u_apb_regs.request_reg"]
+modes = ["func"]
+reason = "the raw dsp_clk reset also clears the apb_clk end of the request, so a transfer cut by that reset ends with PSLVERR. The same reset holds the ready synchronizer's output low for two apb_clk edges after release, so the request's next state equals its reset value while the reset is released"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset is released through a two-flop reset_sync of its own domain; the raw dsp_clk reset also clears the ready and acknowledge synchronizers on the apb_clk side, whose first stages take a foreign signal anyway"
