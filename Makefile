@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ddc_pool.toml
 
-.PHONY: test all vectors tables model-test bench mutants coverage ci early signoff clean
+.PHONY: test all vectors tables model-test bench mutants coverage ci early signoff clean check-reset-x check-reset-x-test
 
 all: place
 
@@ -23,6 +23,13 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+# four-state reset simulation, and the same on a design without one reset
+check-reset-x:
+	scripts/check_reset_x.sh
+
+check-reset-x-test:
+	tests/cases/reset_x/run_bad.sh
 
 include flow/flow.mk
 
