@@ -154,43 +154,53 @@ All registers are 32 bits. Fields not listed read 0 and ignore writes.
    * - Address
      - Name
      - Access
+     - Reset
      - Function
    * - 0x000
      - ``ID``
      - RO
+     - 0x0DDC0104
      - 0x0DDC0104: bits 31:16 are 0x0DDC, bits 11:8 the revision (1), bits
        3:0 the number of MAC units (4)
    * - 0x004
      - ``STATUS``
      - RO
+     - 0
      - Pool state, see below
    * - 0x008
      - ``ERROR``
      - RW1C
+     - 0
      - Sticky errors, a 1 written clears the bit
    * - 0x00C
      - ``ARM``
      - WO
+     - not stored
      - Arm or disarm one position
    * - 0x100 + 16p
      - ``FREQ[p]``
      - RW
+     - 0
      - Shadow bank NCO increment per raw sample
    * - 0x104 + 16p
      - ``PHASE[p]``
      - RW
+     - 0
      - Shadow bank initial NCO phase
    * - 0x108 + 16p
      - ``CONFIG[p]``
      - RW
+     - 0
      - Shadow bank plan, profile, tag and enable; phases once armed
    * - 0x10C + 16p
      - ``LIVE[p]``
      - RO
+     - 0
      - Live bank plan, profile, tag, enable and phases
    * - 0x400 + 4a
      - ``COEF[a]``
      - RW
+     - kept over a ``dsp_clk`` reset, unknown at power-up
      - Coefficient word a (0 to 255), bits 15:0, signed; a = profile*64 +
        phase*6 + tap; reads return bits 31:16 as 0
 
