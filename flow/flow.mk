@@ -28,7 +28,7 @@ define stamp
 endef
 
 .PHONY: kit synth floorplan pdn scan place cts route eco final pictures flow-ci flow-ci-test check-floorplan check-floorplan-test \
-    check-trunks check-trunks-test check-clock-slew check-clock-slew-test signoff FORCE
+    check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test signoff FORCE
 
 timing = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_timing_$(corner).txt)
 
@@ -142,12 +142,40 @@ check-clock-slew: $(FLOW_DIR)/final/$(TOP).odb
 check-clock-slew-test: $(FLOW_DIR)/final/$(TOP).odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/bad_clock_slew.log tests/cases/clock_slew/bad_clock_slew.tcl
 
+# scan shift through every chain of the final database, and the same on a
+# database with one chain broken
+check-scan: $(FLOW_DIR)/final/$(TOP).odb
+	ODB=$< WORK=$(FLOW_DIR)/scan_shift scripts/check_scan_shift.sh
+
+check-scan-test: $(FLOW_DIR)/final/$(TOP).odb
+	ODB=$< WORK=$(FLOW_DIR)/scan_shift_bad tests/cases/scan_shift/run_bad.sh
+
+# four-state reset simulation of the final netlist, and of a copy without
+# the reset of the output aligner's ready count
+$(FLOW_DIR)/final/$(TOP).v: $(FLOW_DIR)/final/$(TOP).odb ;
+
+check-reset-x-netlist: $(FLOW_DIR)/final/$(TOP).v
+	WORK=$(FLOW_DIR)/reset_x NETLIST=$< scripts/check_reset_x.sh
+
+check-reset-x-netlist-test: $(FLOW_DIR)/final/$(TOP).v
+	WORK=$(FLOW_DIR)/reset_x_bad NETLIST=$< tests/cases/reset_x/run_bad_netlist.sh
+
+# floorplan, outline and utilization of the final database
+check-final-floorplan: $(FLOW_DIR)/final/$(TOP).odb
+	ODB=$< $(OPENROAD) -log $(FLOW_DIR)/logs/check_final_floorplan.log scripts/check_floorplan.tcl
+
 # full sign-off: every stage to GDS, the command, then the checks of our own
+# and each of them once on a bad input
+OWN_CHECKS := check-trunks check-clock-slew check-final-floorplan check-scan check-reset-x check-reset-x-netlist
+OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check-reset-x-test check-reset-x-netlist-test
+
 signoff: $(FLOW_DIR)/final/$(TOP).gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || status=1; \
-	$(OPENROAD) -log $(FLOW_DIR)/logs/check_trunks.log scripts/check_trunks.tcl || status=1; \
-	$(check_clock_slew); \
+	for check in $(OWN_CHECKS) $(OWN_CHECK_TESTS); do \
+	    echo "own check: $$check"; \
+	    $(MAKE) -s $$check THREADS=$(THREADS) || { echo "own check: $$check FAILED"; status=1; }; \
+	done; \
 	exit $$status
 
 # continuous integration: through global placement, then the checks that

@@ -1,7 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_checkpoint cts
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,6 +50,10 @@ foreach macro [$block getInsts] {
 detailed_placement
 global_connect
 puts "route: $diodes antenna diodes at the RAMs"
+
+# Parasitics are estimated only once the diodes are in, since cells made
+# after an estimate stopped repair_design with EST-0104.
+estimate_parasitics -placement
 
 # global route
 # Metal1 carries the rails and most pins, and Metal2 and Metal3 fill up

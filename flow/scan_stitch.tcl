@@ -163,6 +163,11 @@ dict for {clock indexes} $plan {
 
 # stitch: scan_in[i] to the first scan input, each output to the next scan
 # input, the last output to scan_out[i] in place of its tie cell
+# The last flop of a chain may have no reset, so its output reaches scan_out
+# through an AND with scan_en. scan_out then stays 0 outside shift, as in the
+# RTL, and is never unknown after reset.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
 set report [open $flow/reports/scan_chains.txt w]
 puts $report "scan chains, written by flow/scan_stitch.tcl\n"
 puts $report "chain  clock    length  head  tail"
@@ -186,7 +191,17 @@ dict for {index members} [lsort -integer -stride 2 $chains] {
     }
     set tail [$block findBTerm "scan_out\[$index\]"]
     $tail disconnect
-    $tail connect $previous
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set output [odb::dbNet_create $block "scan_out_gate_${index}_net"]
+    [$gate findITerm X] connect $output
+    $tail connect $output
+    set pin [$tail getBBox]
+    set core [$block getCoreArea]
+    $gate setLocation [expr {max([$core xMin], min([$core xMax] - [$gate_master getWidth], [$pin xCenter]))}] \
+        [expr {max([$core yMin], min([$core yMax] - [$gate_master getHeight], [$pin yCenter]))}]
+    $gate setPlacementStatus PLACED
     puts $report [format "%5d  %-7s  %6d  %s  %s" $index [lindex [clock_of [lindex $members 0]] 0] \
         [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
 }

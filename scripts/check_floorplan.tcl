@@ -206,7 +206,9 @@ proc scan_sink {net tail} {
             if {($pin eq "SCD" && [string match sg13g2_sdf* $cell]) || ($pin eq "D" && [string match sg13g2_dl* $cell])} {
                 return $inst
             }
-            if {[regexp {^sg13g2_(buf|dlygate)} $cell]} {
+            set gated [expr {[string match sg13g2_and2_* $cell] && [[$inst findITerm B] getNet] eq $::scan_enable
+                && $pin eq "A"}]
+            if {[regexp {^sg13g2_(buf|dlygate)} $cell] || $gated} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
@@ -218,6 +220,7 @@ proc scan_sink {net tail} {
     return ""
 }
 
+set scan_enable [[$block findBTerm scan_en] getNet]
 set visited {}
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {

@@ -108,32 +108,48 @@ module reset_x_tb;
   logic [MAC_UNITS-1:0] history_unknown;
   logic [MAC_UNITS-1:0] coefficient_unknown;
 
+`define GATE_UNKNOWN(cell) $isunknown({cell .GATE, cell .SCE})
+`define MACRO_UNKNOWN(cell) \
+    ($isunknown({cell .A_MEN, cell .A_WEN, cell .A_REN, cell .B_MEN, cell .B_WEN, cell .B_REN}) \
+     || (cell .A_MEN && $isunknown(cell .A_ADDR)) \
+     || (cell .B_MEN && $isunknown(cell .B_ADDR)))
+
+`ifndef NETLIST
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine_pins
-    assign gate_unknown_engine[engine] =
-      $isunknown({dut.g_engine[engine].u_gate.u_clock_gate.GATE, dut.g_engine[engine].u_gate.u_clock_gate.SCE});
+    assign gate_unknown_engine[engine] = `GATE_UNKNOWN(dut.g_engine[engine].u_gate.u_clock_gate);
   end
 
   for (genvar unit = 0; unit < MAC_UNITS; unit++) begin : g_unit_pins
-    wire a_men = dut.g_mac[unit].u_mac.u_history.u_macro.A_MEN;
-    wire b_men = dut.g_mac[unit].u_mac.u_history.u_macro.B_MEN;
-    wire coef_a_men = dut.g_mac[unit].u_mac.u_coefficient.u_macro.A_MEN;
-    wire coef_b_men = dut.g_mac[unit].u_mac.u_coefficient.u_macro.B_MEN;
-
-    assign gate_unknown_unit[unit] =
-      $isunknown({dut.g_mac[unit].u_gate.u_clock_gate.GATE, dut.g_mac[unit].u_gate.u_clock_gate.SCE});
-
-    assign history_unknown[unit] =
-      $isunknown({a_men, dut.g_mac[unit].u_mac.u_history.u_macro.A_WEN, dut.g_mac[unit].u_mac.u_history.u_macro.A_REN,
-                  b_men, dut.g_mac[unit].u_mac.u_history.u_macro.B_WEN, dut.g_mac[unit].u_mac.u_history.u_macro.B_REN})
-      || (a_men && $isunknown(dut.g_mac[unit].u_mac.u_history.u_macro.A_ADDR))
-      || (b_men && $isunknown(dut.g_mac[unit].u_mac.u_history.u_macro.B_ADDR));
-
-    assign coefficient_unknown[unit] =
-      $isunknown({coef_a_men, dut.g_mac[unit].u_mac.u_coefficient.u_macro.A_WEN, dut.g_mac[unit].u_mac.u_coefficient.u_macro.A_REN,
-                  coef_b_men, dut.g_mac[unit].u_mac.u_coefficient.u_macro.B_WEN, dut.g_mac[unit].u_mac.u_coefficient.u_macro.B_REN})
-      || (coef_a_men && $isunknown(dut.g_mac[unit].u_mac.u_coefficient.u_macro.A_ADDR))
-      || (coef_b_men && $isunknown(dut.g_mac[unit].u_mac.u_coefficient.u_macro.B_ADDR));
+    assign gate_unknown_unit[unit] = `GATE_UNKNOWN(dut.g_mac[unit].u_gate.u_clock_gate);
+    assign history_unknown[unit] = `MACRO_UNKNOWN(dut.g_mac[unit].u_mac.u_history.u_macro);
+    assign coefficient_unknown[unit] = `MACRO_UNKNOWN(dut.g_mac[unit].u_mac.u_coefficient.u_macro);
   end
+`else
+  // The netlist is flat and its instance names are escaped, so a generate
+  // index cannot reach them and each unit is listed.
+  initial
+    if (ENGINES != 2 || MAC_UNITS != 4)
+      fail($sformatf("the netlist pin list is for 2 engines and 4 units, not %0d and %0d", ENGINES, MAC_UNITS));
+
+  assign gate_unknown_engine[0] = `GATE_UNKNOWN(dut.\g_engine[0].u_gate.u_clock_gate );
+  assign gate_unknown_engine[1] = `GATE_UNKNOWN(dut.\g_engine[1].u_gate.u_clock_gate );
+
+  assign gate_unknown_unit[0] = `GATE_UNKNOWN(dut.\g_mac[0].u_gate.u_clock_gate );
+  assign history_unknown[0] = `MACRO_UNKNOWN(dut.\g_mac[0].u_mac.u_history.u_macro );
+  assign coefficient_unknown[0] = `MACRO_UNKNOWN(dut.\g_mac[0].u_mac.u_coefficient.u_macro );
+
+  assign gate_unknown_unit[1] = `GATE_UNKNOWN(dut.\g_mac[1].u_gate.u_clock_gate );
+  assign history_unknown[1] = `MACRO_UNKNOWN(dut.\g_mac[1].u_mac.u_history.u_macro );
+  assign coefficient_unknown[1] = `MACRO_UNKNOWN(dut.\g_mac[1].u_mac.u_coefficient.u_macro );
+
+  assign gate_unknown_unit[2] = `GATE_UNKNOWN(dut.\g_mac[2].u_gate.u_clock_gate );
+  assign history_unknown[2] = `MACRO_UNKNOWN(dut.\g_mac[2].u_mac.u_history.u_macro );
+  assign coefficient_unknown[2] = `MACRO_UNKNOWN(dut.\g_mac[2].u_mac.u_coefficient.u_macro );
+
+  assign gate_unknown_unit[3] = `GATE_UNKNOWN(dut.\g_mac[3].u_gate.u_clock_gate );
+  assign history_unknown[3] = `MACRO_UNKNOWN(dut.\g_mac[3].u_mac.u_history.u_macro );
+  assign coefficient_unknown[3] = `MACRO_UNKNOWN(dut.\g_mac[3].u_mac.u_coefficient.u_macro );
+`endif
 
   localparam int WATCHED = 8 + ENGINES + 3 * MAC_UNITS;
 
