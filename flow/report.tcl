@@ -19,8 +19,13 @@ set ::clock_tree_built 1
 read_sdc $flow/$stage/$top.sdc
 
 # the next stage reads the routed parasitics of each corner
+# Sign-off times the slow corner at maximum RC and the fast one at minimum
+# RC, about 11% from the nominal extraction, so the routed parasitics are
+# scaled alike before the ECO stage repairs on them.
 if {$stage in {route eco final}} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    set factor [dict get {slow 1.11 fast 0.89} $corner]
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     write_spef $flow/$stage/$top.$corner.spef
 } else {
     estimate_parasitics -placement

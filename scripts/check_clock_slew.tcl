@@ -20,6 +20,8 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set factor [dict get {slow 1.11 fast 0.89} $corner]
+adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
 
 # every pin in the clock network: buffer and gate pins, register and macro
 # clock pins, and the clock ports
