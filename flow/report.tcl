@@ -27,6 +27,7 @@ if {$stage in {route eco final}} {
     set factor [dict get {slow 1.11 fast 0.89} $corner]
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     write_spef $flow/$stage/$top.$corner.spef
+    read_spef $flow/$stage/$top.$corner.spef
 } else {
     estimate_parasitics -placement
 }

@@ -22,6 +22,9 @@ read_sdc constraints/$mode.sdc
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set factor [dict get {slow 1.11 fast 0.89} $corner]
 adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+set spef [file join [file dirname $database] clock_slew_${mode}_$corner.spef]
+write_spef $spef
+read_spef $spef
 
 # every pin in the clock network: buffer and gate pins, register and macro
 # clock pins, and the clock ports
