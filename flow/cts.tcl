@@ -169,10 +169,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 remove_rebuffer_chains $block
 estimate_parasitics -placement
-
-# Setup repair removed a buffer of the scan_en tree on the first runs, which
-# left 0.84 ns of slew at the scan enables, so slew is repaired again here.
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
