@@ -25,14 +25,16 @@ foreach inst [$block getInsts] {
 
 # tree
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at
-# most 8 sinks.
+# most 8 sinks. Buffers every 200 um rather than 100 um cut the insertion
+# delay from 2.69 to 2.27 ns, and with it the aging and OCV spread between
+# distant registers that hold repair has to cover.
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 \
+    -distance_between_buffers 200 \
     -balance_levels \
     -apply_ndr none \
     -repair_clock_nets
@@ -169,7 +171,16 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 remove_rebuffer_chains $block
 estimate_parasitics -placement
+
+# Hold repair puts delay cells on nets that also carry setup paths (the
+# shadow NCO adders lost up to 0.45 ns), so setup is repaired again after it
+# with the hold cells kept, and a last small hold pass follows.
 repair_timing -hold -hold_margin 0.05
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+remove_rebuffer_chains $block
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.02
 detailed_placement
 check_placement -verbose
 global_connect
