@@ -171,7 +171,7 @@ OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check
 
 signoff: $(FLOW_DIR)/final/$(TOP).gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS) $(OWN_CHECK_TESTS); do \
 	    echo "own check: $$check"; \
 	    $(MAKE) -s $$check THREADS=$(THREADS) || { echo "own check: $$check FAILED"; status=1; }; \

@@ -47,6 +47,59 @@ foreach macro [$block getInsts] {
         }
     }
 }
+
+# clock pins far out on tree nets
+# The tree builder can hang a register on a net that also drives buffers,
+# far from the driver (cic_i[28]_reg, 300 um away, had 351 ps of clock slew at
+# the typical corner against 150 ps). Each such pin gets a buffer beside it.
+set far [expr {100 * $dbu}]
+set clock_buffer 0
+set clock_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+    }
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {!$buffers} {
+        continue
+    }
+    set source [[$driver getInst] getBBox]
+    set source_x [expr {([$source xMin] + [$source xMax]) / 2}]
+    set source_y [expr {([$source yMin] + [$source yMax]) / 2}]
+    foreach sink $sinks {
+        set box [[$sink getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $source_x) + abs($y - $source_y) <= $far} {
+            continue
+        }
+        set name "clock_pin_buffer_$clock_buffer"
+        set buffer [odb::dbInst_create $block $clock_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $sink disconnect
+        $sink connect $output
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr clock_buffer
+    }
+}
+puts "route: $clock_buffer clock pins far from their tree buffer get a buffer"
+
 detailed_placement
 global_connect
 puts "route: $diodes antenna diodes at the RAMs"
