@@ -64,6 +64,11 @@ foreach {kind port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     puts "place: [llength $loads] loads of $kind on $count cells"
 }
 
+# port buffers
+# Every port that switches meets one buffer before any logic, so its load and
+# drive are those of a known cell.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # electrical repair and legal placement
 # Legalizing stretched a few write-bus nets to the history RAMs past the slew
 # limit (0.62 ns at the far RAM pins), so repair runs again on the legal
