@@ -34,7 +34,7 @@ foreach pin [get_pins -hierarchical *] {
     if {[sta::is_clock $pin]} {
         lappend pins $pin
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
+        if {$net ne "" && $net ne "NULL"} {
             dict set nets [get_full_name $net] 1
         }
     }

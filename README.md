@@ -48,19 +48,31 @@ state and shared-position selects are larger than planned.
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
-Yosys with `read_slang`, OpenROAD, Verilator 5, KLayout, Python 3.11 with
-numpy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS
-from `signoff` is signed off.
+Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout,
+Python 3.11 with numpy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+Only SIGNOFF PASS from `signoff` is signed off.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command, run by CI: `make test` |
-| `make test` | lock, NCO table and vectors up to date, model tests, `signoff --only lock,design,bench`, mutants, the flow through placement with its checks, `signoff --early` on the placed database, the floorplan and scan check |
+| `make test` | lock, NCO table and vectors up to date, model tests, `signoff --only lock,design,bench`, mutants, coverage, the four-state reset simulation and its bad case, the flow through placement with its checks, `signoff --early` on the placed database, the floorplan and scan check |
 | `make vectors` | expected outputs of every scenario from the reference model |
 | `make tables` | the scheduling tables in doc/scheduling_tables.rst |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement, stitching |
+| `make final` | clock tree, routing, ECO, fill and GDS (`build/flow/final/`) |
+| `make signoff` | every stage to GDS, `signoff run` on the result, then the project's own checks and each of them on a bad input |
+
+The project's own checks cover what `signoff` does not measure:
+
+| Check | Make target | Bad input |
+|---|---|---|
+| scan shift through all eight chains on the final netlist | `check-scan` | `check-scan-test` (a chain cut, a flop held in reset) |
+| four-state reset simulation of the RTL and of the final netlist, no control output unknown | `check-reset-x`, `check-reset-x-netlist` | `check-reset-x-test`, `check-reset-x-netlist-test` |
+| clock slew at every tree pin, 0.3 ns, each corner and mode | `check-clock-slew` | `check-clock-slew-test` |
+| clock trunks on Metal4 and Metal5 at double width | `check-trunks` | `check-trunks-test` |
+| floorplan, outline, utilization, pins, chains | `check-floorplan`, `check-final-floorplan` | `check-floorplan-test` |
 
 `build/` holds every result. It can be a link to a folder outside the
 checkout; `make` rebuilds every stage from committed files, and a stage runs
@@ -76,7 +88,7 @@ again only when the content of its inputs changes.
 | model/ | bit-exact reference model, its tests, vector and table generators |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | kit copy, synthesis and OpenROAD stages, make rules |
-| scripts/ | test driver and the floorplan and scan check |
+| scripts/ | test driver and the project's own checks |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | table of runs and a record of each run that decided something |
 
