@@ -188,6 +188,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# a net that the scan_en port drives, through buffers
+proc from_scan_enable {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 # the next scan cell after a net, through the buffers that repair put in
 proc scan_sink {net tail} {
     set queue [list $net]
@@ -206,8 +223,8 @@ proc scan_sink {net tail} {
             if {($pin eq "SCD" && [string match sg13g2_sdf* $cell]) || ($pin eq "D" && [string match sg13g2_dl* $cell])} {
                 return $inst
             }
-            set gated [expr {[string match sg13g2_and2_* $cell] && [[$inst findITerm B] getNet] eq $::scan_enable
-                && $pin eq "A"}]
+            set gated [expr {[string match sg13g2_and2_* $cell] && $pin eq "A"
+                && [from_scan_enable [[$inst findITerm B] getNet]]}]
             if {[regexp {^sg13g2_(buf|dlygate)} $cell] || $gated} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -220,7 +237,6 @@ proc scan_sink {net tail} {
     return ""
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
 set visited {}
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {

@@ -2,7 +2,6 @@ set database $::env(ODB)
 set work $::env(WORK)
 read_db $database
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Verilog has one namespace for nets and instances, so an instance that shares
 # its name with a net is renamed, in this session only, before writing
@@ -50,6 +49,23 @@ proc clock_of {iterm} {
     return [list none $edge]
 }
 
+# a net that the scan_en port drives, through buffers
+proc from_scan_enable {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 # scan inputs, lockup latches and scan outputs reached from a net through
 # buffers, delay cells, inverters and the AND with scan_en at each chain's
 # end; functional loads are passed over
@@ -82,7 +98,7 @@ proc scan_loads {start inverted} {
                 lappend found [list latch $inst $inverted]
             } elseif {[regexp {^sg13g2_(buf|dlygate\w+|inv)_\d+$} $cell -> kind]
                 || ([regexp {^sg13g2_(and)2_\d+$} $cell -> kind] && $pin eq "A"
-                    && [[$inst findITerm B] getNet] eq $::scan_enable)} {
+                    && [from_scan_enable [[$inst findITerm B] getNet]])} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]]
