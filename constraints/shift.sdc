@@ -75,11 +75,14 @@ set_input_delay {*}$apb -add_delay -max [expr {0.2 * $apb_period}] [get_ports sc
 set_input_delay {*}$apb -add_delay -min 0.0 [get_ports scan_en]
 
 # scan_en has one budget in each domain, from that domain's mean clock
-# arrival, and each budget applies to its own domain's registers and scan
-# outputs only. Timed against the other domain's tree, whose insertion delay
-# differs by about 1.8 ns, it would ask for hold that no tester edge gives.
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks dsp_clk]
-set_false_path -from [get_clocks dsp_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+# arrival, and each budget holds for its own domain's registers and scan
+# outputs. Timed against the other domain's tree, whose insertion delay
+# differs by about 1.8 ns, it would ask for hold that no tester edge gives,
+# so those paths keep only a bound of one shift period.
+set_max_delay -ignore_clock_latency $dsp_period -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks dsp_clk]
+set_false_path -hold -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks dsp_clk]
+set_max_delay -ignore_clock_latency $dsp_period -from [get_clocks dsp_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks dsp_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
 
 # crossings between apb_clk and dsp_clk
 # The only paths between the domains are request and acknowledge handshakes,
