@@ -51,9 +51,15 @@ remove_fillers
 set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+# The flow times the slow and fast corners only, and scales the extraction
+# like sign-off, so the margins cover the typical corner's hold and what the
+# scaling misses.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 remove_rebuffer_chains $block
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+remove_rebuffer_chains $block
+repair_timing -hold -hold_margin 0.06
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 remove_rebuffer_chains $block
 repair_timing -hold -hold_margin 0.03
 detailed_placement
