@@ -68,6 +68,26 @@ cell area without macros (macros add 615,149 um2).
      - 0 router markers, then a crash
      - not measured
      - below
+   * - clock tree trials
+     - 5647f76, then 0342ba6
+     - clock tree and repair
+     - -1.26, then -0.06
+     - -24.91, then -0.06
+     - +0.04 slow, -0.01 fast; then +0.06 slow, +0.05 fast
+     - not run
+     - not run
+     - not measured
+     - clock_tree_hold.rst
+   * - routed test
+     - 5647f76
+     - detailed route and fill, no ECO
+     - -1.47 (routed)
+     - -47.26 (routed)
+     - -0.18 slow, -0.14 fast (routed)
+     - 0
+     - 0 router markers, kit DRC clean
+     - 852,986
+     - routed_test.rst
 
 First clock tree
 ----------------
