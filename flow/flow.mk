@@ -108,9 +108,9 @@ $(foreach corner,$(CORNERS),$(eval $(call report,$(corner))))
 KIT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
 
 $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).odb $(FLOW)/stream.py
-	klayout -zz -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd gds_file=$@.partial -rd top=$(TOP) \
+	klayout -zz -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd gds_file=$(@D)/partial_$(@F) -rd top=$(TOP) \
 	    -rd kit_lef="$(KIT_LEFS)" -rd pdk_root=$(PDK_ROOT) -r $(FLOW)/stream.py
-	mv -f $@.partial $@
+	mv -f $(@D)/partial_$(@F) $@
 
 # pictures of the placed and routed block
 pictures: runs/placed.png runs/routed.png
