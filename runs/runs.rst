@@ -88,6 +88,16 @@ cell area without macros (macros add 615,149 um2).
      - 0 router markers, kit DRC clean
      - 852,986
      - routed_test.rst
+   * - full run
+     - 4b23123
+     - GDS and sign-off
+     - +0.064 (sign-off)
+     - 0.00 (sign-off)
+     - -0.128 slow, -0.176 fast (sign-off)
+     - 0
+     - 128 markers and 64 opens, all on clock nets
+     - 849,038
+     - first_signoff.rst
 
 First clock tree
 ----------------
@@ -132,7 +142,8 @@ had already crashed the parasitic estimate (MakeWireParasitics::layerRC),
 which route.tcl and eco.tcl now avoid by taking the rule off the trunk nets
 while timing is estimated. The fix is to give the rule entries for Metal1 to
 Metal3 at the default width and spacing in flow/platform.py, or to build the
-rule in cts.tcl. Neither is tested yet. No routed database, GDS or sign-off
+rule in cts.tcl. The first was taken (6402fe1), and the next routing ran to
+the end without the crash (routed_test.rst). No routed database, GDS or sign-off
 run exists, and check_trunks.tcl has so far run only on the clock tree
 database, where it failed as it must (382 trunk nets not yet routed).
 

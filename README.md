@@ -9,33 +9,43 @@ registers on `apb_clk` at 50 MHz. Carriers are added and dropped at a frame
 strobe without disturbing the others, and every output leaves exactly 28
 clocks after its newest input sample.
 
-![placed block](runs/placed.png)
+![routed block](runs/routed.png)
 
-The block is **not signed off**. The design is placed on its floorplan and
-has a clock tree; routing, GDS and the first full sign-off run are still to
-come.
+The block is **not signed off**. One `make signoff` from a clean clone (flow
+of 4b23123, runs/first_signoff.rst) produced a routed GDS and a report for
+both modes and every check: SIGNOFF FAIL, with 22 checks passed and routing,
+DRC, LVS, parasitics, hold slack and electrical rules failing. Every routing,
+DRC, LVS and parasitic failure is on 64 clock tree nets that the ECO stage
+routed again and left open; the route stage's database is clean. Each miss
+stands in signoff/pending with its figure. The RTL is frozen at 2c6fc7e
+(runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Figures come from the commit and run named in each row. "Open" means not
-yet met or not yet measured.
+Figures come from the commit and run named in each row. "Full run" is the
+sign-off run of runs/first_signoff.rst, flow of 4b23123. "Open" means not
+yet met.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function, bit-exact to the reference model | every output | 12 bench runs, every output checked | `make bench`, 012390a | closed at RTL |
-| Latency | at most 28 clocks, same for every carrier | 28 on every output | `make bench`, 012390a | closed at RTL |
-| Aggregate throughput | at least 46.08 Msps | 46.08 Msps (20 + 10 MHz at full load) | bench run workload, 012390a | closed at RTL |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | `make coverage`, 012390a | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (3 proved equal), 17 of 20 in control | `make mutants`, see the commit adding the engine_drop and overload runs | closed |
-| Size | about 34,000 instances | 42,669 logic cells, 2,212 buffers, 334 shared tie cells | runs/synthesis_count.rst, 012390a | recorded, see below |
-| Setup at the slow corner, aging and OCV | slack not negative at 7.234 ns | placed, ideal clocks: -0.30 ns WNS, -6.27 ns TNS (012390a); after the clock tree: -0.16 ns, -0.70 ns (800d84c) | runs/ | open |
-| Hold at the slow and fast corners | slack not negative | -0.02 ns slow, +0.02 ns fast after the clock tree; every macro input met | runs/runs.rst, first clock tree, 800d84c | open |
-| Outline | 3:2 at 53% | die 2046.72 x 1364.58 um (1.4999), 50.8% placed | check-floorplan, 012390a | floorplan closed, freeze open |
-| Max transition, fanout | 0.6 ns data, 0.3 ns clock, 16 | none after placement; up to 0.84 ns on the scan enable tree after the clock tree | place 012390a, cts 800d84c | open |
-| Scan | 8 chains, 7 dsp_clk and 1 apb_clk | 7 chains of 712 to 714 and one of 84 flip-flops | check-floorplan, 012390a | stitched, shift simulation open |
-| Clock trunks | Metal4 and Metal5 at double width | rule in the kit copy, tree not built | | open |
-| Static IR drop | 3% per rail | not yet measured | | open |
-| DRC, LVS, antennas | no violation | not yet run | | open |
+| Function, bit-exact to the reference model | every output | 12 bench runs pass on RTL, synthesized and final netlists | full run, 4b23123 | closed |
+| Latency | at most 28 clocks, same for every carrier | 28 on every output | full run | closed |
+| Aggregate throughput | at least 46.08 Msps | 46.08 Msps (20 + 10 MHz at full load) | full run | closed |
+| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | full run; CI from the freeze on | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 85% in control | full run | closed |
+| Size | about 34,000 instances | 42,669 logic cells, 44,883 synthesized cells | runs/synthesis_count.rst, full run | recorded, see below |
+| Setup, slow corner with aging and OCV | slack not negative at 7.234 ns | +0.064 ns (func), +27.4 ns (shift) | full run | met, read with 64 clock nets open |
+| Hold, slow, typical and fast | slack not negative | -0.128 ns slow, -0.168 ns typical, -0.176 ns fast | full run | open |
+| Outline | 3:2 at 53% | die 2046.72 x 1364.58 um (1.4999), 53.8% final | full run, check-final-floorplan | closed |
+| Max transition, capacitance, fanout | 0.6 ns data, 0.3 ns clock, 16 (Liberty's 8 on IHP) | 25 slew, 2 capacitance, 1 fanout violations at the slow corner; 12 clock pins over 0.3 ns at the slow corner | full run, check-clock-slew | open |
+| Clock slew at the typical corner | 150 ps (sign-off) | 63 ps worst | full run | closed |
+| Scan | 8 chains, 7 dsp_clk and 1 apb_clk | all 8 chains, lengths 712 to 714 and 84, pattern shifted through with no mismatch on the final netlist | full run, check-scan | closed |
+| Control outputs known after reset | no unknown | none unknown in three reset orders, on the RTL and on the final netlist | full run, check-reset-x, check-reset-x-netlist | closed |
+| Clock trunks | Metal4 and Metal5 at double width | 207 trunk nets narrower after the ECO, 18 without the rule, 176 with Metal3 jogs over 5 um | full run, check-trunks | open |
+| Crossings | every crossing listed | 120 crossings, all listed and passing | full run | closed |
+| Static IR drop | 3% per rail | 0.40% (4.8 mV) at 59.7 mW | full run | closed |
+| Routing, DRC, LVS | no violation | 64 opens and 128 markers, all on clock nets routed again by the ECO | full run | open |
+| Antennas | no violation | none (check_antennas), 497 diodes at the RAM pins | full run | closed by sign-off; stricter deck not run |
 
 The logic cell count sets `MAC_UNITS`. Each MAC unit adds about 2,325 logic
 cells, so U = 3 would come nearest 34,000 (about 40,300), but three units give
@@ -94,12 +104,23 @@ again only when the content of its inputs changes.
 
 ## Open items
 
-- Routing, fill, GDS, ECO and a full `signoff run` in both modes. The stages and `make signoff` are written. Detailed routing reached zero markers but crashed while writing the routes, because the clock trunk rule lacks entries for Metal1 to Metal3 (runs/runs.rst, first routing).
-- Crossing entries for signoff (synchronizers, held data, the raw dsp_clk reset clearing the APB end).
-- Gate-level simulation, scan shift simulation through every chain, four-state
-  simulation of the control outputs after reset, clock slew at every tree pin
-  and the trunk layer check.
+- The ECO stage breaks 64 clock tree nets when it routes changed nets again
+  (opens, minimum-area markers, narrow trunks). Keeping the trunk rule on and
+  holding the tree in place did not change the result. Until it is found, the
+  route stage's database is the clean routed one, with setup at -0.53 ns and
+  hold at -0.14 ns before repair.
+- Hold misses up to 0.18 ns where the MAC units' gated trees arrive late
+  against the free-running tree; the ECO repairs hold with both corners in one
+  session, which read these paths differently from sign-off.
+- The clock pin buffers of the route stage leave 18 trunk nets without the
+  trunk rule, and the router runs trunk nets on Metal3 for more than 5 um at
+  176 nets.
+- Clock slew up to 0.38 ns at the slow corner on engine 1's leaf buffers;
+  slew of up to 1.10 ns on the MAC clock gate enable net and at RAM address
+  pins; 79.7 fF on a history RAM output; apb_clk's root buffer drives 16.
 - The locked limits give the planned size as 68,000 cells, twice the
   requirements' estimate of about 34,000. The project holds the count to the
   requirements' figure in its own records above, and the size check of the
   locked file is listed as a project item in signoff/pending.
+- Hand-off views (abstract LEF, timing models at both corners, pin order) are
+  not built yet.
