@@ -71,8 +71,14 @@ stage, which destroyed the wires of 791 nets whose pins had moved and routed
 them again. The trunk check shows the same: 207 trunk nets are narrower
 than double width on the final database. A trial ECO on the same routed
 database that kept the trunk rule on throughout and held the tree's cells
-in place gave exactly the same 64 opens, so the cause is elsewhere in the
-ECO's incremental routing of the tree and is not found yet.
+in place gave exactly the same 64 opens. The nets were not among those the
+ECO changed: clknet_0_dsp_clk_regs has the same three pins at the same
+places in both databases, yet its wire went from 26 to 34 shapes. The
+detailed router, run again on the whole routed block, rips up and reroutes
+neighbouring nets, the trunks included, and leaves these rerouted trunk
+nets open. The next step is to keep the routed tree out of the ECO's reach
+(held as special nets while the changed nets are routed, then spliced
+back), or to repair timing before the route stage's detailed routing.
 
 The worst hold path is a clock skew between the free-running tree and a MAC
 unit's gated tree, which the ECO's hold repair, reading both corners in one

@@ -104,8 +104,9 @@ again only when the content of its inputs changes.
 
 ## Open items
 
-- The ECO stage breaks 64 clock tree nets when it routes changed nets again
-  (opens, minimum-area markers, narrow trunks). Keeping the trunk rule on and
+- The ECO stage breaks 64 clock tree nets: its detailed route rips up and
+  reroutes trunk nets whose pins did not change, and leaves them open, with
+  minimum-area markers and narrow trunks. Keeping the trunk rule on and
   holding the tree in place did not change the result. Until it is found, the
   route stage's database is the clean routed one, with setup at -0.53 ns and
   hold at -0.14 ns before repair.
