@@ -9,6 +9,19 @@ are reached over APB3 on ``apb_clk`` at 50 MHz, which is asynchronous to
 ``dsp_clk``. Ports and registers are listed in the interface document. The
 parameter ``MAC_UNITS`` (U) is 4.
 
+Planned size
+------------
+
+The requirements estimate about 34,000 instances. Synthesis at U = 4 gives
+42,669 logic cells and 44,883 synthesized cells, 25% above the estimate. Most
+of the excess is in the mixers (13,232 cells) and the CICs (11,701), whose state
+and shared-position selects are larger than planned. Each MAC unit adds about
+2,325 logic cells, so U = 3 would come nearest the estimate (about 40,300), but
+its capacity of 9 weight units (34.56 Msps) cannot carry one 20 MHz and one
+10 MHz carrier. U = 4 is the smallest count that meets the required 46.08 Msps.
+The specification's cell limit of 68,000 is a ceiling on synthesis, not the
+planned size.
+
 Data flow
 ---------
 

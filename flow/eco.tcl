@@ -15,8 +15,12 @@ set slews [sta::max_slew_violation_count]
 puts [format "eco: routed setup %.3f ns, hold %.3f ns, %d slew violations" $setup $hold $slews]
 if {$setup >= 0 && $hold >= 0 && $slews == 0} {
     puts "eco: nothing to repair"
-    save_checkpoint eco
-    write_def $flow/eco/$top.def
+    remove_fillers
+    file mkdir $flow/eco_repair
+    close [open $flow/eco_repair/changed_nets.txt w]
+    close [open $flow/eco_repair/touched_cells.txt w]
+    write_def $flow/eco_repair/$top.def
+    save_checkpoint eco_repair
     exit
 }
 
@@ -29,13 +33,20 @@ proc connections {block} {
         }
         set pins {}
         foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
         }
         dict set found [$net getName] [lsort $pins]
     }
     return $found
 }
 set before [connections $block]
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] "[$inst getLocation] [$inst getOrient]"
+}
 
 # repair, with the trunk rule off the nets while parasitics are estimated,
 # as in the route stage
@@ -62,41 +73,60 @@ repair_timing -hold -hold_margin 0.06
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 remove_rebuffer_chains $block
 repair_timing -hold -hold_margin 0.03
-detailed_placement
-global_connect
 
-# Nets whose pins changed or moved lose their wires, so that the detailed
-# router rebuilds them from the new guides.
-set changed 0
+# Only new and resized cells are legalised, so that the wiring of every
+# other cell stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus FIRM
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+global_route -end_incremental
+foreach net $trunks {
+    $net setNonDefaultRule $rule
+}
+
+# Nets whose pins changed or moved lose their wires. The next stage routes
+# them with every other net held as it is.
+set changed {}
 dict for {name pins} [connections $block] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        incr changed
+        lappend changed $name
     }
 }
-puts "eco: $changed nets to route again"
-global_route -end_incremental
-foreach net $trunks {
-    $net setNonDefaultRule $rule
+puts "eco: [llength $changed] nets to route again"
+file mkdir $flow/eco_repair
+set stream [open $flow/eco_repair/changed_nets.txt.partial w]
+puts $stream [join $changed \n]
+close $stream
+
+# new, resized and moved cells, whose pins may now lie under held wires
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+        || [dict get $places $name] ne "[$inst getLocation] [$inst getOrient]"} {
+        lappend touched $name
+    }
 }
+puts "eco: [llength $touched] cells new, resized or moved"
+set stream [open $flow/eco_repair/touched_cells.txt w]
+puts $stream [join $touched \n]
+close $stream
 
-set_thread_count 8
-set arguments [list \
-    -droute_end_iter 64 -output_drc $flow/reports/eco_drc.rpt -verbose 1]
-detailed_route {*}$arguments
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp
-    global_connect
-    detailed_route {*}$arguments
-}
-check_antennas -report_file $flow/reports/eco_antennas.txt
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-save_checkpoint eco
-write_def $flow/eco/$top.def
+write_def $flow/eco_repair/$top.def
+file rename -force $flow/eco_repair/changed_nets.txt.partial $flow/eco_repair/changed_nets.txt
+save_checkpoint eco_repair

@@ -28,7 +28,7 @@ define stamp
 endef
 
 .PHONY: kit synth floorplan pdn scan place cts route eco final pictures flow-ci flow-ci-test check-floorplan check-floorplan-test \
-    check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test signoff FORCE
+    check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test check-eco-held-test signoff FORCE
 
 timing = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_timing_$(corner).txt)
 
@@ -88,7 +88,30 @@ $(eval $(call stage,scan_stitch,scan_stitch.tcl,$(call checkpoint,global_place))
 $(eval $(call stage,place,place.tcl,$(call checkpoint,scan_stitch)))
 $(eval $(call stage,cts,cts.tcl,$(call checkpoint,place) $(FLOW)/repair.tcl))
 $(eval $(call stage,route,route.tcl,$(call checkpoint,cts)))
-$(eval $(call stage,eco,eco.tcl,$(call checkpoint,route) $(FLOW_DIR)/route/$(TOP).slow.spef $(FLOW_DIR)/route/$(TOP).fast.spef $(FLOW)/repair.tcl))
+$(eval $(call stage,eco_repair,eco.tcl,$(call checkpoint,route) $(FLOW_DIR)/route/$(TOP).slow.spef $(FLOW_DIR)/route/$(TOP).fast.spef $(FLOW)/repair.tcl))
+
+# The ECO's changed nets are routed in a session of their own, with every
+# other net held, and spliced back; the held nets are then compared with the
+# repaired layout.
+ECO_LISTS := $(FLOW_DIR)/eco_repair/changed_nets.txt $(FLOW_DIR)/eco_repair/touched_cells.txt
+$(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LISTS): $(FLOW_DIR)/eco_repair/$(TOP).odb ;
+
+$(FLOW_DIR)/eco_route/inputs.stamp: $(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LISTS) $(KIT_DIR)/kit.done FORCE
+	$(call stamp,$(FLOW)/eco_route.tcl $(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LISTS) $(KIT_DIR)/kit.stamp)
+
+$(FLOW_DIR)/eco_route/$(TOP).def: $(FLOW_DIR)/eco_route/inputs.stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	$(OPENROAD) -log $(FLOW_DIR)/logs/eco_route.log $(FLOW)/eco_route.tcl
+
+$(FLOW_DIR)/eco/inputs.stamp: $(FLOW_DIR)/eco_route/$(TOP).def $(call checkpoint,eco_repair) FORCE
+	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/eco_merge.tcl $(FLOW)/eco_splice.py $(FLOW_DIR)/eco_route/$(TOP).def $(FLOW_DIR)/eco_repair/$(TOP).def $(FLOW_DIR)/eco_repair/$(TOP).sdc $(KIT_DIR)/kit.stamp)
+
+$(FLOW_DIR)/eco/$(TOP).odb: $(FLOW_DIR)/eco/inputs.stamp
+	@mkdir -p $(FLOW_DIR)/eco
+	$(PYTHON) $(FLOW)/eco_splice.py $(FLOW_DIR)/eco_repair/$(TOP).def $(FLOW_DIR)/eco_route/$(TOP).def $(FLOW_DIR)/eco/$(TOP).spliced.def
+	$(OPENROAD) -log $(FLOW_DIR)/logs/eco.log $(FLOW)/eco_merge.tcl
+	set -o pipefail; $(PYTHON) $(FLOW)/eco_splice.py --compare $(FLOW_DIR)/eco_repair/$(TOP).def $(FLOW_DIR)/eco/$(TOP).def \
+	    $(FLOW_DIR)/eco_route/$(TOP).def | tee $(FLOW_DIR)/reports/eco_held_nets.txt || { rm -f $@; exit 1; }
 $(eval $(call stage,final,final.tcl,$(call checkpoint,eco)))
 
 # the constraints travel with each database
@@ -111,6 +134,10 @@ $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).odb $(FLOW)/stream.py
 	klayout -zz -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd gds_file=$(@D)/partial_$(@F) -rd top=$(TOP) \
 	    -rd kit_lef="$(KIT_LEFS)" -rd pdk_root=$(PDK_ROOT) -r $(FLOW)/stream.py
 	mv -f $(@D)/partial_$(@F) $@
+
+# the held-net comparison once on a final DEF with a moved trunk
+check-eco-held-test: $(FLOW_DIR)/eco/$(TOP).odb
+	tests/cases/eco/bad_held.sh $(FLOW_DIR) $(TOP)
 
 # pictures of the placed and routed block
 pictures: runs/placed.png runs/routed.png
@@ -167,7 +194,7 @@ check-final-floorplan: $(FLOW_DIR)/final/$(TOP).odb
 # full sign-off: every stage to GDS, the command, then the checks of our own
 # and each of them once on a bad input
 OWN_CHECKS := check-trunks check-clock-slew check-final-floorplan check-scan check-reset-x check-reset-x-netlist
-OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check-reset-x-test check-reset-x-netlist-test
+OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check-reset-x-test check-reset-x-netlist-test check-eco-held-test
 
 signoff: $(FLOW_DIR)/final/$(TOP).gds
 	@status=0; \

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 68000                  # twice the planned 34,000 instances
+cells = 68000                  # ceiling, twice the estimate of 34,000 instances
 
 [limits]
 ir_drop_pct = 3.0
@@ -62,3 +62,9 @@ min = 46.08
 [[goal]]
 figure = "bench_max_latency_clocks"
 max = 28
+
+# outline at 53% utilization, 3:2 (die 2046.72 x 1364.58 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+min = 2765000
+max = 2821000

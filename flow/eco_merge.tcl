@@ -1,0 +1,23 @@
+source [file dirname [info script]]/setup.tcl
+
+# the repaired layout with the ECO's routes spliced in
+foreach lef {sg13g2_tech sg13g2_stdcell RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    read_lef $kit/lef/$lef.lef
+}
+read_def $flow/eco/$top.spliced.def
+design_settings
+set ::sdc $flow/eco_repair/$top.sdc
+read_sdc $::sdc
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+save_checkpoint eco
+write_def $flow/eco/$top.def

@@ -1,0 +1,23 @@
+#!/bin/bash
+# The held-net comparison of the ECO must reject a final DEF in which one
+# held clock trunk has moved.
+set -euo pipefail
+flow=${1:?flow folder}
+top=${2:-ddc_pool}
+net=clknet_0_dsp_clk_regs
+work=$flow/eco_bad
+mkdir -p $work
+
+awk -v net="$net" '
+    $1 == "-" && $2 == net { inside = 1 }
+    inside && !done && /\+ ROUTED / { sub(/\( [0-9]+ /, "( 480 "); done = 1 }
+    /;$/ { inside = 0 }
+    { print }
+    END { if (!done) exit 3 }
+' $flow/eco/$top.def > $work/$top.def
+
+if python3 flow/eco_splice.py --compare $flow/eco_repair/$top.def $work/$top.def $flow/eco_route/$top.def; then
+    echo "eco held-net test: a moved trunk was not found"
+    exit 1
+fi
+echo "eco held-net test: the moved trunk was found, as it must be"

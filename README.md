@@ -119,9 +119,8 @@ again only when the content of its inputs changes.
 - Clock slew up to 0.38 ns at the slow corner on engine 1's leaf buffers;
   slew of up to 1.10 ns on the MAC clock gate enable net and at RAM address
   pins; 79.7 fF on a history RAM output; apb_clk's root buffer drives 16.
-- The locked limits give the planned size as 68,000 cells, twice the
-  requirements' estimate of about 34,000. The project holds the count to the
-  requirements' figure in its own records above, and the size check of the
-  locked file is listed as a project item in signoff/pending.
+- The specification's cell limit of 68,000 is a ceiling on synthesis. The
+  planned size is given against the requirements' estimate in the
+  specification (Planned size) and in the table above.
 - Hand-off views (abstract LEF, timing models at both corners, pin order) are
   not built yet.
