@@ -222,3 +222,4 @@ check-floorplan-test: $(FLOW_DIR)/place/$(TOP).odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/bad_floorplan.log tests/cases/floorplan/bad_floorplan.tcl
 
 FORCE:
+include $(FLOW)/views.mk

@@ -1,0 +1,523 @@
+ddc_pool integration notes
+==========================
+
+``ddc_pool`` is one flat hardened block on IHP SG13G2. It takes one antenna's
+samples from the decimator on its west edge, delivers carriers to the framer on
+its east edge, and has its APB3 registers, resets and scan ports on the south
+edge. It runs on ``dsp_clk`` at 138.24 MHz and ``apb_clk`` at 50 MHz, which are
+asynchronous, and uses Metal1 to Metal5 for signals and TopMetal1 for its supply
+pins. TopMetal2 belongs to the chip.
+
+Every figure below comes from the final database ``build/flow/final/ddc_pool.odb``
+of the run described in the run record "First full sign-off run". That run is
+not signed off (SIGNOFF FAIL, with hold missed at every corner and 64 clock
+tree nets left open by the ECO stage), so the figures will be refreshed from the
+signed-off run. The open nets have partial parasitics, so the clock arcs of the
+models are not final either. Figures taken from that record or from a flow
+report say so. The others were measured on the views built by ``make views``
+from this database.
+
+Hand-off views
+--------------
+
+``make views`` builds the views into ``build/views`` from the final database
+as it stands, without rerunning any stage of the flow.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Layout
+     - ``ddc_pool.gds``
+     - copy of the final GDS
+   * - Abstract
+     - ``ddc_pool.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` (flow/views_abstract.tcl)
+   * - Netlist with supplies
+     - ``ddc_pool.v``
+     - ``write_verilog -include_pwr_gnd`` (flow/views_abstract.tcl)
+   * - Timing models
+     - ``ddc_pool_slow.lib``, ``ddc_pool_fast.lib``
+     - ``write_timing_model``, one session for each corner (flow/views_timing.tcl)
+   * - Parasitics
+     - ``ddc_pool.slow.spef``, ``ddc_pool.fast.spef``
+     - ``extract_parasitics`` with the kit's rules, scaled by 1.11 (slow) and
+       0.89 (fast) as the flow's timing reports scale them
+   * - Constraints
+     - ``ddc_pool.func.sdc``, ``ddc_pool.shift.sdc``
+     - copies of the functional and shift mode SDC
+
+The netlist contains every physical cell of the layout, fillers and antenna
+diodes included, so that it can be compared with the GDS. The mode SDCs source
+the clock arrival helper of the sign-off installation (``/opt/signoff/sdc.tcl``),
+which provides ``at_mean_arrival``. A chip flow that reads them needs the same
+file.
+
+Outline and pin sides
+---------------------
+
+The die is 2046.72 x 1364.58 um with its origin at the lower left corner. The
+core is inset by 10.08 um on the west and east edges and by 11.34 um on the
+south and north edges. The eight SRAMs stand in a stack along the north edge of
+the core.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+   * - West
+     - ``dsp_clk``, ``rx_valid``, ``rx_frame``, ``rx_i``, ``rx_q``
+     - Metal3
+     - 35
+   * - East
+     - ``cx_valid``, ``cx_tag``, ``cx_i``, ``cx_q``
+     - Metal3
+     - 37
+   * - South
+     - APB, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Metal2
+     - 102
+   * - North
+     - none
+     -
+     - 0
+
+Pin order
+---------
+
+.. include:: pin_order.rst
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional
+     - Period, shift
+     - Insertion delay, slow (ns)
+     - Insertion delay, fast (ns)
+     - Port capacitance, slow (pF)
+   * - ``dsp_clk``
+     - 7.234 ns
+     - 50 ns
+     - 0.96 to 2.33
+     - 0.44 to 1.08
+     - 0.176
+   * - ``apb_clk``
+     - 20 ns
+     - 50 ns
+     - 0.29 to 0.41
+     - 0.12 to 0.20
+     - 0.031
+
+The insertion delays are the minimum and maximum clock tree path arcs of the
+timing models, with the derates applied. The SRAMs are clocked about 0.5 ns
+ahead of their registers. The clocks are asynchronous to each other. Clock uncertainty is 0.22 ns for
+setup and 0.05 ns for hold.
+
+Each domain has an active-low reset, ``dsp_rst_n`` and ``apb_rst_n``, asserted
+asynchronously and released through a two-flop synchronizer of its own domain.
+Each reset must be held low for at least 60 ns (three ``apb_clk`` periods), so
+that the other domain's view of it and both ends of the crossing are cleared
+before release. A ``dsp_clk`` reset keeps the coefficient RAM contents, and an
+APB transfer during it completes with PSLVERR.
+
+Port timing budgets
+-------------------
+
+The functional SDC sets the budgets below. Every delay counts from the clock's
+arrival at the register nearest the mean clock latency of its domain, so the
+chip launches and captures against the block's clock at its registers, not at
+its clock port. Every input is driven by ``sg13g2_buf_4``.
+
+The slack column is the worst setup slack of the group from
+``make check-timing-model`` on the views of the named database, at the slow
+and fast corners. That run leaves the clock ports undriven, as the timing models
+do. With the functional SDC as it stands, which drives them with
+``sg13g2_buf_4``, the same paths read up to 0.03 ns less at the slow corner
+(0.201 ns for ``rx_valid``).
+
+.. list-table:: Port budgets, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Max delay (ns)
+     - Min delay (ns)
+     - Load (pF)
+     - Setup slack, slow (ns)
+     - Setup slack, fast (ns)
+   * - ``rx_valid``
+     - ``dsp_clk``
+     - 3.3 (input)
+     - 0.0
+     -
+     - 0.229
+     - 2.365
+   * - ``rx_frame``
+     - ``dsp_clk``
+     - 3.3 (input)
+     - 0.0
+     -
+     - 1.864
+     - 3.028
+   * - ``rx_i``
+     - ``dsp_clk``
+     - 3.3 (input)
+     - 0.0
+     -
+     - 0.970
+     - 2.645
+   * - ``rx_q``
+     - ``dsp_clk``
+     - 3.3 (input)
+     - 0.0
+     -
+     - 1.005
+     - 2.656
+   * - ``cx_valid``
+     - ``dsp_clk``
+     - 3.6 (output)
+     - 0.0
+     - 0.050
+     - 3.045
+     - 3.235
+   * - ``cx_tag``
+     - ``dsp_clk``
+     - 3.6 (output)
+     - 0.0
+     - 0.050
+     - 2.984
+     - 3.216
+   * - ``cx_i``
+     - ``dsp_clk``
+     - 3.6 (output)
+     - 0.0
+     - 0.050
+     - 2.893
+     - 3.186
+   * - ``cx_q``
+     - ``dsp_clk``
+     - 3.6 (output)
+     - 0.0
+     - 0.050
+     - 3.015
+     - 3.224
+   * - ``apb_psel``
+     - ``apb_clk``
+     - 8.0 (input)
+     - 0.0
+     -
+     - 8.146
+     - 10.325
+   * - ``apb_paddr[11:2]``
+     - ``apb_clk``
+     - 8.0 (input)
+     - 0.0
+     -
+     - 10.970
+     - 11.457
+   * - ``apb_pwrite``
+     - ``apb_clk``
+     - 8.0 (input)
+     - 0.0
+     -
+     - 11.012
+     - 11.467
+   * - ``apb_pwdata``
+     - ``apb_clk``
+     - 8.0 (input)
+     - 0.0
+     -
+     - 10.931
+     - 11.436
+   * - ``apb_prdata``
+     - ``apb_clk``
+     - 8.0 (output)
+     - 0.0
+     - 0.020
+     - 9.804
+     - 11.017
+   * - ``apb_pready``
+     - ``apb_clk``
+     - 8.0 (output)
+     - 0.0
+     - 0.020
+     - 11.061
+     - 11.495
+   * - ``apb_pslverr``
+     - ``apb_clk``
+     - 8.0 (output)
+     - 0.0
+     - 0.020
+     - 10.052
+     - 11.114
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``dsp_clk``
+     - 1.447 (20% of the period)
+     - 0.0
+     - 0.020 (outputs)
+     - not measured
+     - not measured
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``apb_clk``
+     - 4.0 (20% of the period)
+     - 0.0
+     - 0.020 (outputs)
+     - not measured
+     - not measured
+   * - ``dsp_rst_n``, ``apb_rst_n``
+     - none
+     - one period of the own domain
+     - no hold check
+     -
+     - not measured
+     - not measured
+
+``apb_paddr[1:0]`` and ``apb_penable`` are not read, because registers are
+32-bit words and a transfer starts on PSEL. In shift mode every data port has
+20% of the 50 ns shift period.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in a session that loads one
+corner only, from the routed parasitics of that corner and from the functional
+SDC with the driving cell taken off the two clock ports. The chip times its own
+clock driver, and a driving cell in the SDC would be counted into every arc.
+``write_timing_model`` sets the SDC's derates aside, so the session reads Liberty
+copies whose cell delays are scaled by the SDC's derates instead (1.113 on late
+paths, which holds the 6% aging derate, and 0.95 on early paths). The net delay
+derate (1.05 and 0.95) is not carried into the models.
+
+``make check-timing-model`` compares, at each corner, the setup arc of every
+``rx_`` and ``apb_`` input and the clock-to-output arc of every ``cx_`` and
+``apb_`` output with the worst path that the block reports for that port, on the
+same parasitics and SDC. The model's output tables are read at the port's
+capacitance plus the SDC load. An arc may differ from the block by at most
+20 ps. The models also hold hold arcs and arcs for the scan and reset ports,
+which the check does not compare, and they describe the functional mode only.
+
+.. list-table:: Model check, from the named database
+   :header-rows: 1
+
+   * - Corner
+     - Ports
+     - Arcs compared
+     - Largest difference (ns)
+     - Result
+   * - slow
+     - 152
+     - 298, and 6 without a path or an arc (``apb_paddr[1:0]`` and
+       ``apb_penable``, rise and fall)
+     - +0.014 (``apb_psel``)
+     - pass
+   * - fast
+     - 152
+     - 298
+     - -0.006
+     - pass
+
+Power grid
+----------
+
+The standard cells take their supply from Metal1 rails (0.44 um) under
+TopMetal1 straps. The SRAMs' supply pins run upright on Metal4 and are crossed
+by Metal5 straps (2.0 um wide, 20 um pitch), which carry the current up to
+TopMetal1. The TopMetal1 straps are the block's supply pins.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - Pitch
+     - First strap (left edge)
+   * - ``VDD``
+     - TopMetal1
+     - 27
+     - 4.0 um
+     - 75.6 um
+     - x = 65.88 um
+   * - ``VSS``
+     - TopMetal1
+     - 27
+     - 4.0 um
+     - 75.6 um
+     - x = 28.08 um
+
+The straps run upright over the full height of the die. The chip connects to
+them from TopMetal2 straps that cross them, through TopVia2, as a macro grid
+with ``add_pdn_connect`` to the block's pins. The abstract obstructs TopMetal1
+over the whole block, so the chip reaches the supply pins from above only. The
+block's own static drop was 0.40% (4.8 mV) at sign-off. The drops of the two
+levels add, so the chip's grid down to these pins can take at most the rest of
+the 3% rail budget, 2.6%.
+
+Scan and clock gates
+--------------------
+
+Every flip-flop is a scan flip-flop (5074 in all, from the final floorplan
+check of that run), stitched by placement into eight chains. Chains 0 to 6 hold ``dsp_clk`` flip-flops and chain 7 the
+``apb_clk`` flip-flops. No chain ends on the first stage of a synchronizer, and
+no chain needs a lockup latch. Each ``scan_out`` passes through an AND with
+``scan_en``, so it is 0 outside shift.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length
+   * - 0
+     - ``dsp_clk``
+     - 712
+   * - 1
+     - ``dsp_clk``
+     - 713
+   * - 2
+     - ``dsp_clk``
+     - 712
+   * - 3
+     - ``dsp_clk``
+     - 713
+   * - 4
+     - ``dsp_clk``
+     - 714
+   * - 5
+     - ``dsp_clk``
+     - 713
+   * - 6
+     - ``dsp_clk``
+     - 713
+   * - 7
+     - ``apb_clk``
+     - 84
+
+Shift runs at 20 MHz on both clocks with ``test_mode`` and ``scan_en`` high.
+With ``test_mode`` high each reset synchronizer passes its port straight
+through, and the chip must hold both resets high during shift, so a shifted 0
+can never reset a domain. While ``scan_en`` is high every clock gate is held
+open and every memory enable is held low. ``test_mode`` and ``scan_en`` must be
+0 in functional use.
+
+.. list-table:: Clock gates (``sg13g2_slgcp_1``)
+   :header-rows: 1
+
+   * - Instance
+     - Closes
+   * - ``g_engine[0].u_gate.u_clock_gate``, ``g_engine[1].u_gate.u_clock_gate``
+     - a mixer engine, while neither of its positions is live or armed and
+       its pipeline holds no valid sample
+   * - ``g_mac[0..3].u_gate.u_clock_gate``
+     - the MAC logic of a unit, while no position is live or armed and no
+       output is queued or in its pipeline
+
+The SRAMs and their write paths run on the ungated ``dsp_clk``.
+
+SDC exceptions
+--------------
+
+Every exception of the two mode SDCs has its reason written beside it. The
+reasons are restated here.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+   * - func
+     - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - In functional operation shift is off and each reset synchronizer drives
+       its domain. The flow leaves both free instead, so that the shift paths
+       get hold repair, and times them on ``dsp_clk``.
+   * - func
+     - ``set_max_delay`` of one own period from ``dsp_rst_n`` and from
+       ``apb_rst_n``, ``set_false_path -hold`` from both
+     - A reset asserts at any time and is released through a two-flop
+       synchronizer of its own domain, so it has no clock. The bound keeps the
+       assertion within one period of its domain.
+   * - func
+     - ``set_max_delay`` of one ``dsp_clk`` period between ``apb_clk`` and
+       ``dsp_clk`` both ways, ``set_false_path -hold`` both ways
+     - The only paths between the domains are the request and acknowledge
+       handshakes, whose data is held from request to acknowledge, and the
+       first stages of the synchronizers. The bound keeps the held data settled
+       before the synchronized request can use it.
+   * - shift
+     - ``set_case_analysis 1`` on ``test_mode``, ``dsp_rst_n`` and ``apb_rst_n``
+     - Shift runs with ``test_mode`` set, which passes each reset port to its
+       domain, and both resets are held inactive, so a shifted 0 never resets a
+       register.
+   * - shift
+     - ``set_max_delay`` of one shift period and ``set_false_path -hold`` from
+       each clock through ``scan_en`` to the other clock
+     - ``scan_en`` has one budget in each domain, from that domain's mean clock
+       arrival. Timed against the other domain's tree, about 1.8 ns apart, it
+       would ask for hold that no tester edge gives.
+   * - shift
+     - ``set_max_delay`` of one period and ``set_false_path -hold`` between the
+       registers of the two clocks, both ways
+     - Both clocks run at the shift period from separate tester pins, so the
+       handshake and synchronizer paths have no fixed relation. ``scan_en`` is
+       left out and keeps its hold checks.
+
+Antenna diodes at the RAMs
+--------------------------
+
+The SRAMs' LEF gives their pins no antenna area, so the router's antenna check
+sees no risk on the nets that reach them. Each logic-driven RAM input therefore
+has an ``sg13g2_antennanp`` diode placed just off its pin, and each gate that a
+RAM output drives has one beside it. Tied inputs have short nets and have none.
+The final database holds 497 such diodes (route stage log), beside those of the
+router's own antenna repair.
+
+What the chip provides
+----------------------
+
+* TopMetal2 over the block, which the block leaves empty, and the supply
+  connection from TopMetal2 to the TopMetal1 supply pins.
+* The clock drivers of ``dsp_clk`` and ``apb_clk``, timed by the chip against
+  the port capacitance and insertion delays above.
+* Antenna protection on its own nets into the block. The abstract has no
+  antenna data, so a long chip net into a block input is not seen by the chip's
+  antenna check. A diode beside each such input, or a flat antenna check of the
+  chip's GDS, covers it.
+* Metal fill and density over the block. The block contains filler cells but
+  no metal or Activ fill, and its density was not checked.
+* Both resets held high and ``test_mode`` high during scan shift, and
+  ``test_mode`` and ``scan_en`` at 0 in functional use.
+
+Checks of the views
+-------------------
+
+.. list-table:: View checks
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Bad input that must fail
+   * - ``check-abstract``
+     - The abstract read back with the kit's technology LEF against the final
+       database: size equal to the die, every port with the same rectangles on
+       the same layers, obstructions over the whole block on Metal1 to Metal5,
+       nothing on TopMetal2, ``VDD`` and ``VSS`` on TopMetal1 only
+     - ``check-abstract-test``: a pin moved by one track, a pin left out, an
+       obstruction on TopMetal2
+   * - ``check-timing-model``
+     - The model arcs against the block at each corner, within 20 ps
+     - ``check-timing-model-test``: the slow model with the setup arc of
+       ``rx_i[7]`` made 50 ps longer
+
+On the named database every check passed and every bad input failed for the
+expected reason.

@@ -1,0 +1,78 @@
+VIEWS_DIR ?= build/views
+VIEWS_TEST_DIR ?= build/views_test
+VIEWS_OPENROAD = VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD)
+FINAL := $(addprefix $(FLOW_DIR)/final/$(TOP).,odb def gds)
+MODEL_LIBS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+SPEFS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).spef)
+MODE_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
+
+.PHONY: views pin-order check-abstract check-abstract-test check-timing-model check-timing-model-test
+
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(MODEL_LIBS) $(SPEFS) $(MODE_SDCS) doc/pin_order.rst
+pin-order: doc/pin_order.rst
+
+# The views are taken from the final database as it stands: its files are
+# hashed rather than named as prerequisites, so that asking for a view never
+# reruns a stage of the flow.
+$(VIEWS_DIR)/final.stamp: FORCE
+	@test -n "$(TOP)" || { echo "views: $(DESIGN_JSON) is missing or has no top"; exit 1; }
+	@for file in $(FINAL); do test -s $$file || { echo "views: $$file is missing, run make final"; exit 1; }; done
+	$(call stamp,$(FINAL))
+
+# layout
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/final.stamp
+	cp $(FLOW_DIR)/final/$(TOP).gds $(@D)/partial_$(@F)
+	mv -f $(@D)/partial_$(@F) $@
+
+# abstract and netlist with supplies
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(VIEWS_DIR)/final.stamp $(FLOW)/views_abstract.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/abstract.log $(FLOW)/views_abstract.tcl
+
+# timing views, one session for each corner, with the SDC's clock drivers
+# taken off and its cell derates carried by Liberty copies
+$(VIEWS_DIR)/timing/inputs.stamp: FORCE
+	@test -s $(KIT_DIR)/kit.stamp || { echo "views: no kit copy in $(KIT_DIR), run make kit"; exit 1; }
+	$(call stamp,constraints/func.sdc $(FLOW)/views_inputs.py $(KIT_DIR)/kit.stamp)
+
+$(VIEWS_DIR)/timing/inputs.done: $(VIEWS_DIR)/timing/inputs.stamp
+	$(PYTHON) $(FLOW)/views_inputs.py --sdc constraints/func.sdc --out-sdc $(VIEWS_DIR)/timing/$(TOP).views.sdc \
+	    --lib $(wildcard $(KIT_DIR)/lib/*_slow_1p08V_125C.lib $(KIT_DIR)/lib/*_fast_1p32V_m*.lib) --out-lib $(VIEWS_DIR)/timing/lib
+	touch $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP).%.spef: $(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.done $(FLOW)/views_timing.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	CORNER=$* $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/timing_$*.log $(FLOW)/views_timing.tcl
+
+# constraints of each mode
+$(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# pin order for the integration notes
+doc/pin_order.rst: $(VIEWS_DIR)/final.stamp scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def $(FLOW_DIR)/final/$(TOP).def --out $@
+
+# the abstract against the final database, and three broken copies of it
+check-abstract: $(VIEWS_DIR)/$(TOP).lef
+	$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/check_abstract.log scripts/check_abstract.tcl
+
+check-abstract-test: $(VIEWS_DIR)/$(TOP).lef
+	FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) LEF=$< WORK=$(VIEWS_TEST_DIR)/abstract \
+	    tests/cases/views/run_bad_abstract.sh
+
+# each timing model against the block's own paths at its corner, and a model
+# with one arc altered
+check-timing-model: $(MODEL_LIBS) $(SPEFS)
+	@status=0; for corner in $(CORNERS); do \
+	    CORNER=$$corner $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/check_timing_model_$$corner.log \
+	        scripts/check_timing_model.tcl || status=1; \
+	done; exit $$status
+
+check-timing-model-test: $(MODEL_LIBS) $(SPEFS)
+	FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) \
+	    WORK=$(VIEWS_TEST_DIR)/timing_model tests/cases/views/run_bad_timing_model.sh
+
+# sign-off runs them with the project's other checks
+OWN_CHECKS += check-abstract check-timing-model
+OWN_CHECK_TESTS += check-abstract-test check-timing-model-test

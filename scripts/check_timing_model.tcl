@@ -1,0 +1,306 @@
+set flow $::env(FLOW_DIR)
+set kit $::env(KIT_DIR)
+set top $::env(TOP)
+set views $::env(VIEWS_DIR)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+if {[info exists ::env(MODEL)]} {
+    set model $::env(MODEL)
+} else {
+    set model $views/${top}_$corner.lib
+}
+if {[info exists ::env(REPORT)]} {
+    set report $::env(REPORT)
+} else {
+    set report $views/reports/timing_model_$corner.txt
+}
+set tolerance 0.020
+
+set errors {}
+proc fault {message} {
+    lappend ::errors $message
+}
+
+# liberty reader, which gives each statement as {attribute name value} or
+# {group name arguments body}
+proc liberty_tokens {text} {
+    regsub -all {/\*.*?\*/} $text { } text
+    regsub -all {\\\n} $text { } text
+    set tokens {}
+    foreach token [regexp -all -inline {"[^"]*"|[^\s(){}:;,"]+|[(){}:;,]} $text] {
+        lappend tokens [string trim $token \"]
+    }
+    return $tokens
+}
+
+proc liberty_statements {tokens indexVar} {
+    upvar $indexVar index
+    set body {}
+    while {$index < [llength $tokens]} {
+        set name [lindex $tokens $index]
+        if {$name eq "\}"} {
+            incr index
+            return $body
+        }
+        set next [lindex $tokens [expr {$index + 1}]]
+        if {$next eq ":"} {
+            # a simple attribute may end at the line instead of a semicolon
+            lappend body [list attribute $name [lindex $tokens [expr {$index + 2}]]]
+            incr index 3
+            if {[lindex $tokens $index] eq ";"} {
+                incr index
+            }
+        } elseif {$next eq "("} {
+            incr index 2
+            set arguments {}
+            while {[lindex $tokens $index] ne ")"} {
+                if {$index >= [llength $tokens]} {
+                    error "liberty: $name ( is never closed"
+                }
+                if {[lindex $tokens $index] ne ","} {
+                    lappend arguments [lindex $tokens $index]
+                }
+                incr index
+            }
+            incr index
+            set after [lindex $tokens $index]
+            if {$after eq "\{"} {
+                incr index
+                lappend body [list group $name $arguments [liberty_statements $tokens index]]
+            } elseif {$after eq ";"} {
+                incr index
+                lappend body [list attribute $name $arguments]
+            } else {
+                lappend body [list attribute $name $arguments]
+            }
+        } else {
+            error "liberty: unexpected token '$name' after [lrange $tokens [expr {$index - 4}] $index]"
+        }
+    }
+    return $body
+}
+
+proc children {body kind {name ""}} {
+    set found {}
+    foreach statement $body {
+        if {[lindex $statement 0] eq $kind && ($name eq "" || [lindex $statement 1] eq $name)} {
+            lappend found $statement
+        }
+    }
+    return $found
+}
+
+proc attribute {body name} {
+    set found [children $body attribute $name]
+    if {![llength $found]} {
+        return ""
+    }
+    return [lindex $found 0 2]
+}
+
+proc numbers {text} {
+    return [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $text]
+}
+
+# a one-dimensional table at x, extrapolated past its ends
+proc lookup {indexes values x} {
+    if {[llength $values] == 1} {
+        return [lindex $values 0]
+    }
+    set last [expr {[llength $indexes] - 2}]
+    for {set i 0} {$i < $last && $x > [lindex $indexes [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $indexes $i]
+    set x1 [lindex $indexes [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+proc table {timing name} {
+    set group [lindex [children $timing group $name] 0]
+    if {$group eq ""} {
+        return ""
+    }
+    set body [lindex $group 3]
+    set values [numbers [join [attribute $body values]]]
+    set indexes [numbers [join [attribute $body index_1]]]
+    set template [lindex $group 2 0]
+    if {![llength $indexes] && [dict exists $::templates $template]} {
+        set indexes [dict get $::templates $template]
+    }
+    if {[llength $values] != 1 && [llength $values] != [llength $indexes]} {
+        error "liberty: $name has [llength $values] values for [llength $indexes] indexes"
+    }
+    return [list $indexes $values]
+}
+
+# model arcs: {pin timing_type related_pin} to {rise table fall table}
+if {![file readable $model]} {
+    puts "FAIL  no timing model at $model"
+    exit 1
+}
+set file [open $model]
+set text [read $file]
+close $file
+if {[catch {
+    set index 0
+    set tokens [liberty_tokens $text]
+    set library [lindex [liberty_statements $tokens index] 0]
+    if {[lindex $library 1] ne "library"} {
+        error "liberty: $model does not start with a library group"
+    }
+    set templates {}
+    foreach template [children [lindex $library 3] group lu_table_template] {
+        dict set templates [lindex $template 2 0] [numbers [join [attribute [lindex $template 3] index_1]]]
+    }
+    set cell [lindex [children [lindex $library 3] group cell] 0]
+    if {[lindex $cell 2 0] ne $top} {
+        error "liberty: $model has no cell $top"
+    }
+    set arcs {}
+    set capacitances {}
+    set pins [children [lindex $cell 3] group pin]
+    foreach bus [children [lindex $cell 3] group bus] {
+        lappend pins {*}[children [lindex $bus 3] group pin]
+    }
+    foreach pin $pins {
+        set name [lindex $pin 2 0]
+        dict set capacitances $name [attribute [lindex $pin 3] capacitance]
+        foreach timing [children [lindex $pin 3] group timing] {
+            set body [lindex $timing 3]
+            set key [list $name [attribute $body timing_type] [attribute $body related_pin]]
+            foreach kind {rise_constraint fall_constraint cell_rise cell_fall} {
+                set found [table $body $kind]
+                if {$found ne ""} {
+                    dict set arcs $key $kind $found
+                }
+            }
+        }
+    }
+} message]} {
+    puts "FAIL  $model cannot be read: $message"
+    exit 1
+}
+
+# the block with the SDC and parasitics that the model was written from; the
+# model starts each clock ideal at its port, so the SDC leaves the clock
+# ports undriven
+set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
+lassign [dict get $names $corner] cells macros
+read_liberty $kit/lib/sg13g2_stdcell_$cells.lib
+foreach view [lsort [glob $kit/lib/RM_*_$macros.lib]] {
+    read_liberty $view
+}
+read_db $flow/final/$top.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $views/timing/$top.views.sdc
+read_spef $views/$top.$corner.spef
+
+proc ns {time} {
+    return [sta::time_sta_ui $time]
+}
+
+set ports {}
+foreach port [get_ports {rx_* cx_* apb_p*}] {
+    lappend ports [get_full_name $port]
+}
+set ports [lsort -dictionary $ports]
+
+set lines {}
+set compared 0
+set worst 0.0
+foreach port $ports {
+    set direction [get_property [get_ports $port] direction]
+    foreach edge {rise fall} {
+        if {$direction eq "input"} {
+            set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay max]
+        } else {
+            set ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay max]
+        }
+        # an input that the logic never reads (apb_paddr[1:0]) has no arc on
+        # either side
+        if {![llength $ends]} {
+            set modelled 0
+            foreach key [dict keys $arcs [list $port *]] {
+                incr modelled
+            }
+            if {$modelled} {
+                fault "$port $edge: the model has an arc where the block has no path"
+            } else {
+                lappend lines [format "%-16s %-4s %-6s %-12s %8s %8s %8s %8s  %s" $port $edge $direction - - - - - "no path"]
+            }
+            continue
+        }
+        set end [lindex $ends 0]
+        set slack [ns [$end slack]]
+        if {$direction eq "input"} {
+            if {![$end is_check]} {
+                fault "$port $edge: the worst path does not end at a register check"
+                continue
+            }
+            set target [$end target_clk_path]
+            set clock [get_full_name [lindex [$target pins] end]]
+            set data [expr {[ns [$end data_arrival_time]] - [ns [[[$end path] start_path] arrival]]}]
+            set latency [ns [$end target_clk_delay]]
+            set block [expr {$data - $latency + [ns [$end margin]]}]
+            set key [list $port setup_rising $clock]
+            set kind ${edge}_constraint
+            set load ""
+        } else {
+            if {![$end is_output_delay]} {
+                fault "$port $edge: the worst path does not end at the port's output delay"
+                continue
+            }
+            set clock [get_full_name [lindex [[$end path] pins] end]]
+            set block [ns [$end data_arrival_time]]
+            set key [list $port rising_edge $clock]
+            set kind cell_$edge
+            set load [expr {[dict get $capacitances $port] + [sta::port_ext_pin_cap [get_ports $port] max] * 1e12}]
+        }
+        if {![dict exists $arcs $key $kind]} {
+            fault "$port $edge: the model has no [lindex $key 1] arc from $clock"
+            continue
+        }
+        lassign [dict get $arcs $key $kind] indexes values
+        if {$load eq ""} {
+            set figure [lindex $values 0]
+        } else {
+            set figure [lookup $indexes $values $load]
+        }
+        incr compared
+        set difference [expr {$figure - $block}]
+        if {abs($difference) > abs($worst)} {
+            set worst $difference
+        }
+        set verdict ok
+        if {abs($difference) > $tolerance} {
+            set verdict over
+            fault [format "%s %s: model %.3f ns, block %.3f ns, %+.3f ns apart" $port $edge $figure $block $difference]
+        }
+        lappend lines [format "%-16s %-4s %-6s %-12s %8.3f %8.3f %+8.3f %8.3f  %s" \
+            $port $edge $direction $clock $block $figure $difference $slack $verdict]
+    }
+}
+
+file mkdir [file dirname $report]
+set file [open $report w]
+puts $file "timing model $model against the block at the $corner corner, written by scripts/check_timing_model.tcl"
+puts $file "setup for inputs and clock to output for outputs, in ns from the clock port, with the slack of the worst path\n"
+puts $file [format "%-16s %-4s %-6s %-12s %8s %8s %8s %8s" port edge dir clock block model diff slack]
+puts $file [join $lines \n]
+close $file
+
+puts [format "timing model, %s corner: %d ports, %d arcs compared, largest difference %+.3f ns, tolerance %.3f ns" \
+    $corner [llength $ports] $compared $worst $tolerance]
+if {!$compared} {
+    fault "no ports compared"
+}
+foreach message [lrange $errors 0 19] {
+    puts "FAIL  $message"
+}
+if {[llength $errors]} {
+    puts "FAIL  [llength $errors] of the checked arcs missing or outside $tolerance ns"
+    exit 1
+}
+puts "pass  every arc within $tolerance ns of the block"
