@@ -32,6 +32,7 @@ check-reset-x-test:
 	tests/cases/reset_x/run_bad.sh
 
 include flow/flow.mk
+include scripts/add_drop.mk
 
 clean:
 	rm -rf build/*

@@ -94,6 +94,12 @@ module ddc_pool_tb;
     if ($value$plusargs("test_mode=%d", value)) test_mode = value[0];
   end
 
+  // With +records every checked output and every strobe sample is printed as a
+  // 'record' line, for the add and drop report.
+  bit records = 0;
+
+  initial records = $test$plusargs("records");
+
   // clocks
 
   real dsp_half_ns = 3.617;
@@ -557,6 +563,9 @@ module ddc_pool_tb;
     if (int'(cx_tag) != entry.tag || int'($signed(cx_i)) != entry.i || int'($signed(cx_q)) != entry.q)
       fail($sformatf("output of sample %0d: tag %0d I %0d Q %0d, expected tag %0d I %0d Q %0d", entry.sample, cx_tag, $signed(cx_i),
                      $signed(cx_q), entry.tag, entry.i, entry.q));
+    if (records)
+      $display("record output %0d %0d %0d %0d %0d %0d %0d %0d", segment_now, entry.sample, presented_at, latency, cx_tag, $signed(cx_i),
+               $signed(cx_q), int'(cx_tag) == entry.tag && int'($signed(cx_i)) == entry.i && int'($signed(cx_q)) == entry.q);
     checked++;
     next_expected++;
   endtask
@@ -642,6 +651,7 @@ module ddc_pool_tb;
     hold_i = 16'($signed(source[31:16]) >>> level);
     hold_q = 16'($signed(source[15:0]) >>> level);
     dsp_clock(1'b1, frames.exists(key(segment_now, index)), hold_i, hold_q, index);
+    if (records && frames.exists(key(segment_now, index))) $display("record strobe %0d %0d %0d", segment_now, index, capture_edge[index]);
   endtask
 
   task automatic release_apb(int cycles);
