@@ -98,6 +98,26 @@ cell area without macros (macros add 615,149 um2).
      - 128 markers and 64 opens, all on clock nets
      - 849,038
      - first_signoff.rst
+   * - ECO with held nets, changed nets only
+     - 62ee934 (route database of 4b23123)
+     - ECO detailed routing, stopped
+     - not read
+     - not read
+     - not read
+     - 0 (470 nets)
+     - 150 router markers on Metal2 at the ninth iteration
+     - not read
+     - eco_held_routing.rst
+   * - ECO with held nets and neighbours
+     - 62ee934 (route database of 4b23123)
+     - ECO detailed routing
+     - not read
+     - not read
+     - not read
+     - 0 (1,365 nets)
+     - 137 to 227 router markers on Metal2 from the 9th to the 35th iteration
+     - not read
+     - eco_held_routing.rst
 
 First clock tree
 ----------------

@@ -1,0 +1,94 @@
+ECO routing with the unchanged nets held
+========================================
+
+The first full sign-off run (first_signoff.rst) lost 64 clock trunk nets in
+the ECO stage. Their pins had not changed, yet the ECO's detailed route
+ripped them up and routed them again (``clknet_0_dsp_clk_regs``: same three
+pins, 26 shapes before and 34 after) and left them open, with 128 Metal4 and
+Metal5 markers on the same nets. The route stage's own database passes
+routing 7 of 7. An earlier trial that kept the trunk rule on during the ECO
+and held the tree in place gave the same 64 opens.
+
+Cause
+-----
+
+OpenROAD's detailed router rips up neighbouring nets while it clears the
+markers of the nets that it must route, and it takes the clock trunks too. A
+wire of type FIXED and ``dont_touch`` do not hold a net, and the router has no
+option to route a named set of nets only. The old ECO destroyed the wires of
+791 nets and routed the whole block again, so every net near a repaired cell
+was open to rip-up.
+
+Fix
+---
+
+The ECO is split in three sessions.
+
+1. Repair (flow/eco.tcl) repairs slew, setup and hold as before, legalises
+   only new and resized cells with every other cell locked, destroys the wires
+   of the nets whose pins changed or moved, and writes the DEF, the changed
+   nets and the new, resized and moved cells.
+2. Routing (flow/eco_route.tcl) is a scratch session from that DEF. Every
+   unchanged net becomes a special net with its wires as special wires, which
+   the router treats as fixed. A net whose Metal1 to Metal3 wires cross a
+   changed cell (its box grown by 1 um) is routed again instead, since its
+   wire may cover a new pin; a trunk net is never released and is reported.
+   Only the changed nets are then routed, with antenna repair.
+3. Merge (flow/eco_splice.py, flow/eco_merge.tcl) splices the routed nets'
+   entries, the via definitions and the components into the repaired DEF,
+   reads it back, adds fill and saves the ECO database. Every held net of the
+   final DEF is then compared with the repaired DEF, entry by entry.
+   tests/cases/eco/bad_held.sh moves one trunk and sees the comparison fail.
+
+Results on the route database of 4b23123
+----------------------------------------
+
+The repair session read setup -0.958 ns (the path to ``scan_out[7]`` through
+its ``scan_en`` gate, which the flow times with ``scan_en`` free and sign-off's
+functional mode holds low), hold -0.144 ns and 60 slew violations. It
+inserted 6 buffers and resized 18 cells in electrical repair and inserted 113
+hold buffers, which left 182 cells new, resized or moved (largest move 159 um
+with the other cells locked) and 470 changed nets.
+
+::
+
+   eco: 470 nets to route again
+   eco: 182 cells new, resized or moved
+   eco: trunk net clknet_2_3_0_g_engine\[1\].engine_clk crosses a changed cell and is held
+   eco: trunk net g_engine\[0\].engine_clk crosses a changed cell and is held
+   eco: 895 nets over changed cells routed again
+   eco: 51638 nets held with 784438 shapes, 1365 nets to route
+   [INFO GRT-0302] Inserted 12 jumpers for 5 nets.
+   [INFO GRT-0012] Found 0 antenna violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Nets routed
+     - Markers after detailed routing iterations 1 to 9
+     - Later
+   * - changed nets only
+     - 470
+     - 1046, 505, 429, 176, 157, 150, 150, 150
+     - stopped at the ninth iteration
+   * - with the 895 neighbours
+     - 1,365
+     - 3765, 1372, 1230, 288, 213, 201, 192, 182, 178
+     - 137 to 227 up to the 35th iteration, all on Metal2 (spacing and shorts)
+
+Global routing of the 1,365 nets had no overflow. The splice, merge and
+comparison were run on the repaired layout without detailed routing: 108,582
+fill cells placed and all 51,393 held nets with wires equal, entry by entry,
+to the repaired DEF.
+
+Open
+----
+
+Detailed routing of the changed nets does not reach zero markers. The
+markers sit on Metal2 next to held wires; the router wrote no marker report
+before its last iteration, so their places and nets were not read. The stage
+now writes its report every four iterations. The next steps are to read the
+markers against the changed cells, release the held nets named in them (the
+trunks excepted), and rerun. No sign-off run has read an ECO database made
+this way, so routing, DRC, LVS and parasitics stay open.

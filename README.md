@@ -45,6 +45,8 @@ yet met.
 | Crossings | every crossing listed | 120 crossings, all listed and passing | full run | closed |
 | Static IR drop | 3% per rail | 0.40% (4.8 mV) at 59.7 mW | full run | closed |
 | Routing, DRC, LVS | no violation | 64 opens and 128 markers, all on clock nets routed again by the ECO | full run | open |
+| Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 12 runs, 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | runs/add_drop.rst, netlist of the full run, 2adb723 | closed on the netlist; timing of the layout open |
+| Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by `make views` from the full run's database; abstract matches 174 ports; 298 model arcs per corner within 14 ps of the block's paths | doc/integration.rst, cde0a2a | built from a database that is not signed off |
 | Antennas | no violation | none (check_antennas), 497 diodes at the RAM pins | full run | closed by sign-off; stricter deck not run |
 
 The logic cell count sets `MAC_UNITS`. Each MAC unit adds about 2,325 logic
@@ -73,6 +75,8 @@ Only SIGNOFF PASS from `signoff` is signed off.
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement, stitching |
 | `make final` | clock tree, routing, ECO, fill and GDS (`build/flow/final/`) |
 | `make signoff` | every stage to GDS, `signoff run` on the result, then the project's own checks and each of them on a bad input |
+| `make views` | hand-off views from the final database into `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist with supplies, SPEF per corner, SDC of each mode, and doc/pin_order.rst |
+| `make add-drop` | every bench run on the RTL and the final netlist with per-output records, and the add and drop report (runs/add_drop.rst) |
 
 The project's own checks cover what `signoff` does not measure:
 
@@ -83,6 +87,10 @@ The project's own checks cover what `signoff` does not measure:
 | clock slew at every tree pin, 0.3 ns, each corner and mode | `check-clock-slew` | `check-clock-slew-test` |
 | clock trunks on Metal4 and Metal5 at double width | `check-trunks` | `check-trunks-test` |
 | floorplan, outline, utilization, pins, chains | `check-floorplan`, `check-final-floorplan` | `check-floorplan-test` |
+| abstract LEF against the final database (outline, pins, obstructions, TopMetal2 free) | `check-abstract` | `check-abstract-test` (a moved pin, a missing pin, a TopMetal2 obstruction) |
+| timing models against the block's own port paths, 20 ps, slow and fast | `check-timing-model` | `check-timing-model-test` (one arc 50 ps longer) |
+| add and drop: outputs bit-exact across each switch, latency 28 on every output, RTL and netlist | `add-drop` | `add-drop-test` (a late output, an unparsed line, a missing log) |
+| ECO: every held net of the final DEF equal to the repaired layout | part of `make final` | `check-eco-held-test` (a moved trunk) |
 
 `build/` holds every result. It can be a link to a folder outside the
 checkout; `make` rebuilds every stage from committed files, and a stage runs
@@ -104,12 +112,13 @@ again only when the content of its inputs changes.
 
 ## Open items
 
-- The ECO stage breaks 64 clock tree nets: its detailed route rips up and
-  reroutes trunk nets whose pins did not change, and leaves them open, with
-  minimum-area markers and narrow trunks. Keeping the trunk rule on and
-  holding the tree in place did not change the result. Until it is found, the
-  route stage's database is the clean routed one, with setup at -0.53 ns and
-  hold at -0.14 ns before repair.
+- The ECO stage of the full run broke 64 clock tree nets: its detailed route
+  rips up and reroutes trunk nets whose pins did not change. The ECO now
+  routes only the changed nets, with every other net held as a special net in
+  a scratch session, and splices them back (runs/eco_held_routing.rst). The
+  held nets come through the splice unchanged, but detailed routing of the
+  1,365 released nets still stalls at 137 to 227 Metal2 markers, so no
+  database made this way has been signed off.
 - Hold misses up to 0.18 ns where the MAC units' gated trees arrive late
   against the free-running tree; the ECO repairs hold with both corners in one
   session, which read these paths differently from sign-off.
@@ -122,5 +131,6 @@ again only when the content of its inputs changes.
 - The specification's cell limit of 68,000 is a ceiling on synthesis. The
   planned size is given against the requirements' estimate in the
   specification (Planned size) and in the table above.
-- Hand-off views (abstract LEF, timing models at both corners, pin order) are
-  not built yet.
+- Hand-off views are built by `make views` from the final database, with
+  their own checks (check-abstract, check-timing-model); they come from the
+  full run's database, which is not signed off (doc/integration.rst).
