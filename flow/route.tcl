@@ -55,6 +55,7 @@ foreach macro [$block getInsts] {
 set far [expr {100 * $dbu}]
 set clock_buffer 0
 set clock_master [[ord::get_db] findMaster sg13g2_buf_4]
+set emptied {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
@@ -96,9 +97,27 @@ foreach net [$block getNets] {
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
         incr clock_buffer
+        dict set emptied $net 1
     }
 }
 puts "route: $clock_buffer clock pins far from their tree buffer get a buffer"
+
+# A tree net left driving buffers only is a trunk and takes the trunk rule.
+set rule [[[ord::get_db] getTech] findNonDefaultRule CLOCK_TRUNK]
+set trunk_nets 0
+foreach net [dict keys $emptied] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+            incr loads
+        }
+    }
+    if {!$loads} {
+        $net setNonDefaultRule $rule
+        incr trunk_nets
+    }
+}
+puts "route: $trunk_nets tree nets now drive buffers only and take the trunk rule"
 
 detailed_placement
 global_connect
