@@ -39,6 +39,55 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# tree nets over the fanout limit
+# The tree builder can leave a root driving one buffer per branch, 16 for
+# apb_clk. Such a net gets one more level: its loads are split by position
+# into groups of at most 8, each behind a buffer like the driver.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    set master [[$driver getInst] getMaster]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name "clkbuf_split_${split}_[$net getName]"
+        set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+        set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set x 0
+        set y 0
+        foreach member $members {
+            lassign $member load_x load_y iterm
+            $iterm disconnect
+            $iterm connect $output
+            incr x $load_x
+            incr y $load_y
+        }
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+    puts "cts: [$net getName] drove [llength $loads], now $groups buffers"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
