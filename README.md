@@ -122,12 +122,15 @@ again only when the content of its inputs changes.
 - Hold misses up to 0.18 ns where the MAC units' gated trees arrive late
   against the free-running tree; the ECO repairs hold with both corners in one
   session, which read these paths differently from sign-off.
-- The clock pin buffers of the route stage leave 18 trunk nets without the
-  trunk rule, and the router runs trunk nets on Metal3 for more than 5 um at
-  176 nets.
+- The clock pin buffers of the route stage left 18 trunk nets without the
+  trunk rule in the full run; the route stage now gives them the rule (18
+  nets on the clock tree database of 4b23123), not yet routed. The router
+  runs trunk nets on Metal3 for more than 5 um at 176 nets.
 - Clock slew up to 0.38 ns at the slow corner on engine 1's leaf buffers;
   slew of up to 1.10 ns on the MAC clock gate enable net and at RAM address
-  pins; 79.7 fF on a history RAM output; apb_clk's root buffer drives 16.
+  pins; 79.7 fF on a history RAM output. apb_clk's root buffer drove 16 in the
+  full run; the clock tree stage now splits it behind two buffers (no fanout
+  violation at the clock tree checkpoint), not yet routed.
 - The specification's cell limit of 68,000 is a ceiling on synthesis. The
   planned size is given against the requirements' estimate in the
   specification (Planned size) and in the table above.
