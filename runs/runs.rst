@@ -118,6 +118,16 @@ cell area without macros (macros add 615,149 um2).
      - 137 to 227 router markers on Metal2 from the 9th to the 35th iteration
      - not read
      - eco_held_routing.rst
+   * - apb_clk root split behind two buffers
+     - 80d040f (placed database of 4b23123)
+     - clock tree
+     - -0.06
+     - -0.06
+     - +0.06 slow, +0.05 fast
+     - not run
+     - not run
+     - not read
+     - none (commit message); no fanout violation in the checkpoint's report
 
 First clock tree
 ----------------
