@@ -85,10 +85,23 @@ to the repaired DEF.
 Open
 ----
 
-Detailed routing of the changed nets does not reach zero markers. The
-markers sit on Metal2 next to held wires; the router wrote no marker report
-before its last iteration, so their places and nets were not read. The stage
-now writes its report every four iterations. The next steps are to read the
-markers against the changed cells, release the held nets named in them (the
-trunks excepted), and rerun. No sign-off run has read an ECO database made
+Detailed routing of the changed nets does not reach zero markers. A second
+run of the same stage, stopped after five iterations, gave the same marker
+counts (3765 to 213) and wrote its marker report. All 213 markers are on
+Metal2 (188 spacing, 25 shorts). In 143 of them neither net is one of the 470
+changed nets, so each is a released neighbour or a held net, and 156 lie more
+than 15 um from every changed cell, for example:
+
+::
+
+   violation type: Short
+       srcs: net:clknet_leaf_42_g_engine\[1\].engine_clk net:net16120
+       bbox = (287.9000, 482.0600) - (288.1000, 482.2600) on Layer Metal2
+
+Markers between two held nets would mean that the special wires differ from
+the wires they stand for, which the router cannot repair. The stage does not
+yet write the list of released neighbours, so the two cases were not told
+apart. The next steps are to write that list, classify the markers, and then
+correct the conversion or release the nets named in them (the trunks
+excepted), and rerun. No sign-off run has read an ECO database made
 this way, so routing, DRC, LVS and parasitics stay open.
