@@ -23,14 +23,83 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock entry
+# dsp_clk enters at the west edge, about 1 mm from the middle of its
+# registers, where the tree builder puts its root. Left to the port's driver,
+# that wire had 0.69 ns of slew at the slow corner, so a chain of buffers
+# about 350 um apart carries the clock to the middle first.
+set entry_master [[ord::get_db] findMaster sg13g2_buf_16]
+set port_net [[$block findBTerm dsp_clk] getNet]
+set loads {}
+set xs {}
+set ys {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+}
+set target_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set target_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+set pin [[$block findBTerm dsp_clk] getBBox]
+set start_x [expr {([$pin xMin] + [$pin xMax]) / 2 + 2 * $dbu}]
+set start_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+set length [expr {abs($target_x - $start_x) + abs($target_y - $start_y)}]
+set stages [expr {max(2, int(ceil($length / (300.0 * $dbu))))}]
+set feed $port_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages - 1)}]
+    set buffer [odb::dbInst_create $block $entry_master clock_entry_$stage]
+    set output [odb::dbNet_create $block clock_entry_${stage}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {int($start_x + $fraction * ($target_x - $start_x))}] \
+        [expr {int($start_y + $fraction * ($target_y - $start_y))}]
+    $buffer setPlacementStatus PLACED
+    set feed $output
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+}
+puts "cts: dsp_clk reaches the middle through $stages buffers"
+
+# clock gates
+# Every clock gate moves to the middle of the registers that it drives, where
+# the root of its subtree will be. The gate cell comes in one weak size only,
+# and left in place it drove its subtree root over up to 640 um.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+    }
+    $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+detailed_placement
+
 # tree
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at
 # most 8 sinks. Buffers every 200 um rather than 100 um cut the insertion
 # delay from 2.69 to 2.27 ns, and with it the aging and OCV spread between
-# distant registers that hold repair has to cover.
+# distant registers that hold repair has to cover. Leaf buffers are buf_4,
+# whose input is a fifth of buf_16's, because the nets that feed them run
+# several hundred um.
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
@@ -38,6 +107,58 @@ clock_tree_synthesis \
     -balance_levels \
     -apply_ndr none \
     -repair_clock_nets
+
+# leaf buffers far from their branch
+# The tree builder splits the sinks of each branch into equal halves, so where
+# registers are dense some leaf buffers hang on a branch point up to 1 mm
+# away. Each leaf more than 250 um away moves to the nearest branch point of
+# the same tree and level that has room under the fanout limit, which keeps
+# its depth.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set branches {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_\d+_\d+__f_(.*)$} [$inst getName] -> tree]} {
+        dict lappend branches $tree $inst
+    }
+}
+set reach [expr {250 * $dbu}]
+set moved 0
+dict for {tree drivers} $branches {
+    foreach driver $drivers {
+        lassign [centre $driver] driver_x driver_y
+        foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal] || ![string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+                continue
+            }
+            lassign [centre [$iterm getInst]] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= $reach} {
+                continue
+            }
+            set best ""
+            foreach other $drivers {
+                set net [[$other findITerm X] getNet]
+                if {[llength [$net getITerms]] > 8} {
+                    continue
+                }
+                lassign [centre $other] other_x other_y
+                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other_distance < $distance && ($best eq "" || $other_distance < [lindex $best 0])} {
+                    set best [list $other_distance $net]
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect [lindex $best 1]
+                incr moved
+            }
+        }
+    }
+}
+puts "cts: $moved leaf buffers moved to a nearer branch point"
 
 # tree nets over the fanout limit
 # The tree builder can leave a root driving one buffer per branch, 16 for
