@@ -36,10 +36,26 @@ foreach {kind port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     }
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
 
+    # A run also ends once a pin lies over 50 um from its first one. Runs of
+    # 16 that spanned two rows of coefficient RAMs (330 um) had 1.16 ns of
+    # slew at the slow corner.
+    set runs {}
+    set run {}
+    foreach load $ordered {
+        if {[llength $run] == 16 || ([llength $run]
+            && abs([lindex $load 2] - [lindex $run 0 2]) + abs([lindex $load 3] - [lindex $run 0 3]) > $strip)} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $load
+    }
+    if {[llength $run]} {
+        lappend runs $run
+    }
+
     set master [$db findMaster $kind]
     set count 0
-    for {set first 0} {$first < [llength $ordered]} {incr first 16} {
-        set run [lrange $ordered $first [expr {$first + 15}]]
+    foreach run $runs {
         # instance and net need different names in a Verilog netlist
         set net [odb::dbNet_create $block "tie_${kind}_${count}_net"]
         set tie [odb::dbInst_create $block $master "tie_${kind}_$count"]
