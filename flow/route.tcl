@@ -52,6 +52,8 @@ foreach macro [$block getInsts] {
 # The tree builder can hang a register on a net that also drives buffers,
 # far from the driver (cic_i[28]_reg, 300 um away, had 351 ps of clock slew at
 # the typical corner against 150 ps). Each such pin gets a buffer beside it.
+# Clock gates are left out: the tree builder balanced their subtrees with the
+# wire to them, and a buffer there put a gated tree 0.19 ns late.
 set far [expr {100 * $dbu}]
 set clock_buffer 0
 set clock_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -67,9 +69,10 @@ foreach net [$block getNets] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
             incr buffers
-        } else {
+        } elseif {![string match sg13g2_*lgcp_* $master]} {
             lappend sinks $iterm
         }
     }
@@ -123,10 +126,6 @@ detailed_placement
 global_connect
 puts "route: $diodes antenna diodes at the RAMs"
 
-# Parasitics are estimated only once the diodes are in, since cells made
-# after an estimate stopped repair_design with EST-0104.
-estimate_parasitics -placement
-
 # global route
 # Metal1 carries the rails and most pins, and Metal2 and Metal3 fill up
 # along the channels first, so they keep the most room free. Clock trunks
@@ -138,6 +137,15 @@ set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.2
 set_global_routing_layer_adjustment Metal5 0.2
 global_route -congestion_iterations 50 -congestion_report_file $flow/reports/congestion.rpt -verbose
+
+# antennas at global route
+# Diodes go in ahead of the electrical repair, so that it sees their load.
+# Four diodes put in after the last slew repair took the MAC units'
+# clock-gate enable net to 1.10 ns. Parasitics are estimated only once every
+# new cell is in, since a cell made after any estimate stops repair_design
+# with EST-0104.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+global_connect
 
 # The trunk rule has widths for Metal4 and Metal5 only, and the parasitic
 # estimate crashes on its pin-access segments below them, so the rule is off
@@ -157,11 +165,19 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# electrical repair at global route
-# Setup repair here ran for over nine minutes without ending its first pass,
-# so timing is repaired on the extracted layout in the ECO stage instead.
+# electrical and hold repair at global route
+# Hold is repaired here, ahead of detailed routing, so that the ECO stage
+# is left with a few nets. Setup is left to the ECO stage: the estimate here
+# reads about 0.5 ns worse than the extracted layout, since the kit's layer
+# resistances for Metal2 and Metal3 are three to five times the sheet
+# resistance of the LEF.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.06
+
+# Hold cells are weak drivers, and on the RAMs' long enable nets they broke
+# the slew limit by a factor of three, so the electrical repair runs again.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $flow/reports/congestion_repair.rpt
@@ -170,11 +186,12 @@ puts "route: global route after repair"
 report_wns
 report_tns
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach net $trunks {
     $net setNonDefaultRule $rule
 }
 
-# antennas
+# antennas of the repair's nets
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 global_connect
 
