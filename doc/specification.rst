@@ -504,6 +504,10 @@ Signals are routed on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
 straps that also cross the macros' Metal4 supply pins, and TopMetal1 straps,
 which carry the block's supply pins. TopMetal2 is left to the chip. Clock
 trunks above the last buffer level are routed on Metal4 and Metal5 at double
-width, with the tree rooted near the west edge. The macros' clock pins are
+width. Below Metal4 a trunk net has only the via stack at each of its pins and
+the wire that reaches it, so every shape of a trunk net on Metal1 to Metal3
+lies within 5 um of one of the net's pins. dsp_clk enters at the west edge and
+is carried by a chain of buffers to the middle of its registers, where its
+tree is rooted. The macros' clock pins are
 served about 0.5 ns ahead of their registers, because their inputs need about
 1.0 ns of hold at the slow corner.

@@ -9,8 +9,10 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
-# A wire below Metal4 may only reach a pin: a cell's clock pins are on
-# Metal1 and the clock port is on Metal3.
+# Below Metal4 a trunk net may only have the via stack at each of its pins
+# and the access wire from the pin to it: every such shape must lie within
+# the pin's box grown by the access reach. A cell's clock pins are on Metal1
+# and the clock port is on Metal3.
 set pin_access 5.0
 
 proc judge {passed what} {
@@ -88,6 +90,7 @@ set low {}
 set narrow {}
 set length_high 0.0
 set length_low 0.0
+set worst_reach 0.0
 foreach net $trunks {
     set name [$net getName]
     if {[$net getNonDefaultRule] ne $rule} {
@@ -98,6 +101,13 @@ foreach net $trunks {
         lappend unrouted $name
         continue
     }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getBBox]
+    }
     set paths [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
     set shape [odb::new_dbWirePathShape]
@@ -106,17 +116,31 @@ foreach net $trunks {
         while {[odb::dbWirePathItr_getNextShape $paths $shape]} {
             set box [odb::dbWirePathShape_shape_get $shape]
             if {[$box isVia]} {
-                continue
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getVia]
+                }
+                set layer [[$via getTopLayer] getName]
+            } else {
+                set layer [[$box getTechLayer] getName]
             }
-            set layer [[$box getTechLayer] getName]
             set long [expr {double(max([$box getDX], [$box getDY])) / $dbu}]
             set wide [expr {min([$box getDX], [$box getDY])}]
             if {$layer ni $trunk_layers} {
-                set length_low [expr {$length_low + $long}]
-                if {$long > $pin_access} {
-                    lappend low [format "%s %.1f um on %s" $name $long $layer]
+                if {![$box isVia]} {
+                    set length_low [expr {$length_low + $long}]
                 }
-            } else {
+                set reach Inf
+                foreach pin $pins {
+                    set outside [expr {max(0, [$box xMax] - [$pin xMax], [$pin xMin] - [$box xMin])
+                        + max(0, [$box yMax] - [$pin yMax], [$pin yMin] - [$box yMin])}]
+                    set reach [expr {min($reach, double($outside) / $dbu)}]
+                }
+                set worst_reach [expr {max($worst_reach, $reach)}]
+                if {$reach > $pin_access} {
+                    lappend low [format "%s %.1f um on %s, %.1f um from its nearest pin" $name $long $layer $reach]
+                }
+            } elseif {![$box isVia]} {
                 set length_high [expr {$length_high + $long}]
                 if {$wide < [dict get $widths $layer] && $long > $pin_access} {
                     lappend narrow [format "%s %.1f um on %s at %.3f um" $name $long $layer [expr {double($wide) / $dbu}]]
@@ -128,7 +152,7 @@ foreach net $trunks {
     odb::delete_dbWirePath $path
     odb::delete_dbWirePathItr $paths
 }
-puts [format "trunk wire: %.0f um on Metal4 and Metal5, %.0f um below them in pin access" $length_high $length_low]
+puts [format "trunk wire: %.0f um on Metal4 and Metal5, %.0f um below them, at most %.1f um from a pin" $length_high $length_low $worst_reach]
 
 proc judge_list {items what} {
     judge [expr {![llength $items]}] $what
@@ -138,7 +162,7 @@ proc judge_list {items what} {
 }
 judge_list $without_rule "every trunk net carries CLOCK_TRUNK ([llength $without_rule] without)"
 judge_list $unrouted "every trunk net is routed ([llength $unrouted] without wires)"
-judge_list $low "trunk wires run on Metal4 and Metal5 only ([llength $low] longer than $pin_access um below)"
+judge_list $low "trunk wires run on Metal4 and Metal5 only ([llength $low] shapes below reach over $pin_access um from a pin)"
 judge_list $narrow "trunk wires on Metal4 and Metal5 are at double width ([llength $narrow] narrower)"
 
 if {$failures} {
