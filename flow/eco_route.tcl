@@ -14,11 +14,26 @@ foreach lef {sg13g2_tech sg13g2_stdcell RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG
 }
 read_def $flow/eco_repair/$top.def
 set block [ord::get_db_block]
+file mkdir $flow/eco_route
 
 set changed {}
 set stream [open $flow/eco_repair/changed_nets.txt]
 foreach name [split [string trim [read $stream]] \n] {
     if {$name ne ""} {
+        dict set changed $name 1
+    }
+}
+close $stream
+
+# held nets that blocked the router in an earlier pass
+set stream [open $flow/eco_route/release.txt]
+foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
         dict set changed $name 1
     }
 }
@@ -125,6 +140,7 @@ close $stream
 
 # held nets
 set held 0
+set held_nets {}
 set shapes 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
@@ -178,6 +194,7 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
     $net setSpecial
+    dict set held_nets [$net getName] 1
     incr held
 }
 puts "eco: $held nets held with $shapes shapes, [dict size $changed] nets to route"
@@ -196,14 +213,54 @@ global_route -verbose
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 
 set_thread_count 8
-set arguments [list \
-    -droute_end_iter 64 -output_drc $flow/reports/eco_drc.rpt -drc_report_iter_step 4 -verbose 1]
+set report $flow/reports/eco_drc.rpt
+file delete -force $report
+set arguments [list -droute_end_iter 16 -output_drc $report -verbose 1]
 detailed_route {*}$arguments
+
+# antenna rounds
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp
     detailed_route {*}$arguments
 }
 check_antennas -report_file $flow/reports/eco_antennas.txt
+
+# held nets named in the router's markers
+# A marker between a routed net and a held one means that the held net
+# blocks a pin or a track that the router needs, and it cannot move a held
+# net. The next pass releases such nets too; trunk nets and supplies never.
+set blocking {}
+set markers 0
+set stream [open $report]
+while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+    if {![regexp {^\s*srcs:} $line]} {
+        continue
+    }
+    foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {![regexp {^net:(.+)$} $source -> name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && [$net isSpecial] && [dict exists $held_nets [$net getName]]
+            && [$net getNonDefaultRule] ne $rule} {
+            dict set blocking [$net getName] 1
+        }
+    }
+}
+close $stream
+puts "eco: $markers markers left, [dict size $blocking] held nets named in them"
+set stream [open $flow/eco_route/blocking.txt w]
+puts -nonewline $stream [join [dict keys $blocking] \n]
+close $stream
+set stream [open $flow/eco_route/markers.txt w]
+puts $stream $markers
+close $stream
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

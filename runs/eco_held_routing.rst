@@ -82,6 +82,51 @@ comparison were run on the repaired layout without detailed routing: 108,582
 fill cells placed and all 51,393 held nets with wires equal, entry by entry,
 to the repaired DEF.
 
+Markers against held nets
+-------------------------
+
+The report of the five-iteration run was read against the routing session's
+DEF, in which the 1,365 released nets are the routed ones and the 51,640
+others special. Every marker has a released net on one side, and none lies
+between two held nets, so the special wires stand for their wires exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Layer
+     - Nets
+     - Count
+   * - spacing
+     - Metal2
+     - released and held
+     - 181
+   * - short
+     - Metal2
+     - released and held
+     - 21
+   * - spacing
+     - Metal2
+     - one released net
+     - 6
+   * - short
+     - Metal3
+     - released and held
+     - 4
+   * - spacing
+     - Metal3
+     - released and held
+     - 1
+
+A held net next to a pin of a released net leaves the router no track it
+may use, and it cannot move the held net. The routing stage now runs in up
+to three passes. Each pass writes the held nets named in its markers, and
+the next pass starts again from the repaired DEF with those nets released
+too (trunk nets and supplies never). Markers left after the third pass, or
+markers that name no held net, fail the stage. An attempt to release the
+named nets within one session, with an incremental global route, crashed
+the global router (a net that was special when it started has no entry).
+
 Open
 ----
 
