@@ -128,6 +128,36 @@ cell area without macros (macros add 615,149 um2).
      - not run
      - not read
      - none (commit message); no fanout violation in the checkpoint's report
+   * - clock tree with entry buffers and moved gates
+     - 7d1385b (placed database of 4b23123)
+     - clock tree
+     - 0.00
+     - 0.00
+     - +0.07 slow, +0.05 fast
+     - not run
+     - not run
+     - not read
+     - clock_tree_slew.rst
+   * - hold at global route
+     - e26e44f
+     - route, then sign-off on the route database
+     - -0.124 (sign-off)
+     - -0.83 (sign-off, 16 endpoints)
+     - met at every corner, worst +0.016 (sign-off)
+     - 0
+     - 0 markers, DRC and LVS pass
+     - 826,210
+     - route_stage_repair.rst
+   * - ECO on that route database
+     - 54e5634
+     - ECO detailed routing, three passes
+     - not read
+     - not read
+     - not read
+     - 0 (943 nets)
+     - 118, then about 20 markers in the second and third passes
+     - not read
+     - route_stage_repair.rst
 
 First clock tree
 ----------------

@@ -11,20 +11,25 @@ clocks after its newest input sample.
 
 ![routed block](runs/routed.png)
 
-The block is **not signed off**. One `make signoff` from a clean clone (flow
-of 4b23123, runs/first_signoff.rst) produced a routed GDS and a report for
-both modes and every check: SIGNOFF FAIL, with 22 checks passed and routing,
-DRC, LVS, parasitics, hold slack and electrical rules failing. Every routing,
-DRC, LVS and parasitic failure is on 64 clock tree nets that the ECO stage
-routed again and left open; the route stage's database is clean. Each miss
-stands in signoff/pending with its figure. The RTL is frozen at 2c6fc7e
+The block is **not signed off**. The first `make signoff` from a clean clone
+(flow of 4b23123, runs/first_signoff.rst) gave SIGNOFF FAIL with routing,
+DRC, LVS, parasitics, hold and electrical failing, all behind an ECO that
+routed the clock tree again and left 64 of its nets open. The flow now
+repairs hold at global route, ahead of detailed routing, and its route
+database (flow of e26e44f, runs/route_stage_repair.rst) passes routing, DRC,
+LVS, parasitics and hold in both modes at every corner in a `signoff run`
+of its own. It misses setup by 0.124 ns at the slow corner and the slew and
+capacitance limits at 14 pins, which the ECO stage is to repair; no
+sign-off run has yet read an ECO database of this flow. Each miss stands in
+signoff/pending with its figure. The RTL is frozen at 2c6fc7e
 (runs/rtl_freeze.rst).
 
 ## Targets and results
 
 Figures come from the commit and run named in each row. "Full run" is the
-sign-off run of runs/first_signoff.rst, flow of 4b23123. "Open" means not
-yet met.
+sign-off run of runs/first_signoff.rst, flow of 4b23123. "Route run" is the
+`signoff run` of runs/route_stage_repair.rst on the route database of
+e26e44f, streamed without the ECO. "Open" means not yet met.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -34,17 +39,17 @@ yet met.
 | Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | full run; CI from the freeze on | closed |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 85% in control | full run | closed |
 | Size | about 34,000 instances | 42,669 logic cells, 44,883 synthesized cells | runs/synthesis_count.rst, full run | recorded, see below |
-| Setup, slow corner with aging and OCV | slack not negative at 7.234 ns | +0.064 ns (func), +27.4 ns (shift) | full run | met, read with 64 clock nets open |
-| Hold, slow, typical and fast | slack not negative | -0.128 ns slow, -0.168 ns typical, -0.176 ns fast | full run | open |
-| Outline | 3:2 at 53% | die 2046.72 x 1364.58 um (1.4999), 53.8% final | full run, check-final-floorplan | closed |
-| Max transition, capacitance, fanout | 0.6 ns data, 0.3 ns clock, 16 (Liberty's 8 on IHP) | 25 slew, 2 capacitance, 1 fanout violations at the slow corner; 12 clock pins over 0.3 ns at the slow corner | full run, check-clock-slew | open |
+| Setup, slow corner with aging and OCV | slack not negative at 7.234 ns | -0.124 ns (func, 16 endpoints), +27.4 ns in shift at the full run | route run | open, for the ECO stage |
+| Hold, slow, typical and fast | slack not negative | met in both modes at every corner, worst +0.016 ns | route run | met on the route database |
+| Outline | 3:2 at 53% | die 2046.72 x 1364.58 um (1.4999), cell area 826,210 um2 | route run; check-final-floorplan at the full run | closed |
+| Max transition, capacitance, fanout | 0.6 ns data, 0.3 ns clock, 16 (Liberty's 8 on IHP) | 13 slew violations (worst 0.80 ns) and 1 capacitance (65.5 fF against 64) at the slow corner, no fanout violation; 4 clock pins at 0.301 to 0.305 ns at the slow corner, fast corner 0.188 ns | route run, check_clock_slew.tcl on the route database | open |
 | Clock slew at the typical corner | 150 ps (sign-off) | 63 ps worst | full run | closed |
 | Scan | 8 chains, 7 dsp_clk and 1 apb_clk | all 8 chains, lengths 712 to 714 and 84, pattern shifted through with no mismatch on the final netlist | full run, check-scan | closed |
 | Control outputs known after reset | no unknown | none unknown in three reset orders, on the RTL and on the final netlist | full run, check-reset-x, check-reset-x-netlist | closed |
-| Clock trunks | Metal4 and Metal5 at double width | 207 trunk nets narrower after the ECO, 18 without the rule, 176 with Metal3 jogs over 5 um | full run, check-trunks | open |
+| Clock trunks | Metal4 and Metal5 at double width, below Metal4 only within 5 um of a pin | every trunk net has the rule and double width; 115 shapes below Metal4 lie more than 5 um from a pin of their net (worst 138 um) | check_trunks.tcl on the route database of e26e44f | open |
 | Crossings | every crossing listed | 120 crossings, all listed and passing | full run | closed |
-| Static IR drop | 3% per rail | 0.40% (4.8 mV) at 59.7 mW | full run | closed |
-| Routing, DRC, LVS | no violation | 64 opens and 128 markers, all on clock nets routed again by the ECO | full run | open |
+| Static IR drop | 3% per rail | passes at 51.3 mW (route run); 0.40% (4.8 mV) at 59.7 mW in the full run | full run, route run | closed |
+| Routing, DRC, LVS | no violation | none | route run | met on the route database |
 | Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 12 runs, 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | runs/add_drop.rst, netlist of the full run, 2adb723 | closed on the netlist; timing of the layout open |
 | Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by `make views` from the full run's database; abstract matches 174 ports; 298 model arcs per corner within 14 ps of the block's paths | doc/integration.rst, cde0a2a | built from a database that is not signed off |
 | Antennas | no violation | none (check_antennas), 497 diodes at the RAM pins | full run | closed by sign-off; stricter deck not run |
