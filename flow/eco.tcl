@@ -62,17 +62,17 @@ remove_fillers
 set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-# The flow times the slow and fast corners only, and scales the extraction
-# like sign-off, so the margins cover the typical corner's hold and what the
-# scaling misses.
+# Hold is repaired at global route, and only misses are repaired here: on
+# the route database of e26e44f this session read -0.019 ns where sign-off
+# passed every corner (+0.016 ns), and a margin of 0.06 ns added 43 hold
+# cells that sign-off did not need.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 remove_rebuffer_chains $block
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 remove_rebuffer_chains $block
-repair_timing -hold -hold_margin 0.06
+repair_timing -hold -hold_margin 0.0
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 remove_rebuffer_chains $block
-repair_timing -hold -hold_margin 0.03
 
 # Only new and resized cells are legalised, so that the wiring of every
 # other cell stays valid.

@@ -100,21 +100,25 @@ $(FLOW_DIR)/eco_route/inputs.stamp: $(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LIST
 	$(call stamp,$(FLOW)/eco_route.tcl $(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LISTS) $(KIT_DIR)/kit.stamp)
 
 # Each pass after the first also releases the held nets that the router's
-# markers named in the pass before. Markers left after the third pass, or
-# markers that name no held net, fail the stage.
+# markers named in the pass before. A pass that leaves no fewer markers than
+# the one before, markers that name no held net, or markers after the fifth
+# pass fail the stage.
 $(FLOW_DIR)/eco_route/$(TOP).def: $(FLOW_DIR)/eco_route/inputs.stamp
 	@mkdir -p $(FLOW_DIR)/logs $(@D)
 	rm -f $@ $(@D)/release.txt $(@D)/markers.txt
 	touch $(@D)/release.txt
-	@for pass in 1 2 3; do \
+	@previous=; for pass in 1 2 3 4 5; do \
 	    echo "eco_route: pass $$pass"; \
 	    $(OPENROAD) -log $(FLOW_DIR)/logs/eco_route_$$pass.log $(FLOW)/eco_route.tcl || exit 1; \
 	    markers=$$(cat $(@D)/markers.txt); \
 	    if [ "$$markers" = 0 ]; then exit 0; fi; \
+	    if [ -n "$$previous" ] && [ "$$markers" -ge "$$previous" ]; then \
+	        echo "eco_route: $$markers markers after $$previous in the pass before"; rm -f $@; exit 1; fi; \
 	    if [ ! -s $(@D)/blocking.txt ]; then echo "eco_route: $$markers markers name no held net"; rm -f $@; exit 1; fi; \
 	    cat $(@D)/blocking.txt >> $(@D)/release.txt; echo >> $(@D)/release.txt; \
+	    previous=$$markers; \
 	done; \
-	echo "eco_route: $$markers markers left after three passes"; rm -f $@; exit 1
+	echo "eco_route: $$markers markers left after five passes"; rm -f $@; exit 1
 
 $(FLOW_DIR)/eco/inputs.stamp: $(FLOW_DIR)/eco_route/$(TOP).def $(call checkpoint,eco_repair) FORCE
 	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/eco_merge.tcl $(FLOW)/eco_splice.py $(FLOW_DIR)/eco_route/$(TOP).def $(FLOW_DIR)/eco_repair/$(TOP).def $(FLOW_DIR)/eco_repair/$(TOP).sdc $(KIT_DIR)/kit.stamp)
