@@ -120,10 +120,12 @@ between two held nets, so the special wires stand for their wires exactly.
 
 A held net next to a pin of a released net leaves the router no track it
 may use, and it cannot move the held net. The routing stage now runs in up
-to three passes. Each pass writes the held nets named in its markers, and
+to five passes. Each pass writes the held nets named in its markers, and
 the next pass starts again from the repaired DEF with those nets released
-too (trunk nets and supplies never). Markers left after the third pass, or
-markers that name no held net, fail the stage. An attempt to release the
+too (trunk nets and supplies never). A pass that leaves no fewer markers
+than the one before, markers that name no held net, or markers after the
+fifth pass fail the stage. On the route database of e26e44f three passes
+left 234, 20 and 4 markers (route_stage_repair.rst). An attempt to release the
 named nets within one session, with an incremental global route, crashed
 the global router (a net that was special when it started has no entry).
 

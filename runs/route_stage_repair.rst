@@ -132,13 +132,46 @@ the sign-off reports is +0.069 ns (shift, fast corner).
      - 128 errors on Metal4 and Metal5
      - pass (the one failing item is the pending row of the first run)
 
+ECO on the route database
+-------------------------
+
+``make final THREADS=4`` at 54e5634 ran the ECO stage on this database. The
+repair session resized 54 cells and added 43 hold cells and one buffer (107
+cells new, resized or moved, 363 nets changed), and the routing stage
+released 580 neighbours and held 52,335 nets. The held-net routing ran its
+three passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Nets released from markers
+     - Markers after 16 iterations
+     - Markers at the end of the pass
+   * - 1
+     - none
+     - 118
+     - 234 after the antenna rounds
+   * - 2
+     - 107
+     - 20
+     - 20
+   * - 3
+     - 10
+     - 4
+     - 4
+
+The last four markers are two Metal2 spacing places of net _25649_ against
+the held nets net21387 and _25654_, and the stage failed as its rule says.
+The 43 hold cells come from the margin of 0.06 ns on endpoints that sign-off
+passes. With hold repaired only where it is missed (7596ad8) the repair
+session on the same database changes 66 cells and 281 nets, with two hold
+cells. The stage now runs up to five passes while the marker count falls.
+
 What is left
 ------------
 
-Setup at the slow corner and the slew and capacitance misses are what the
-ECO stage repairs. On this database it resized 54 cells and added 43 hold
-cells and one buffer (107 cells new, resized or moved, 363 nets changed, 580
-neighbours released). The hold cells come from its margin of 0.06 ns on
-endpoints that sign-off passes, so they are not needed; the margin is the
-next change. Its held-net routing stopped at 118 markers in the first pass
-and about 10 in the second.
+No sign-off run has read an ECO database of this flow. Setup at the slow
+corner and the slew and capacitance misses are what the ECO stage repairs.
+The clock trunks still drop to Metal3 away from their pins, and the upper
+macro channel is still empty (macro_channels.rst).

@@ -155,7 +155,7 @@ cell area without macros (macros add 615,149 um2).
      - not read
      - not read
      - 0 (943 nets)
-     - 118, then about 20 markers in the second and third passes
+     - 234, 20 and 4 markers at the end of three passes; the stage failed
      - not read
      - route_stage_repair.rst
 
