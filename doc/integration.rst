@@ -9,13 +9,14 @@ asynchronous, and uses Metal1 to Metal5 for signals and TopMetal1 for its supply
 pins. TopMetal2 belongs to the chip.
 
 Every figure below comes from the final database ``build/flow/final/ddc_pool.odb``
-of the run described in the run record "First full sign-off run". That run is
-not signed off (SIGNOFF FAIL, with hold missed at every corner and 64 clock
-tree nets left open by the ECO stage), so the figures will be refreshed from the
-signed-off run. The open nets have partial parasitics, so the clock arcs of the
-models are not final either. Figures taken from that record or from a flow
-report say so. The others were measured on the views built by ``make views``
-from this database.
+of the ECO of 0b6b979, which the sign-off command signed off (SIGNOFF PASS,
+28 checks, ``make signoff`` from a clean clone of ffa44d0; run record "ECO
+database at sign-off", section "Full run on the ECO of 0b6b979"). One rule of
+the specification is still open on it: 115 shapes of clock trunk nets below
+Metal4 lie more than 5 um from a pin (run record "Clock trunks below Metal4").
+Figures taken from a run record or from a flow report say so. The others were
+measured on the views built by ``make views`` from this database in the same
+run.
 
 Hand-off views
 --------------
@@ -139,10 +140,10 @@ its clock port. Every input is driven by ``sg13g2_buf_4``.
 
 The slack column is the worst setup slack of the group from
 ``make check-timing-model`` on the views of the named database, at the slow
-and fast corners. That run leaves the clock ports undriven, as the timing models
-do. With the functional SDC as it stands, which drives them with
-``sg13g2_buf_4``, the same paths read up to 0.03 ns less at the slow corner
-(0.201 ns for ``rx_valid``).
+and fast corners. That run leaves the clock ports undriven, as the timing models do. With the
+functional SDC as it stands, which drives them with ``sg13g2_buf_4``, the same
+paths read up to 0.03 ns less at the slow corner on the first sign-off
+run's database; that difference was not measured again on this one.
 
 .. list-table:: Port budgets, functional mode
    :header-rows: 1
@@ -159,106 +160,106 @@ do. With the functional SDC as it stands, which drives them with
      - 3.3 (input)
      - 0.0
      -
-     - 0.229
-     - 2.365
+     - 0.749
+     - 2.521
    * - ``rx_frame``
      - ``dsp_clk``
      - 3.3 (input)
      - 0.0
      -
-     - 1.864
-     - 3.028
+     - 1.622
+     - 2.862
    * - ``rx_i``
      - ``dsp_clk``
      - 3.3 (input)
      - 0.0
      -
-     - 0.970
-     - 2.645
+     - 1.319
+     - 2.730
    * - ``rx_q``
      - ``dsp_clk``
      - 3.3 (input)
      - 0.0
      -
-     - 1.005
-     - 2.656
+     - 1.208
+     - 2.692
    * - ``cx_valid``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 3.045
-     - 3.235
+     - 2.563
+     - 3.095
    * - ``cx_tag``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 2.984
-     - 3.216
+     - 2.514
+     - 3.080
    * - ``cx_i``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 2.893
-     - 3.186
+     - 2.403
+     - 3.042
    * - ``cx_q``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 3.015
-     - 3.224
+     - 2.490
+     - 3.072
    * - ``apb_psel``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 8.146
-     - 10.325
+     - 8.092
+     - 10.335
    * - ``apb_paddr[11:2]``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 10.970
-     - 11.457
+     - 10.958
+     - 11.456
    * - ``apb_pwrite``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 11.012
-     - 11.467
+     - 10.994
+     - 11.465
    * - ``apb_pwdata``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 10.931
-     - 11.436
+     - 10.937
+     - 11.449
    * - ``apb_prdata``
      - ``apb_clk``
      - 8.0 (output)
      - 0.0
      - 0.020
-     - 9.804
-     - 11.017
+     - 9.858
+     - 11.027
    * - ``apb_pready``
      - ``apb_clk``
      - 8.0 (output)
      - 0.0
      - 0.020
-     - 11.061
-     - 11.495
+     - 11.068
+     - 11.491
    * - ``apb_pslverr``
      - ``apb_clk``
      - 8.0 (output)
      - 0.0
      - 0.020
-     - 10.052
-     - 11.114
+     - 10.123
+     - 11.130
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``dsp_clk``
      - 1.447 (20% of the period)

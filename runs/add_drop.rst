@@ -3,12 +3,18 @@ Carrier add and drop runs
 
 Every bench run switches carriers at a frame strobe, so all twelve were run
 again with ``make add-drop`` on the RTL and on the final netlist, and every
-checked output was printed with its latency. The netlist is
-build/flow/final/ddc_pool.v from the flow of 4b23123, the database of the
-first full sign-off run (sha256 a5dd4784afa24a76...), with 52,934 logic cells
-and macros and 109,083 fill, decap and antenna cells. Both views pass every
-run, with the same 30,163 outputs, all bit-exact against the reference model
-and all exactly 28 clocks after their reference sample.
+checked output was printed with its latency. Both views pass every run, with
+the same 30,163 outputs, all bit-exact against the reference model and all
+exactly 28 clocks after their reference sample.
+
+Two netlists were run, with the same figures in every row below:
+
+- the signed-off netlist, build/flow/final/ddc_pool.v of the ECO of 0b6b979
+  (sha256 75d2e35dede1b20a...), in the own checks of the ``make signoff``
+  of runs/eco_signoff.rst (clean clone of ffa44d0, SIGNOFF PASS);
+- the netlist of the first full sign-off run, flow of 4b23123 (sha256
+  a5dd4784afa24a76...), with 52,934 logic cells and macros and 109,083 fill,
+  decap and antenna cells, from which the bench lines below are taken.
 
 Method
 ------

@@ -151,6 +151,72 @@ No net is open. On the same database check-clock-slew reads 0.297 ns in
 func mode at the slow corner, and check-trunks still finds 115 shapes below
 Metal4 more than 5 um from a pin.
 
-DRC, the checks that read the netlist and the GDS, and the project's other
-checks were not run on this database, so it is not signed off. The next
-step is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` from a clean clone.
+Full run on the ECO of 0b6b979
+------------------------------
+
+``make signoff THREADS=4 SIGNOFF_ARGS=--record`` from a clean clone of
+ffa44d0, with its build folder a copy of the stages above (every stage's
+input stamp current, so no stage of the flow ran again; the route reports
+and eco_repair, whose rules compare dates, ran again and gave the same
+repaired DEF, so the held-net routing, the splice and the final stage were
+kept). The sign-off command's lines:
+
+::
+
+   PASS  parasitics   3 of 3 items passed, 220 s
+   PASS  electrical   19 of 19 items passed, 222 s
+   PASS  slack        36 of 36 items passed, 234 s
+   PASS  routing      7 of 7 items passed, 634 s
+   PASS  lvs          11 of 11 items passed, 1216 s
+   PASS  drc          3 of 3 items passed, 3353 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... cell_area_um2=8.2654e+05 wire_length_um=2.313e+06 power_mw=51.327
+            period_ns=7.234 setup_slack_ns=0.032396 hold_slack_ns=0.03919 timed_endpoints=27582 ...
+   SIGNOFF PASS ddc_pool: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every check of the command passed: the block is signed off by the command.
+runs/signoff.csv is the file that this run wrote. Record does not apply to a
+run that writes the record, and levels, faults, frozen and rebuilt have
+nothing to judge here.
+
+The project's own checks on the same database, each also on its bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the final database
+     - Bad input
+   * - check-trunks
+     - FAIL: 280 trunk nets, all with CLOCK_TRUNK and double width, but 115
+       shapes below Metal4 more than 5 um from a pin, worst 138.3 um
+     - fails on every fault
+   * - check-clock-slew
+     - pass: worst 0.297 ns (slow) and 0.183 ns (fast) in both modes, at
+       ``clkbuf_leaf_164_g_engine[0].engine_clk/A``
+     - fails at ``clock_entry_0/A`` (1.004 ns)
+   * - check-final-floorplan
+     - pass: utilization 53.0%, die 2046.72 x 1364.58 um
+     - (check-floorplan-test, in CI)
+   * - check-scan
+     - pass: 8 chains, 712 to 714 and 84 cells
+     - fails on a cut chain
+   * - check-reset-x, check-reset-x-netlist
+     - pass
+     - fail as they must
+   * - check-abstract
+     - pass: 174 signal ports, 2 supply ports
+     - fails on each of its three faults
+   * - check-timing-model
+     - pass: 298 arcs, within +0.014 ns (slow) and -0.006 ns (fast)
+     - fails on the altered arc (+0.043 ns)
+   * - add-drop
+     - pass: 24 of 24 runs
+     - fails on every bad input
+   * - check-eco-held-test
+     - (bad input only)
+     - the moved trunk is found
+
+The only miss left is the clock trunk rule of the specification (Clock
+distribution), measured by check-trunks and listed in signoff/pending. Its
+record is runs/clock_trunks.rst.

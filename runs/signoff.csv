@@ -3,16 +3,16 @@ ddc_pool,bench_aggregate_msps,46.08
 ddc_pool,bench_latency_clocks,28
 ddc_pool,bench_steady_from_ns,59800
 ddc_pool,bench_steady_to_ns,80627
-ddc_pool,cell_area_um2,826512
+ddc_pool,cell_area_um2,826541
 ddc_pool,core_area_um2,2.71944e+06
 ddc_pool,die_area_um2,2.79291e+06
 ddc_pool,excepted_endpoints,10580
 ddc_pool,exceptions,21
-ddc_pool,hold_slack_ns,0.039212
+ddc_pool,hold_slack_ns,0.03919
 ddc_pool,max_delays_ns,77.234
 ddc_pool,period_ns,7.234
-ddc_pool,power_mw,51.3279
-ddc_pool,setup_slack_ns,0.037944
+ddc_pool,power_mw,51.327
+ddc_pool,setup_slack_ns,0.032396
 ddc_pool,synth_cells,44883
 ddc_pool,timed_endpoints,27582
-ddc_pool,wire_length_um,2.31295e+06
+ddc_pool,wire_length_um,2.31305e+06

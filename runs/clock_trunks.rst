@@ -1,0 +1,82 @@
+Clock trunks below Metal4
+=========================
+
+The specification (Floorplan and routing) routes every clock trunk above the
+last buffer level on Metal4 and Metal5 at double width, and allows below
+Metal4 only the via stack at each pin and the wire that reaches it: every
+shape of a trunk net on Metal1 to Metal3 lies within 5 um of one of the
+net's pins. scripts/check_trunks.tcl measures that rule on the final
+database (check-trunks), and its bad input adds a Metal2 wire and takes the
+rule off one trunk (check-trunks-test).
+
+Attempt 1: layer range and rule at the route stage
+--------------------------------------------------
+
+flow/route.tcl gives every trunk net the CLOCK_TRUNK rule (0.4 um on Metal4
+and Metal5) and global-routes clock nets on Metal4 and Metal5 only
+(``set_routing_layers -clock Metal4-Metal5``). The detailed router follows
+the guides but still leaves them. On the ECO database of 0b6b979, signed
+off by the command in runs/eco_signoff.rst, check-trunks reads:
+
+::
+
+   pass  280 trunk nets found of 1126 clock nets
+   trunk wire: 79910 um on Metal4 and Metal5, 2142 um below them, at most 138.3 um from a pin
+   pass  every trunk net carries CLOCK_TRUNK (0 without)
+   pass  every trunk net is routed (0 without wires)
+   FAIL  trunk wires run on Metal4 and Metal5 only (115 shapes below reach over 5.0 um from a pin)
+           clock_entry_0_net 17.5 um on Metal3, 13.1 um from its nearest pin
+           clkbuf_split_1_clknet_0_apb_clk_net 6.4 um on Metal3, 5.9 um from its nearest pin
+           ...
+   pass  trunk wires on Metal4 and Metal5 are at double width (0 narrower)
+
+Cause. Of the 115 shapes, 92 are on Metal3 and 23 on Metal2, on 66 nets;
+101 trunk nets have a shape more than 4 um from a pin. Most lie 5 to 15 um
+from a buffer input: the router could not put the via stack on the pin,
+because other nets' Metal2, Metal3 or Metal4 wires cross the pin, and ran a
+lower layer to the nearest free place. The far ones are detours: the worst,
+``clknet_6_36__leaf_clock_entry_3_net_regs``, is driven at (1258, 726) um and
+loads three buffers at x 1213 to 1271 um above the MAC stack, but runs
+Metal3 at x 1339 um, 80 um east of its driver, 138 um from any pin.
+
+Attempt 2: the trunks routed again on Metal4 and Metal5
+-------------------------------------------------------
+
+Two scratch sessions follow the ECO, each with every other net held as a
+special net (flow/hold_nets.tcl, the same method as the ECO's routing):
+
+1. flow/trunk_route.tcl takes the trunk nets with a shape below Metal4 more
+   than 4 um from a pin, and the nets whose Metal2 to Metal4 wires lie over
+   those trunks' pins (a trunk net found so is routed again too, and its
+   pins count as well). The trunks are routed with the router's layers set
+   to Metal4 and Metal5, so that below Metal4 they get only the via stacks
+   at their pins; the other nets are hidden from the router.
+2. flow/trunk_blockers.tcl reads the ECO's layout with the new trunks
+   spliced in. Of the nets over the trunks' pins, those with a wire within
+   0.5 um of a new trunk shape on the same layer are routed again on every
+   layer with the trunks held, and the rest keep their wires. As in the ECO,
+   held nets named in the router's markers are released in the next pass.
+
+The splice is then compared with the ECO's layout: every held net must be
+unchanged.
+
+Trial on the ECO database of 0b6b979 (scratch build, 4 threads, router at 4
+threads in session 1):
+
+::
+
+   trunk_route: 101 trunk nets reach 4.0 um to 138.3 um from a pin below Metal4
+   trunk_route: 22 more trunk nets cross those pins and are routed again
+   trunk_route: 4 more trunk nets cross those pins and are routed again
+   trunk_route: 1 more trunk nets cross those pins and are routed again
+   trunk_route: 128 trunk nets to route, 2184 nets over their pins routed again after them
+   trunk_route: 0 markers, 0 held nets in them; 0 nets still reach over 4.0 um, worst 0.1 um
+
+The router stacked 647 vias from Metal1 to Metal4 and drew no wire on
+Metal1 to Metal3. A first trial that left the nets over the pins in place
+ended its sixteen iterations with 124 markers, all shorts and spacing on
+Metal3 and Metal4 at the stacks. A first trial of session 2 that routed all
+2184 of those nets again, held against everything else, ended with 258
+markers (252 Metal2 spacing), each between a rerouted net and a held signal
+net; with only the 1025 nets near a new trunk shape, the first pass went
+from 3522 markers to 143 in nine iterations.

@@ -11,53 +11,48 @@ clocks after its newest input sample.
 
 ![routed block](runs/routed.png)
 
-The block is **not signed off**. The last `make signoff` from a clean clone
-(five-pass ECO database, flow of 7596ad8, runs/eco_signoff.rst) gave SIGNOFF
-FAIL with 23 checks passed. Setup, hold, data slew, DRC, power and IR
-passed in both modes at every corner, and it failed on two open nets (whose
-wires the ECO's incremental global route dropped), on 65.5 fF at one history
-RAM output against 64 fF, and on two stale pending rows. The ECO of 0b6b979
-routes such nets again and buffers RAM outputs over their limit. A
-`signoff run --only routing,lvs,parasitics,electrical,slack` on its database
-passes routing, LVS, parasitics and slack and finds no electrical violation
-(setup +0.032 ns, hold +0.039 ns), but DRC and the full run have not been
-run on it. Of the project's own checks, clock slew passes (0.297 ns) and the
-clock trunk rule still fails (115 shapes below Metal4 away from a pin). The
-RTL is frozen at 2c6fc7e (runs/rtl_freeze.rst).
+The block is **signed off by the sign-off command**: `make signoff
+THREADS=4 SIGNOFF_ARGS=--record` from a clean clone of ffa44d0, on the ECO
+database of 0b6b979, gave SIGNOFF PASS with 28 checks passed
+(runs/eco_signoff.rst, "Full run on the ECO of 0b6b979"). Setup is +0.032 ns
+and hold +0.039 ns, met in both modes at every corner; DRC, LVS, routing,
+parasitics, electrical, power, IR and the rest pass. Of the project's own
+checks, every one passes but the clock trunk rule of the specification:
+check-trunks finds 115 shapes of trunk nets below Metal4 more than 5 um from
+a pin (worst 138 um), and that item stays open in signoff/pending
+(runs/clock_trunks.rst). Exit criterion 2 is therefore not met. The RTL is
+frozen at 2c6fc7e (runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Figures come from the commit and run named in each row. "Full run" is the
-sign-off run of runs/first_signoff.rst, flow of 4b23123. "ECO run" is the
-`make signoff` of runs/eco_signoff.rst on the five-pass ECO database (flow
-of 7596ad8, clean clone of 821e969). "ECO partial run" is the `signoff run
---only routing,lvs,parasitics,electrical,slack` of the same record on the
-ECO database of 0b6b979 (clean clone of f6d7244). "Route run" is the
-`signoff run` of runs/route_stage_repair.rst on the route database of
-e26e44f, streamed without the ECO. "Open" means not yet met.
+Figures come from the commit and run named in each row. "Sign-off run" is
+the `make signoff` of runs/eco_signoff.rst on the ECO database of 0b6b979
+(clean clone of ffa44d0, SIGNOFF PASS), with the project's own checks in the
+same run. "Full run" is the first sign-off run of runs/first_signoff.rst,
+flow of 4b23123. "Open" means not yet met.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function, bit-exact to the reference model | every output | 12 bench runs pass on RTL, synthesized and final netlists | full run, 4b23123 | closed |
-| Latency | at most 28 clocks, same for every carrier | 28 on every output | full run | closed |
-| Aggregate throughput | at least 46.08 Msps | 46.08 Msps (20 + 10 MHz at full load) | full run | closed |
-| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | full run; CI from the freeze on | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 85% in control | full run | closed |
+| Function, bit-exact to the reference model | every output | 12 bench runs pass on RTL, synthesized and final netlists (bench, gatesim 24 of 24) | sign-off run | closed |
+| Latency | at most 28 clocks, same for every carrier | 28 on every output | sign-off run | closed |
+| Aggregate throughput | at least 46.08 Msps | 46.08 Msps (20 + 10 MHz at full load) | sign-off run | closed |
+| Coverage | 90% of lines and branches | coverage 3 of 3 items pass | sign-off run; 99.3% of lines, 99.1% of branches in the full run | closed |
+| Mutants | 85% of 30, 70% of 20 in control | mutants 2 of 2 items pass | sign-off run; 90%, 85% in control in the full run | closed |
 | Size | about 34,000 instances | 42,669 logic cells, 44,883 synthesized cells | runs/synthesis_count.rst, full run | recorded, see below |
-| Setup, slow corner with aging and OCV | slack not negative at 7.234 ns | +0.032 ns (func), +34.6 ns (shift) | ECO partial run (+0.038 ns in the ECO run) | met, full run pending |
-| Hold, slow, typical and fast | slack not negative | met in both modes at every corner, worst +0.039 ns (fast) | ECO partial run and ECO run | met, full run pending |
-| Outline | 3:2 at 53% | die 2046.72 x 1364.58 um (1.4999), utilization 53.0%, cell area 826,510 um2 | ECO run, check-final-floorplan there | closed |
-| Max transition, capacitance, fanout | 0.6 ns data, 0.3 ns clock, 16 (Liberty's 8 on IHP) | no violation: slew worst 0.581 ns, capacitance worst 62.54 fF (a RAM output), fanout 8; clock slew worst 0.297 ns slow, 0.183 ns fast | ECO partial run (65.53 fF over the limit in the ECO run); check-clock-slew on both databases (fast corner in the ECO run) | met, full run pending |
-| Clock slew at the typical corner | 150 ps (sign-off) | 63 ps worst | full run | closed |
-| Scan | 8 chains, 7 dsp_clk and 1 apb_clk | all 8 chains, lengths 712 to 714 and 84, pattern shifted through with no mismatch on the final netlist | full run; check-scan passes again on the ECO run | closed |
-| Control outputs known after reset | no unknown | none unknown in three reset orders, on the RTL and on the final netlist | full run; check-reset-x and check-reset-x-netlist pass again on the ECO run | closed |
-| Clock trunks | Metal4 and Metal5 at double width, below Metal4 only within 5 um of a pin | every trunk net has the rule and double width; 115 shapes below Metal4 lie more than 5 um from a pin of their net (worst 138 um) | check-trunks on the ECO databases of 7596ad8 and 0b6b979 and on the route database of e26e44f | open |
-| Crossings | every crossing listed | 120 crossings, all listed and passing | full run | closed |
-| Static IR drop | 3% per rail | passes at 51.33 mW (ECO run); 0.40% (4.8 mV) at 59.7 mW in the full run | full run, ECO run | closed |
-| Routing, DRC, LVS | no violation | routing, LVS and parasitics pass; DRC not yet run on this database (it passed in the ECO run, which had 2 open nets) | ECO partial run, ECO run | DRC pending |
-| Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 12 runs, 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | runs/add_drop.rst, netlist of the full run, 2adb723; `add-drop` passes 24 of 24 runs on the ECO run's netlist | closed on the netlist |
-| Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by `make views` from the ECO database; the abstract matches its 174 signal ports; 298 model arcs per corner within 14 ps (slow) and 6 ps (fast) of the block's paths | ECO run (check-abstract, check-timing-model), doc/integration.rst | built from a database that is not signed off |
-| Antennas | no violation | none (check_antennas), 497 diodes at the RAM pins | full run | closed by sign-off; stricter deck not run |
+| Setup, slow corner with aging and OCV | slack not negative at 7.234 ns | +0.032 ns (func), met in shift | sign-off run | closed |
+| Hold, slow, typical and fast | slack not negative | met in both modes at every corner, worst +0.039 ns (fast) | sign-off run | closed |
+| Outline | 3:2 at 53% | die 2046.72 x 1364.58 um (1.4999), utilization 53.0%, cell area 826,541 um2 | sign-off run, check-final-floorplan there | closed |
+| Max transition, capacitance, fanout | 0.6 ns data, 0.3 ns clock, 16 (Liberty's 8 on IHP) | electrical 19 of 19: slew worst 0.581 ns, RAM outputs at most 62.54 fF, fanout 8; clock slew worst 0.297 ns slow, 0.183 ns fast | sign-off run (RAM output and slew figures from the partial run of runs/eco_signoff.rst on the same database); check-clock-slew there | closed |
+| Clock slew at the typical corner | 150 ps (sign-off) | clocks 16 of 16 pass; 63 ps worst in the full run | sign-off run | closed |
+| Scan | 8 chains, 7 dsp_clk and 1 apb_clk | all 8 chains, lengths 712 to 714 and 84, pattern shifted through with no mismatch on the final netlist | check-scan in the sign-off run | closed |
+| Control outputs known after reset | no unknown | none unknown in three reset orders, on the RTL and on the final netlist | check-reset-x and check-reset-x-netlist in the sign-off run | closed |
+| Clock trunks (exit criterion 2) | Metal4 and Metal5 at double width, below Metal4 only within 5 um of a pin | every trunk net has the rule and double width; 115 shapes below Metal4 lie more than 5 um from a pin of their net (worst 138.3 um) | check-trunks in the sign-off run | open (signoff/pending, runs/clock_trunks.rst) |
+| Crossings | every crossing listed | crossings 9 of 9 items pass | sign-off run | closed |
+| Static IR drop | 3% per rail | ir 2 of 2 at 51.33 mW | sign-off run | closed |
+| Routing, DRC, LVS | no violation | routing 7 of 7, drc 3 of 3 (3353 s), lvs 11 of 11, parasitics 3 of 3 | sign-off run | closed |
+| Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 24 of 24 runs: 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | add-drop in the sign-off run, runs/add_drop.rst | closed |
+| Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by `make views` from the signed-off database; the abstract matches its 174 signal ports; 298 model arcs per corner within 14 ps (slow) and 6 ps (fast) of the block's paths | check-abstract and check-timing-model in the sign-off run, doc/integration.rst | built |
+| Antennas | no violation | antenna 1 of 1; 497 diodes at the RAM pins in the full run | sign-off run | closed by sign-off; stricter deck not run |
 
 The logic cell count sets `MAC_UNITS`. Each MAC unit adds about 2,325 logic
 cells, so U = 3 would come nearest 34,000 (about 40,300), but three units give
@@ -122,20 +117,20 @@ again only when the content of its inputs changes.
 
 ## Open items
 
-- The ECO database of 0b6b979 has been read only for routing, LVS,
-  parasitics, electrical and slack; DRC, the record and the project's own
-  checks on it wait for a full `make signoff`.
-- Clock trunks: the detailed router runs trunk nets on Metal2 and Metal3
-  for a few um beside their pins and, in 4 places, more than 20 um away
-  (115 shapes, worst 138 um). The trunk rule is stated in the specification
-  and measured by check-trunks; no fix has been tried yet.
+- Clock trunks (exit criterion 2): the detailed router runs trunk nets on
+  Metal2 and Metal3 beside their pins, where other nets' wires cross the
+  pins, and in a few places away from them (115 shapes, worst 138 um,
+  runs/clock_trunks.rst). It is listed in signoff/pending. A stage that
+  routes the offending trunks again on Metal4 and Metal5 with the nets over
+  their pins moved aside is being tried (attempt 2 in that record); it is
+  not yet in the flow.
 - The upper macro channel: units 0 and 1 read pins in the east half of their
   RAMs and their datapath sits east of the stack. Two fenced placements put
   every unit in its channel but cost setup at placement; neither is in the
   flow (runs/macro_channels.rst).
-- Clock slew passes on the ECO database by 3 ps (0.297 ns). A clock tree
-  that moves far leaves behind their own buffers ends at 0.254 ns at the
-  route stage, but 0.28 ns worse in setup before the ECO; it is on the
+- Clock slew passes on the signed-off database by 3 ps (0.297 ns). A clock
+  tree that moves far leaves behind their own buffers ends at 0.254 ns at
+  the route stage, but 0.28 ns worse in setup before the ECO; it is on the
   branch cts-far-leaves and not yet run through the ECO
   (runs/clock_tree_slew.rst).
 - While the final database itself fails the trunk rule, check-trunks-test
@@ -144,6 +139,4 @@ again only when the content of its inputs changes.
 - The specification's cell limit of 68,000 is a ceiling on synthesis. The
   planned size is given against the requirements' estimate in the
   specification (Planned size) and in the table above.
-- Hand-off views are built by `make views` from the final database, with
-  their own checks (check-abstract, check-timing-model); they come from a
-  database that is not signed off (doc/integration.rst).
+- The stricter antenna deck of the kit was not run on the GDS.
