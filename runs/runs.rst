@@ -188,6 +188,26 @@ cell area without macros (macros add 615,149 um2).
      - 0 markers
      - not read
      - clock_tree_slew.rst
+   * - ECO of 0b6b979 at sign-off
+     - 0b6b979 (route database of e26e44f), signed off from a clean clone of ffa44d0
+     - ECO, GDS and sign-off: SIGNOFF PASS, 28 checks
+     - +0.032 (sign-off)
+     - 0 (sign-off)
+     - met at every corner, worst +0.039 (sign-off)
+     - 0
+     - DRC passes; 4 held-net routing passes (210, 18, 4, 0 markers); check-trunks fails (115 shapes)
+     - 826,541
+     - eco_signoff.rst
+   * - trunks routed again, trial
+     - uncommitted trunk_route.tcl and trunk_blockers.tcl on the ECO database of 0b6b979
+     - trunk routing (session 1); session 2 stopped after nine iterations of its first pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - session 1: 0 markers; session 2: 143 markers at iteration 9
+     - not read
+     - clock_trunks.rst
 
 First clock tree
 ----------------
