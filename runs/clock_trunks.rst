@@ -60,8 +60,9 @@ special net (flow/hold_nets.tcl, the same method as the ECO's routing):
 The splice is then compared with the ECO's layout: every held net must be
 unchanged.
 
-Trial on the ECO database of 0b6b979 (scratch build, 4 threads, router at 4
-threads in session 1):
+Trial on the ECO database of 0b6b979 (``make final THREADS=4`` with the
+stages on the branch trunk-reroute, router at 8 threads; an earlier scratch
+run with the router at 4 threads gave the same lines):
 
 ::
 
@@ -80,3 +81,40 @@ Metal3 and Metal4 at the stacks. A first trial of session 2 that routed all
 markers (252 Metal2 spacing), each between a rerouted net and a held signal
 net; with only the 1025 nets near a new trunk shape, the first pass went
 from 3522 markers to 143 in nine iterations.
+
+Session 2 then ran in passes, each with six router iterations and the held
+nets named by the markers of the passes before released:
+
+::
+
+   trunk_blockers: 1025 nets routed again (0 released by markers before), 1159 nets over the trunks' pins keep their wires
+   trunk_blockers: 146 markers left, 124 held nets named in them
+   trunk_blockers: 1149 nets routed again (124 released by markers before), ...
+   trunk_blockers: 15 markers left, 13 held nets named in them
+   trunk_blockers: 1162 nets routed again (137 released by markers before), ...
+   trunk_blockers: 3 markers left, 2 held nets named in them
+   trunk_blockers: 1164 nets routed again (139 released by markers before), ...
+   trunk_blockers: 1 markers left, 0 held nets named in them
+   trunk_blockers: 1 markers name no held net
+
+The last marker is a short on Metal2 between VDD and ``_37617_``, at
+(1126.94, 324.94) um, a net that pass 1 released because its held wire
+blocked a rerouted one. Routed again, it reaches its pin only through a
+grid via's Metal2 pad. A fourth pass that gave the router 24 more iterations
+on that one marker ended with the same short. check_antennas also found 2
+nets over their ratio in that pass; the antenna rounds run only once no
+marker is left, so they did not run. The stage failed, so no database with
+the new trunks was written, and it is not in the flow on main.
+
+What attempt 2 showed: routed with Metal4 as their lowest layer, all 128
+trunk nets get via stacks at their pins and nothing else below Metal4 (worst
+reach 0.1 um, against 138.3 um), with no marker, once the nets over their
+pins are out of the way. The cost is in those nets: about 1,160 of them
+must be routed again, with the rest held, and that converges pass by pass
+like the ECO's routing but is left with a net that only the grid blocks.
+
+Next (attempt 3, on the branch trunk-reroute): a net that the router can
+route only into a supply keeps its wire from the ECO's layout in the next
+pass, and the net that it blocked is routed round it. That run had not
+ended when this record was written. The stage then feeds the final stage,
+and the database needs a full sign-off, since about 1,300 nets change.

@@ -208,6 +208,16 @@ cell area without macros (macros add 615,149 um2).
      - session 1: 0 markers; session 2: 143 markers at iteration 9
      - not read
      - clock_trunks.rst
+   * - trunks routed again, make final
+     - 6553c93 (branch trunk-reroute) on the ECO database of 0b6b979
+     - trunk routing; session 2 failed after four passes
+     - not read
+     - not read
+     - not read
+     - 0
+     - session 1: 0 markers, 128 trunks within 0.1 um of a pin; session 2: 146, 15, 3, 1 markers (a short to VDD)
+     - not read
+     - clock_trunks.rst
 
 First clock tree
 ----------------

@@ -120,10 +120,15 @@ again only when the content of its inputs changes.
 - Clock trunks (exit criterion 2): the detailed router runs trunk nets on
   Metal2 and Metal3 beside their pins, where other nets' wires cross the
   pins, and in a few places away from them (115 shapes, worst 138 um,
-  runs/clock_trunks.rst). It is listed in signoff/pending. A stage that
-  routes the offending trunks again on Metal4 and Metal5 with the nets over
-  their pins moved aside is being tried (attempt 2 in that record); it is
-  not yet in the flow.
+  runs/clock_trunks.rst). It is listed in signoff/pending. Attempt 2, a
+  stage after the ECO that routes those trunks again on Metal4 and Metal5
+  and moves the nets over their pins aside, put every trunk within 0.1 um
+  of a pin but left one short to VDD among the moved nets after four
+  passes; it is on the branch trunk-reroute (6553c93), not in the flow.
+  Attempt 3 is under way on that branch.
+- The held-net code of flow/eco_route.tcl was copied into a shared file on
+  the branch trunk-reroute; eco_route.tcl still has its own copy there,
+  since folding it in reruns the ECO's routing.
 - The upper macro channel: units 0 and 1 read pins in the east half of their
   RAMs and their datapath sits east of the stack. Two fenced placements put
   every unit in its channel but cost setup at placement; neither is in the
