@@ -220,3 +220,61 @@ The project's own checks on the same database, each also on its bad input:
 The only miss left is the clock trunk rule of the specification (Clock
 distribution), measured by check-trunks and listed in signoff/pending. Its
 record is runs/clock_trunks.rst.
+
+Release run
+-----------
+
+``signoff run signoff/ddc_pool.toml --release -j 7 --out
+build/signoff/release`` on the same clean clone of ffa44d0 and the same
+build, after the run above had recorded runs/signoff.csv:
+
+::
+
+   PASS  slack        36 of 36 items passed, 269 s
+   PASS  routing      7 of 7 items passed, 657 s
+   PASS  lvs          11 of 11 items passed, 1224 s
+   PASS  drc          3 of 3 items passed, 1247 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ddc_pool: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars pass. Lock is not applicable in a clone outside the
+project's own folder; ``signoff lock`` in the project gives LOCK PASS. The
+command does not read the project's own checks, so the clock trunk rule,
+which check-trunks fails on this database, is not among its 29 checks.
+
+``make views THREADS=4`` on the same build then wrote every view into
+build/views (first 16 hex digits of each file's sha256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - sha256
+   * - GDS
+     - ddc_pool.gds
+     - 7bbb20a88e36cea6
+   * - Abstract LEF
+     - ddc_pool.lef
+     - a4897414a5635f44
+   * - Netlist with supplies
+     - ddc_pool.v
+     - ee671f4e7c858c60
+   * - Liberty, slow corner (aging and OCV)
+     - ddc_pool_slow.lib
+     - bed32d973fb9c050
+   * - Liberty, fast corner
+     - ddc_pool_fast.lib
+     - 1e04ec092f467a59
+   * - SPEF, slow and fast
+     - ddc_pool.slow.spef, ddc_pool.fast.spef
+     - 86360ee1bfb6080f, f1dad1d499f97158
+   * - SDC, func and shift
+     - ddc_pool.func.sdc, ddc_pool.shift.sdc
+     - 7dba693e19144ad0, 28b0e8da43325a8b
+
+doc/pin_order.rst, which the same target regenerates from the final DEF,
+came out unchanged (174 signal pins: west 35, south 102, east 37).
+check-abstract and check-timing-model had passed on these views in the
+run above.

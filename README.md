@@ -62,6 +62,26 @@ kept, the smallest count that meets the throughput. The count is 25% above the
 requirements' estimate, mostly in the mixers (13,232) and CICs (11,701), whose
 state and shared-position selects are larger than planned.
 
+## Release 1.0 (candidate)
+
+The candidate is the signed-off database: the ECO of 0b6b979, built by
+`make final` and signed off by `make signoff THREADS=4 SIGNOFF_ARGS=--record`
+from a clean clone of ffa44d0 (SIGNOFF PASS, 28 checks). `signoff run
+signoff/ddc_pool.toml --release` on the same build also gave SIGNOFF PASS
+(29 checks with record; runs/eco_signoff.rst, "Release run"). `make views`
+on that build writes the GDS, the abstract LEF, Liberty at the slow corner
+(aging and OCV) and the fast corner, the netlist with supplies, SPEF at both
+corners, the SDC of each mode, and doc/pin_order.rst; doc/integration.rst
+gives the chip the outline, pins, budgets with their measured slack, grid,
+scan, exceptions and what the chip provides.
+
+Known miss: the specification's clock trunk rule (exit criterion 2).
+check-trunks finds 115 shapes of trunk nets below Metal4 more than 5 um from
+a pin of their net, worst 138.3 um, on 66 of 280 trunk nets; every trunk has
+the rule and double width on Metal4 and Metal5. The sign-off command does
+not read this check, so its release verdict does not see the miss. Until the
+rule is met or its third attempt is recorded, 1.0 stays a candidate.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
