@@ -113,8 +113,39 @@ pins are out of the way. The cost is in those nets: about 1,160 of them
 must be routed again, with the rest held, and that converges pass by pass
 like the ECO's routing but is left with a net that only the grid blocks.
 
-Next (attempt 3, on the branch trunk-reroute): a net that the router can
-route only into a supply keeps its wire from the ECO's layout in the next
-pass, and the net that it blocked is routed round it. That run had not
-ended when this record was written. The stage then feeds the final stage,
-and the database needs a full sign-off, since about 1,300 nets change.
+Attempt 3: keep back a net that only the grid blocks
+----------------------------------------------------
+
+58a94c6 on the branch trunk-reroute: a released net whose markers name no
+net other than a supply keeps its wire from the ECO's layout in the next
+pass, and the net that it blocked is routed round it. ``make final
+THREADS=4`` in a worktree of that branch, with a copy of the same build:
+
+::
+
+   trunk_blockers: 146 markers left, 124 held nets named in them, 0 routed nets to keep back
+   trunk_blockers: 15 markers left, 13 held nets named in them, 1 routed nets to keep back
+   trunk_blockers: 5 markers left, 3 held nets named in them, 0 routed nets to keep back
+   trunk_blockers: 3 markers left, 1 held nets named in them, 0 routed nets to keep back
+   trunk_blockers: 3 markers left, 1 held nets named in them, 0 routed nets to keep back
+   trunk_blockers: 3 markers after 3 in the pass before
+
+The same short came earlier this time (pass 2, named so since the pass ran
+with markers named by held nets as well), and ``_37617_`` kept its old wire
+from pass 3 on. The last two passes ended with three shorts between it and
+``u_sched.u_banks.word[18]``, which must move and finds no other way past
+the new via stack and the grid via there. The stage failed again, so no
+database was written.
+
+Where it stands
+---------------
+
+Three attempts, each recorded here. The rule holds for every trunk once
+routed with Metal4 as its lowest layer; what is left is one place near
+(1127, 325) um where a trunk's via stack, a grid via and two signal nets do
+not fit together in the held-net routing. The next step is local to that
+place: let the one trunk pin there step aside on Metal2 within the 5 um
+that the rule allows (or move its buffer by a site), and run the stage
+through the final database and a full sign-off, since about 1,300 nets
+change. The item stays in signoff/pending with the figures of the signed-off
+database: 115 shapes, worst 138.3 um.

@@ -218,6 +218,16 @@ cell area without macros (macros add 615,149 um2).
      - session 1: 0 markers, 128 trunks within 0.1 um of a pin; session 2: 146, 15, 3, 1 markers (a short to VDD)
      - not read
      - clock_trunks.rst
+   * - trunks routed again, attempt 3
+     - 58a94c6 (branch trunk-reroute) on the ECO database of 0b6b979
+     - trunk routing; session 2 failed after five passes
+     - not read
+     - not read
+     - not read
+     - 0
+     - session 2: 146, 15, 5, 3, 3 markers (three shorts of two signal nets)
+     - not read
+     - clock_trunks.rst
 
 First clock tree
 ----------------

@@ -80,7 +80,8 @@ check-trunks finds 115 shapes of trunk nets below Metal4 more than 5 um from
 a pin of their net, worst 138.3 um, on 66 of 280 trunk nets; every trunk has
 the rule and double width on Metal4 and Metal5. The sign-off command does
 not read this check, so its release verdict does not see the miss. Until the
-rule is met or its third attempt is recorded, 1.0 stays a candidate.
+rule is met, 1.0 stays a candidate; three attempts are recorded in
+runs/clock_trunks.rst.
 
 ## Tools
 
@@ -140,12 +141,13 @@ again only when the content of its inputs changes.
 - Clock trunks (exit criterion 2): the detailed router runs trunk nets on
   Metal2 and Metal3 beside their pins, where other nets' wires cross the
   pins, and in a few places away from them (115 shapes, worst 138 um,
-  runs/clock_trunks.rst). It is listed in signoff/pending. Attempt 2, a
-  stage after the ECO that routes those trunks again on Metal4 and Metal5
-  and moves the nets over their pins aside, put every trunk within 0.1 um
-  of a pin but left one short to VDD among the moved nets after four
-  passes; it is on the branch trunk-reroute (6553c93), not in the flow.
-  Attempt 3 is under way on that branch.
+  runs/clock_trunks.rst). It is listed in signoff/pending. Attempts 2 and
+  3, a stage after the ECO that routes those trunks again on Metal4 and
+  Metal5 and moves the nets over their pins aside, put every trunk within
+  0.1 um of a pin, but the moved nets did not route clean in one place near
+  (1127, 325) um (a short to VDD, then a stalemate of two nets). Both are on
+  the branch trunk-reroute (6553c93, 58a94c6), not in the flow; the next
+  step is local to that place.
 - The held-net code of flow/eco_route.tcl was copied into a shared file on
   the branch trunk-reroute; eco_route.tcl still has its own copy there,
   since folding it in reruns the ECO's routing.
