@@ -200,7 +200,7 @@ OPENROAD_TRUNK_ECO = FLOW_DIR=$(TRUNK_ECO) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS)
 TRUNK_ECO_LISTS := $(TRUNK_ECO)/eco_repair/changed_nets.txt $(TRUNK_ECO)/eco_repair/touched_cells.txt
 
 $(TRUNK_ECO)/eco_repair/inputs.stamp: $(call checkpoint,trunk) $(KIT_DIR)/kit.done FORCE
-	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/report.tcl $(FLOW)/trunk_eco.tcl $(FLOW)/repair.tcl $(call checkpoint,trunk) $(KIT_DIR)/kit.stamp)
+	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/report.tcl $(FLOW)/trunk_eco.tcl $(FLOW)/antenna_gates.txt $(FLOW)/repair.tcl $(call checkpoint,trunk) $(KIT_DIR)/kit.stamp)
 
 $(TRUNK_ECO)/eco_repair/$(TOP).odb: $(TRUNK_ECO)/eco_repair/inputs.stamp
 	@mkdir -p $(TRUNK_ECO)/route $(TRUNK_ECO)/logs $(TRUNK_ECO)/reports
