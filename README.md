@@ -48,12 +48,12 @@ flow of 4b23123. "Open" means not yet met.
 | Clock slew at the typical corner | 150 ps (sign-off) | clocks 16 of 16 pass; 63 ps worst in the full run | sign-off run | closed |
 | Scan | 8 chains, 7 dsp_clk and 1 apb_clk | all 8 chains, lengths 712 to 714 and 84, pattern shifted through with no mismatch on the final netlist | check-scan in the sign-off run | closed |
 | Control outputs known after reset | no unknown | none unknown in three reset orders, on the RTL and on the final netlist | check-reset-x and check-reset-x-netlist in the sign-off run | closed |
-| Clock trunks (exit criterion 2) | Metal4 and Metal5 at double width, below Metal4 only within 5 um of a pin | every trunk net has the rule and double width; 0 shapes below Metal4 more than 5 um from a pin, worst 3.9 um (80,881 um on Metal4 and Metal5, 419 um below) | check-trunks in the sign-off run (runs/clock_trunks.rst) | closed |
+| Clock trunks (exit criterion 2) | Metal4 and Metal5 at double width, below Metal4 only within 5 um of a pin | every trunk net has the rule and double width; 0 shapes below Metal4 more than 5 um from a pin, worst 3.9 um (282 trunk nets, 81,724 um on Metal4 and Metal5, 424 um below) | check-trunks in the sign-off run (280 nets), and again on the same database once the check no longer left out trunks with an antenna diode (runs/clock_trunks.rst) | closed |
 | Crossings | every crossing listed | crossings 9 of 9 items pass | sign-off run | closed |
 | Static IR drop | 3% per rail | ir 2 of 2 at 51.27 mW | sign-off run | closed |
 | Routing, DRC, LVS | no violation | routing 7 of 7, drc 3 of 3 (2432 s), lvs 11 of 11, parasitics 3 of 3 | sign-off run | closed |
 | Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 24 of 24 runs: 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | add-drop in the sign-off run, runs/add_drop.rst | closed |
-| Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by `make views` from the signed-off database; the abstract matches its 174 signal ports; 298 model arcs per corner within 14 ps (slow) and 6 ps (fast) of the block's paths | check-abstract and check-timing-model in the sign-off run, doc/integration.rst | built |
+| Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by `make views` from the signed-off database; the abstract matches its 174 signal ports; 298 model arcs per corner within 14 ps (slow) and 7 ps (fast) of the block's paths | check-abstract and check-timing-model in the sign-off run, doc/integration.rst | built |
 | Antennas | no violation | antenna 1 of 1; 497 diodes at the RAM pins in the full run. Stricter deck (check-antenna-strict): one gate at a cumulative ratio of 200.33 | sign-off run; stricter deck in the same run (runs/antenna_strict.rst) | closed by sign-off; stricter deck open (signoff/pending) |
 
 The logic cell count sets `MAC_UNITS`. Each MAC unit adds about 2,325 logic
@@ -147,8 +147,12 @@ again only when the content of its inputs changes.
   the trunk net clknet_5_11_0_g_engine[0].engine_clk. The command's antenna
   check passes it. The command's notes ('signoff help closing') say that a
   ratio up to 220 may stand with this deck; the project's check keeps 200.
-  A diode beside the gate by ECO is the fix, not yet made. It would also
-  mean routing that trunk again (runs/antenna_strict.rst).
+  A trial on the branch antenna-diode (a48d3d9) puts a diode beside the
+  gate in the second ECO round and routes that trunk again. On its final
+  database the stricter deck passes (no gate over 200), and check-trunks,
+  slack (+0.071 ns, +0.030 ns), electrical and routing pass as well. DRC,
+  LVS and a full sign-off have not been run on it, so it is not yet in the
+  flow (runs/antenna_strict.rst).
 - The held-net routing relies on the whole-layout routing check
   (flow/route_check.tcl) to find faults against held wires, since the
   router does not mark them. The check runs only in the second ECO round,
