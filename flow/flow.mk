@@ -269,19 +269,29 @@ $(eval $(call stage,final,final.tcl,$(call checkpoint,trunk_eco/eco)))
 $(FLOW_DIR)/%/$(TOP).sdc: $(FLOW_DIR)/%/$(TOP).odb ;
 
 # timing of a checkpoint, one session for each corner; a routed checkpoint
-# also leaves its parasitics
+# also leaves its parasitics. Like a stage, the reports run again only when the
+# content of their inputs changes.
 define report
-$(FLOW_DIR)/reports/%_timing_$(1).txt: $(FLOW_DIR)/%/$(TOP).odb $(FLOW)/report.tcl
+$(FLOW_DIR)/reports/%_timing_$(1).inputs: $(FLOW_DIR)/%/$(TOP).odb FORCE
+	$$(call stamp,$(FLOW)/setup.tcl $(FLOW)/report.tcl $(FLOW_DIR)/$$*/$(TOP).odb $(FLOW_DIR)/$$*/$(TOP).sdc $(KIT_DIR)/kit.stamp)
+
+$(FLOW_DIR)/reports/%_timing_$(1).txt: $(FLOW_DIR)/reports/%_timing_$(1).inputs
 	STAGE=$$* CORNER=$(1) $$(OPENROAD) -log $(FLOW_DIR)/logs/$$*_timing_$(1).log $(FLOW)/report.tcl
 
 $(FLOW_DIR)/route/$(TOP).$(1).spef: $(FLOW_DIR)/reports/route_timing_$(1).txt ;
 endef
 $(foreach corner,$(CORNERS),$(eval $(call report,$(corner))))
+.PRECIOUS: $(FLOW_DIR)/reports/%.inputs
 
 # stream out
 KIT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
 
-$(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).odb $(FLOW)/stream.py
+# KLayout writes the date into the GDS, so it is streamed again only when the
+# content of its inputs changes
+$(FLOW_DIR)/final/gds.stamp: $(FLOW_DIR)/final/$(TOP).odb FORCE
+	$(call stamp,$(FLOW)/stream.py $(FLOW_DIR)/final/$(TOP).def $(KIT_DIR)/kit.stamp)
+
+$(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/gds.stamp
 	klayout -zz -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd gds_file=$(@D)/partial_$(@F) -rd top=$(TOP) \
 	    -rd kit_lef="$(KIT_LEFS)" -rd pdk_root=$(PDK_ROOT) -r $(FLOW)/stream.py
 	mv -f $(@D)/partial_$(@F) $@

@@ -25,7 +25,10 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/final.stamp
 	mv -f $(@D)/partial_$(@F) $@
 
 # abstract and netlist with supplies
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(VIEWS_DIR)/final.stamp $(FLOW)/views_abstract.tcl
+$(VIEWS_DIR)/abstract.stamp: $(VIEWS_DIR)/final.stamp FORCE
+	$(call stamp,$(VIEWS_DIR)/final.stamp $(FLOW)/views_abstract.tcl)
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(VIEWS_DIR)/abstract.stamp
 	@mkdir -p $(VIEWS_DIR)/logs
 	$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/abstract.log $(FLOW)/views_abstract.tcl
 
@@ -40,9 +43,14 @@ $(VIEWS_DIR)/timing/inputs.done: $(VIEWS_DIR)/timing/inputs.stamp
 	    --lib $(wildcard $(KIT_DIR)/lib/*_slow_1p08V_125C.lib $(KIT_DIR)/lib/*_fast_1p32V_m*.lib) --out-lib $(VIEWS_DIR)/timing/lib
 	touch $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP).%.spef: $(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.done $(FLOW)/views_timing.tcl
+$(VIEWS_DIR)/timing/model_%.stamp: $(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.done FORCE
+	$(call stamp,$(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.stamp $(FLOW)/views_timing.tcl)
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP).%.spef: $(VIEWS_DIR)/timing/model_%.stamp
 	@mkdir -p $(VIEWS_DIR)/logs
 	CORNER=$* $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/timing_$*.log $(FLOW)/views_timing.tcl
+
+.PRECIOUS: $(VIEWS_DIR)/timing/model_%.stamp
 
 # constraints of each mode
 $(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc
