@@ -43,14 +43,15 @@ $(VIEWS_DIR)/timing/inputs.done: $(VIEWS_DIR)/timing/inputs.stamp
 	    --lib $(wildcard $(KIT_DIR)/lib/*_slow_1p08V_125C.lib $(KIT_DIR)/lib/*_fast_1p32V_m*.lib) --out-lib $(VIEWS_DIR)/timing/lib
 	touch $@
 
-$(VIEWS_DIR)/timing/model_%.stamp: $(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.done FORCE
-	$(call stamp,$(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.stamp $(FLOW)/views_timing.tcl)
+define timing_view
+$(VIEWS_DIR)/timing/model_$(1).stamp: $(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.done FORCE
+	$$(call stamp,$(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.stamp $(FLOW)/views_timing.tcl)
 
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP).%.spef: $(VIEWS_DIR)/timing/model_%.stamp
+$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP).$(1).spef &: $(VIEWS_DIR)/timing/model_$(1).stamp
 	@mkdir -p $(VIEWS_DIR)/logs
-	CORNER=$* $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/timing_$*.log $(FLOW)/views_timing.tcl
-
-.PRECIOUS: $(VIEWS_DIR)/timing/model_%.stamp
+	CORNER=$(1) $$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/timing_$(1).log $(FLOW)/views_timing.tcl
+endef
+$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
 
 # constraints of each mode
 $(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc
