@@ -781,6 +781,36 @@ module ddc_pool_tb;
 
   // apb_clk side
 
+  // with PSEL low the bus already carries the next command, so a transfer cut by
+  // a reset that the slave still executes shows whether it kept its own address
+  int command_now = -1;
+
+  task automatic present_next(int next);
+    logic [31:0] address = 32'h0;
+    logic [31:0] data = 32'h0;
+    bit          write = 1'b0;
+    if (next < commands.size()) begin
+      command_t command = commands[next];
+      case (command.operation)
+        WRITE, WRITE_ERR, WRITE_NOTREADY: begin
+          address = command.address;
+          data = command.data;
+          write = 1'b1;
+        end
+        COEFS: begin
+          logic [31:0] x = xorshift(command.data);
+          address = 32'h400 + 4 * (command.address * 64);
+          data = {16'h0, 16'($signed(x[15:0]) >>> 2)};
+          write = 1'b1;
+        end
+        default: address = command.address;
+      endcase
+    end
+    apb_paddr = address[11:0];
+    apb_pwrite = write;
+    apb_pwdata = data;
+  endtask
+
   // the master shares apb_rst_n, so it abandons a transfer the moment the reset arrives
   always @(negedge apb_rst_n) begin
     if (apb_psel) begin
@@ -789,6 +819,7 @@ module ddc_pool_tb;
     end
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    present_next(command_now + 1);
   end
 
   always @(negedge dsp_rst_n) begin
@@ -982,9 +1013,13 @@ module ddc_pool_tb;
     if ($realtime - trigger > allowed)
       fail($sformatf("scenario line %0d: the commands started %0.1f ns after their trigger, since earlier ones were still running",
                      group.line, $realtime - trigger));
-    for (int n = group.first; n < group.first + group.count; n++) run_command(commands[n]);
+    for (int n = group.first; n < group.first + group.count; n++) begin
+      command_now = n;
+      run_command(commands[n]);
+    end
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    present_next(group.first + group.count);
   endtask
 
   initial begin : watchdog
