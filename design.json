@@ -70,7 +70,7 @@
       "+scenario=tests/cases/add_drop",
       "+scenario=tests/cases/refusals",
       "+scenario=tests/cases/backlog",
-      "+scenario=tests/cases/odd_positions",
+      "+scenario=tests/cases/odd_positions +apb_period_ns=20.01",
       "+scenario=tests/cases/resets_traffic",
       "+scenario=tests/cases/resets_minimum",
       "+scenario=tests/cases/engine_drop",

@@ -14,7 +14,6 @@ module ddc_pool_tb;
   localparam int APB_LIMIT = 6000;
   localparam int PERIOD_CLOCKS = 36;
   localparam real CLOCK_MHZ = 138.24;
-  localparam real APB_HALF_NS = 10.0;
 
   logic        dsp_clk = 1'b0;
   logic        dsp_rst_n = 1'b1;
@@ -110,10 +109,19 @@ module ddc_pool_tb;
     forever #(dsp_half_ns) dsp_clk = ~dsp_clk;
   end
 
+  // At exactly 20 ns the two clocks repeat one phase pattern, so some distances
+  // in dsp_clk cycles between the effects of two APB transfers never occur. A run
+  // with +apb_period_ns a little off lets the phase drift, as between free-running
+  // clocks. Its apb_clk edges can then meet a dsp_clk edge, so a run with resets
+  // keeps 20 ns.
+  real apb_half_ns = 10.0;
+
   // apb_clk edges sit 1 ps off the dsp_clk grid, so a reset applied at a dsp_clk edge never meets an apb_clk edge
   initial begin
+    real period;
+    if ($value$plusargs("apb_period_ns=%f", period)) apb_half_ns = period / 2.0;
     #0.001;
-    forever #(APB_HALF_NS) apb_clk = ~apb_clk;
+    forever #(apb_half_ns) apb_clk = ~apb_clk;
   end
 
   // scenario
@@ -655,7 +663,7 @@ module ddc_pool_tb;
   endtask
 
   task automatic release_apb(int cycles);
-    #(2.0 * APB_HALF_NS * cycles);
+    #(2.0 * apb_half_ns * cycles);
     apb_rst_n = 1'b1;
     release_time.push_back($realtime);
     releases++;
@@ -999,7 +1007,7 @@ module ddc_pool_tb;
     if (group.after_reset) begin
       wait (releases >= group.resets_before);
       trigger = release_time[group.resets_before - 1];
-      allowed = 2.0 * APB_HALF_NS;
+      allowed = 2.0 * apb_half_ns;
     end else begin
       wait (segment_now > group.segment || (segment_now == group.segment && presented > group.sample));
       if (segment_now != group.segment) begin
@@ -1007,7 +1015,7 @@ module ddc_pool_tb;
         return;
       end
       trigger = capture_time[group.sample];
-      allowed = 4.0 * APB_HALF_NS;
+      allowed = 4.0 * apb_half_ns;
     end
     @(negedge apb_clk);
     if ($realtime - trigger > allowed)
