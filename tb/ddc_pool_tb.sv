@@ -14,7 +14,6 @@ module ddc_pool_tb;
   localparam int APB_LIMIT = 6000;
   localparam int PERIOD_CLOCKS = 36;
   localparam real CLOCK_MHZ = 138.24;
-  localparam real APB_HALF_NS = 10.0;
 
   logic        dsp_clk = 1'b0;
   logic        dsp_rst_n = 1'b1;
@@ -110,10 +109,19 @@ module ddc_pool_tb;
     forever #(dsp_half_ns) dsp_clk = ~dsp_clk;
   end
 
+  // At exactly 20 ns the two clocks repeat one phase pattern, so some distances
+  // in dsp_clk cycles between the effects of two APB transfers never occur. A run
+  // with +apb_period_ns a little off lets the phase drift, as between free-running
+  // clocks. Its apb_clk edges can then meet a dsp_clk edge, so a run with resets
+  // keeps 20 ns.
+  real apb_half_ns = 10.0;
+
   // apb_clk edges sit 1 ps off the dsp_clk grid, so a reset applied at a dsp_clk edge never meets an apb_clk edge
   initial begin
+    real period;
+    if ($value$plusargs("apb_period_ns=%f", period)) apb_half_ns = period / 2.0;
     #0.001;
-    forever #(APB_HALF_NS) apb_clk = ~apb_clk;
+    forever #(apb_half_ns) apb_clk = ~apb_clk;
   end
 
   // scenario
@@ -655,7 +663,7 @@ module ddc_pool_tb;
   endtask
 
   task automatic release_apb(int cycles);
-    #(2.0 * APB_HALF_NS * cycles);
+    #(2.0 * apb_half_ns * cycles);
     apb_rst_n = 1'b1;
     release_time.push_back($realtime);
     releases++;
@@ -781,6 +789,36 @@ module ddc_pool_tb;
 
   // apb_clk side
 
+  // with PSEL low the bus already carries the next command, so a transfer cut by
+  // a reset that the slave still executes shows whether it kept its own address
+  int command_now = -1;
+
+  task automatic present_next(int next);
+    logic [31:0] address = 32'h0;
+    logic [31:0] data = 32'h0;
+    bit          write = 1'b0;
+    if (next < commands.size()) begin
+      command_t command = commands[next];
+      case (command.operation)
+        WRITE, WRITE_ERR, WRITE_NOTREADY: begin
+          address = command.address;
+          data = command.data;
+          write = 1'b1;
+        end
+        COEFS: begin
+          logic [31:0] x = xorshift(command.data);
+          address = 32'h400 + 4 * (command.address * 64);
+          data = {16'h0, 16'($signed(x[15:0]) >>> 2)};
+          write = 1'b1;
+        end
+        default: address = command.address;
+      endcase
+    end
+    apb_paddr = address[11:0];
+    apb_pwrite = write;
+    apb_pwdata = data;
+  endtask
+
   // the master shares apb_rst_n, so it abandons a transfer the moment the reset arrives
   always @(negedge apb_rst_n) begin
     if (apb_psel) begin
@@ -789,6 +827,7 @@ module ddc_pool_tb;
     end
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    present_next(command_now + 1);
   end
 
   always @(negedge dsp_rst_n) begin
@@ -968,7 +1007,7 @@ module ddc_pool_tb;
     if (group.after_reset) begin
       wait (releases >= group.resets_before);
       trigger = release_time[group.resets_before - 1];
-      allowed = 2.0 * APB_HALF_NS;
+      allowed = 2.0 * apb_half_ns;
     end else begin
       wait (segment_now > group.segment || (segment_now == group.segment && presented > group.sample));
       if (segment_now != group.segment) begin
@@ -976,15 +1015,19 @@ module ddc_pool_tb;
         return;
       end
       trigger = capture_time[group.sample];
-      allowed = 4.0 * APB_HALF_NS;
+      allowed = 4.0 * apb_half_ns;
     end
     @(negedge apb_clk);
     if ($realtime - trigger > allowed)
       fail($sformatf("scenario line %0d: the commands started %0.1f ns after their trigger, since earlier ones were still running",
                      group.line, $realtime - trigger));
-    for (int n = group.first; n < group.first + group.count; n++) run_command(commands[n]);
+    for (int n = group.first; n < group.first + group.count; n++) begin
+      command_now = n;
+      run_command(commands[n]);
+    end
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    present_next(group.first + group.count);
   endtask
 
   initial begin : watchdog
