@@ -8,11 +8,11 @@ ddc_pool,core_area_um2,2.71944e+06
 ddc_pool,die_area_um2,2.79291e+06
 ddc_pool,excepted_endpoints,10580
 ddc_pool,exceptions,21
-ddc_pool,hold_slack_ns,0.027765
+ddc_pool,hold_slack_ns,0.029929
 ddc_pool,max_delays_ns,77.234
 ddc_pool,period_ns,7.234
-ddc_pool,power_mw,51.2673
-ddc_pool,setup_slack_ns,0.061432
+ddc_pool,power_mw,51.2683
+ddc_pool,setup_slack_ns,0.071278
 ddc_pool,synth_cells,44883
 ddc_pool,timed_endpoints,27582
-ddc_pool,wire_length_um,2.30979e+06
+ddc_pool,wire_length_um,2.3098e+06
