@@ -9,11 +9,11 @@ asynchronous, and uses Metal1 to Metal5 for signals and TopMetal1 for its supply
 pins. TopMetal2 belongs to the chip.
 
 Every figure below comes from the final database ``build/flow/final/ddc_pool.odb``
-of the trunk flow (trunk stage and second ECO round on the ECO of 0b6b979),
-which the sign-off command signed off (SIGNOFF PASS, 29 checks, ``make
-signoff`` from a clean clone of 9cf212f; run record "Sign-off of the trunk
-flow"). Every target of the specification is met on it, the clock trunk rule
-included.
+of the trunk flow with the antenna diode (trunk stage and second ECO round on
+the ECO of 0b6b979), which the sign-off command signed off (SIGNOFF PASS, 29
+checks, ``make signoff`` from a clean clone of b0d8922; run record "Sign-off
+with the antenna diode"). Every target of the specification is met on it,
+the clock trunk rule included.
 Figures taken from a run record or from a flow report say so. The others were
 measured on the views built by ``make views`` from this database in the same
 run.
@@ -483,6 +483,13 @@ has an ``sg13g2_antennanp`` diode placed just off its pin, and each gate that a
 RAM output drives has one beside it. Tied inputs have short nets and have none.
 The final database holds 497 such diodes (route stage log), beside those of the
 router's own antenna repair.
+
+One more diode stands beside the input of the leaf clock buffer
+``clkbuf_leaf_48_g_engine[0].engine_clk``, whose clock trunk reaches it on
+Metal4 and joins its driver only through Metal5. The kit's antenna deck counts
+a diode joined at any layer, while the block's stricter check counts one only
+where it joins at or below the layer being judged, and found that gate at a
+ratio of 200.33 against 200 without it.
 
 What the chip provides
 ----------------------

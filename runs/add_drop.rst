@@ -7,8 +7,16 @@ checked output was printed with its latency. Both views pass every run, with
 the same 30,163 outputs, all bit-exact against the reference model and all
 exactly 28 clocks after their reference sample.
 
-Three netlists were run, with the same figures in every row below:
+Four netlists were run, with the same figures in every row below:
 
+- the netlist of release 1.1, build/flow/final/ddc_pool.v of the trunk flow
+  with the antenna diode (sha256 2affbf388ec9e677...), in the own checks of
+  the ``make signoff`` of runs/antenna_signoff.rst (clean clone of b0d8922,
+  SIGNOFF PASS), and again by ``make add-drop`` on main at 86cf2ac with
+  the testbench that catches two more mutants (runs/mutant_survivors.rst),
+  which changed the command groups of odd_positions and resets_minimum and
+  moved resets_minimum's last switch from sample 1910 to 1970, but no output
+  count, latency or switch count;
 - the signed-off netlist of the trunk flow, build/flow/final/ddc_pool.v of
   the second ECO round (sha256 1bba97356d076109...), in the own checks of
   the ``make signoff`` of runs/trunk_signoff.rst (clean clone of 9cf212f,
@@ -385,7 +393,7 @@ sets only.
      - 0 of 0
      - 0 of 0
    * - resets_minimum
-     - 1910 (segment 12)
+     - 1970 (segment 12; 1910 with the earlier testbench)
      - none
      - 3/11/10
      - 0 of 0

@@ -155,7 +155,41 @@ The checks run on its final database:
 
 check_trunks.tcl here is main's version, which no longer counts a diode as
 a load that is not a buffer. Its version on the branch still did, found
-279 trunk nets, and left out this very net. The stricter deck, check-trunks,
-timing, electrical and the router's checker pass on this trial. DRC, LVS
-and the rest of the command have not been run on it, so it is not merged.
-A full ``make signoff`` of the branch is the next step.
+279 trunk nets, and left out this very net.
+
+Attempt 1 signed off
+--------------------
+
+The branch then took main's check_trunks.tcl and records (b0d8922), and
+``make signoff THREADS=4 SIGNOFF_ARGS=--record`` ran on a clean clone of it
+with a copy of the trial's build, in which no stage ran again
+(runs/antenna_signoff.rst). The command gave SIGNOFF PASS with 29 checks,
+DRC and LVS included, and the stricter deck, run beside it from make, passed
+on the same GDS:
+
+::
+
+   own check: check-antenna-strict
+   antenna_strict: 0 gate shapes over the kit's limit of 200, worst cumulative ratio 0.00, allowance 200
+   antenna_strict: PASS
+
+The reader prints the worst ratio only for shapes over the limit, hence
+0.00. check-trunks passed in the same run (282 trunk nets, worst 3.9 um
+from a pin), as did every other own check. Main merged the branch
+(3b04409), and the item left signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Gate shapes over 200
+     - Worst cumulative ratio
+   * - ECO of 0b6b979 (ffa44d0)
+     - 5 (two gates)
+     - 200.58
+   * - trunk flow (9cf212f)
+     - 3 (one gate)
+     - 200.33
+   * - trunk flow with the diode (b0d8922)
+     - 0
+     - at most 200

@@ -268,6 +268,16 @@ cell area without macros (macros add 615,149 um2).
      - ECO route: 66, 2, 0 markers, whole check 5 markers with nets, pass 4: 0 and 0; stricter antenna deck passes; check-trunks passes (282 nets, worst 3.9 um); DRC and LVS not run
      - not read
      - antenna_strict.rst
+   * - diode beside the stricter deck's gate, sign-off
+     - b0d8922 (branch antenna-diode), clean clone with the trial's build
+     - final; make signoff with --record: SIGNOFF PASS (29 checks)
+     - +0.071
+     - 0
+     - +0.030
+     - 0
+     - sign-off routing 7 of 7 (0 router violations), DRC 3 of 3, LVS 11 of 11; every own check passes, the stricter antenna deck included
+     - 826,815
+     - antenna_signoff.rst, antenna_strict.rst
 
 First clock tree
 ----------------

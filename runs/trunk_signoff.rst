@@ -195,5 +195,6 @@ DEF, came out unchanged (174 signal pins: west 35, south 102, east 37).
 From the new Liberty models, the clock insertion delays and the port
 capacitance of ``dsp_clk`` changed, and doc/integration.rst gives the new
 figures: 1.28 to 2.62 ns (slow) and 0.57 to 1.19 ns (fast) against 0.96 to
-2.33 ns and 0.44 to 1.08 ns before, and 0.020 pF against 0.176 pF. Why
-they changed has not been read. ``make pictures`` redrew runs/routed.png from the final GDS.
+2.33 ns and 0.44 to 1.08 ns before, and 0.020 pF against 0.176 pF. The
+earlier figures came from the flow of 4b23123, before the clock entry chain
+and the buf_4 leaves (runs/clock_insertion.rst). ``make pictures`` redrew runs/routed.png from the final GDS.

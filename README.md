@@ -12,49 +12,51 @@ clocks after its newest input sample.
 ![routed block](runs/routed.png)
 
 The block is **signed off by the sign-off command**: `make signoff
-THREADS=4 SIGNOFF_ARGS=--record` from a clean clone of 9cf212f, whose flow
-main has had since the merge of the branch trunk-reroute, gave SIGNOFF PASS
-with 29 checks passed (runs/trunk_signoff.rst). Setup is +0.061 ns and hold
-+0.028 ns, met in both modes at every corner; DRC, LVS, routing,
-parasitics, electrical, power, IR and the rest pass. The project's own
-checks pass on the same database but one. The clock trunk rule (exit
-criterion 2) is among those that pass: no trunk shape below Metal4 lies
-more than 3.9 um from a pin (runs/clock_trunks.rst). The one that fails,
-and stays open, is the stricter antenna check. It finds one gate at a
-cumulative ratio of 200.33 against 200, which the command's antenna check
-passes (runs/antenna_strict.rst, signoff/pending). The RTL is frozen at 2c6fc7e
-(runs/rtl_freeze.rst).
+THREADS=4 SIGNOFF_ARGS=--record` from a clean clone of b0d8922, whose flow
+main has had since the merge of the branch antenna-diode, gave SIGNOFF PASS
+with 29 checks passed (runs/antenna_signoff.rst). Setup is +0.071 ns and
+hold +0.030 ns, met in both modes at every corner; DRC, LVS, routing,
+parasitics, electrical, power, IR and the rest pass. Every one of the
+project's own checks passes on the same database, among them the clock
+trunk rule (exit criterion 2: no trunk shape below Metal4 lies more than
+3.9 um from a pin, runs/clock_trunks.rst) and the stricter antenna check,
+which the diode beside one leaf clock buffer brought from 200.33 to under
+the limit of 200 (runs/antenna_strict.rst). Nothing is pending. The RTL is
+frozen at 2c6fc7e (runs/rtl_freeze.rst).
 
 ## Targets and results
 
 Figures come from the commit and run named in each row. "Sign-off run" is
-the `make signoff` of runs/trunk_signoff.rst on the trunk flow's database
-(clean clone of 9cf212f, SIGNOFF PASS), with the project's own checks in the
-same run. "Full run" is the first sign-off run of runs/first_signoff.rst,
-flow of 4b23123. "Open" means not yet met.
+the `make signoff` of runs/antenna_signoff.rst on the final database of the
+trunk flow with the antenna diode (clean clone of b0d8922, SIGNOFF PASS),
+with the project's own checks in the same run. "Release run" is the
+`signoff run --release` of the same record, on main's later commit named
+there, whose testbench catches two more mutants. "Full run" is the first
+sign-off run of runs/first_signoff.rst, flow of 4b23123. "Open" means not
+yet met.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Function, bit-exact to the reference model | every output | 12 bench runs pass on RTL, synthesized and final netlists (bench, gatesim 24 of 24) | sign-off run | closed |
 | Latency | at most 28 clocks, same for every carrier | 28 on every output | sign-off run | closed |
 | Aggregate throughput | at least 46.08 Msps | 46.08 Msps (20 + 10 MHz at full load) | sign-off run | closed |
-| Coverage | 90% of lines and branches | coverage 3 of 3 items pass | sign-off run; 99.3% of lines, 99.1% of branches in the full run | closed |
-| Mutants | 85% of 30, 70% of 20 in control | mutants 2 of 2 items pass | sign-off run; 90%, 85% in control in the full run | closed |
+| Coverage | 90% of lines and branches | coverage 3 of 3 items pass, 99.3% of lines, 99.1% of branches | sign-off run, release run | closed |
+| Mutants | 85% of 30, 70% of 20 in control | mutants 2 of 2 items pass: 93.3%, 90.0% in control; four survivors change no port (runs/mutant_survivors.rst) | release run (90%, 85% with the testbench of the sign-off run) | closed |
 | Size | about 34,000 instances | 42,669 logic cells, 44,883 synthesized cells | runs/synthesis_count.rst, full run | recorded, see below |
-| Setup, slow corner with aging and OCV | slack not negative at 7.234 ns | +0.061 ns (func), met in shift | sign-off run | closed |
-| Hold, slow, typical and fast | slack not negative | met in both modes at every corner, worst +0.028 ns | sign-off run | closed |
+| Setup, slow corner with aging and OCV | slack not negative at 7.234 ns | +0.071 ns (func), met in shift | sign-off run | closed |
+| Hold, slow, typical and fast | slack not negative | met in both modes at every corner, worst +0.030 ns | sign-off run | closed |
 | Outline | 3:2 at 53% | die 2046.72 x 1364.58 um (1.4999), utilization 53.0%, cell area 826,815 um2 | sign-off run, check-final-floorplan there | closed |
 | Max transition, capacitance, fanout | 0.6 ns data, 0.3 ns clock, 16 (Liberty's 8 on IHP) | electrical 19 of 19: worst slew slack +0.040 ns (0.555 ns at a RAM address pin, limit 0.595 ns), RAM outputs at most 62.20 fF, fanout 8; clock slew worst 0.278 ns slow, 0.166 ns fast | sign-off run; check-clock-slew there | closed |
 | Clock slew at the typical corner | 150 ps (sign-off) | clocks 16 of 16 pass; 63 ps worst in the full run | sign-off run | closed |
 | Scan | 8 chains, 7 dsp_clk and 1 apb_clk | all 8 chains, lengths 712 to 714 and 84, pattern shifted through with no mismatch on the final netlist | check-scan in the sign-off run | closed |
 | Control outputs known after reset | no unknown | none unknown in three reset orders, on the RTL and on the final netlist | check-reset-x and check-reset-x-netlist in the sign-off run | closed |
-| Clock trunks (exit criterion 2) | Metal4 and Metal5 at double width, below Metal4 only within 5 um of a pin | every trunk net has the rule and double width; 0 shapes below Metal4 more than 5 um from a pin, worst 3.9 um (282 trunk nets, 81,724 um on Metal4 and Metal5, 424 um below) | check-trunks in the sign-off run (280 nets), and again on the same database once the check no longer left out trunks with an antenna diode (runs/clock_trunks.rst) | closed |
+| Clock trunks (exit criterion 2) | Metal4 and Metal5 at double width, below Metal4 only within 5 um of a pin | every trunk net has the rule and double width; 0 shapes below Metal4 more than 5 um from a pin, worst 3.9 um (282 trunk nets, 81,736 um on Metal4 and Metal5, 429 um below) | check-trunks in the sign-off run (runs/clock_trunks.rst) | closed |
 | Crossings | every crossing listed | crossings 9 of 9 items pass | sign-off run | closed |
-| Static IR drop | 3% per rail | ir 2 of 2 at 51.27 mW | sign-off run | closed |
-| Routing, DRC, LVS | no violation | routing 7 of 7, drc 3 of 3 (2432 s), lvs 11 of 11, parasitics 3 of 3 | sign-off run | closed |
+| Static IR drop | 3% per rail | ir 2 of 2 at 51.27 mW (0.49% drop) | sign-off run | closed |
+| Routing, DRC, LVS | no violation | routing 7 of 7 (0 router violations), drc 3 of 3 (2352 s), lvs 11 of 11, parasitics 3 of 3 | sign-off run | closed |
 | Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 24 of 24 runs: 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | add-drop in the sign-off run, runs/add_drop.rst | closed |
 | Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by `make views` from the signed-off database; the abstract matches its 174 signal ports; 298 model arcs per corner within 14 ps (slow) and 7 ps (fast) of the block's paths | check-abstract and check-timing-model in the sign-off run, doc/integration.rst | built |
-| Antennas | no violation | antenna 1 of 1; 497 diodes at the RAM pins in the full run. Stricter deck (check-antenna-strict): one gate at a cumulative ratio of 200.33 | sign-off run; stricter deck in the same run (runs/antenna_strict.rst) | closed by sign-off; stricter deck open (signoff/pending) |
+| Antennas | no violation | antenna 1 of 1; stricter deck (check-antenna-strict): 0 gates over 200, where the trunk flow had one at 200.33 | sign-off run, stricter deck in the same run (runs/antenna_strict.rst) | closed |
 
 The logic cell count sets `MAC_UNITS`. Each MAC unit adds about 2,325 logic
 cells, so U = 3 would come nearest 34,000 (about 40,300), but three units give
@@ -64,26 +66,30 @@ kept, the smallest count that meets the throughput. The count is 25% above the
 requirements' estimate, mostly in the mixers (13,232) and CICs (11,701), whose
 state and shared-position selects are larger than planned.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the signed-off database of the trunk flow: the trunk stage
-and second ECO round on the ECO of 0b6b979, built by `make final` and signed
-off by `make signoff THREADS=4 SIGNOFF_ARGS=--record` from a clean clone of
-9cf212f (SIGNOFF PASS, 29 checks, runs/trunk_signoff.rst). Main's flow,
-constraints, RTL and tests are the same as that commit's since the merge of
-the branch trunk-reroute. `signoff run signoff/ddc_pool.toml --release` on
-the same build also gave SIGNOFF PASS (30 checks with lock and record;
-runs/trunk_signoff.rst, "Release run"). `make views` on that build writes
-the GDS, the abstract LEF, Liberty at the slow corner (aging and OCV) and
-the fast corner, the netlist with supplies, SPEF at both corners, the SDC of
-each mode, and doc/pin_order.rst. Their hashes are in the same record.
+Release 1.1 is the signed-off database of the trunk flow with the antenna
+diode: the trunk stage and second ECO round on the ECO of 0b6b979, with an
+sg13g2_antennanp beside the leaf clock buffer that the stricter antenna deck
+named, built by `make final` and signed off by `make signoff THREADS=4
+SIGNOFF_ARGS=--record` from a clean clone of b0d8922 (SIGNOFF PASS, 29
+checks, runs/antenna_signoff.rst). Since the merge of the branch
+antenna-diode, main's flow scripts, constraints and RTL are the same as
+that commit's; its make rules now compare content rather than dates, and
+its testbench catches two more mutants. `signoff run signoff/ddc_pool.toml
+--release` on main with the same build is in the same record, "Release
+run". `make views` on that build writes the GDS, the abstract LEF, Liberty
+at the slow corner (aging and OCV) and the fast corner, the netlist with
+supplies, SPEF at both corners, the SDC of each mode, and
+doc/pin_order.rst. Their hashes are in the same record. The abstract LEF,
+the pins and the port budgets' slack are those of release 1.0.
 doc/integration.rst gives the chip the outline, pins, budgets with their
 measured slack, grid, scan, exceptions and what the chip provides.
 
-Every target of the specification is met on this database, the clock trunk
-rule included. Known miss of the project's own checks: the stricter antenna
-deck finds one gate at a cumulative ratio of 200.33 against 200, which the
-command's antenna check passes (runs/antenna_strict.rst, signoff/pending).
+Every target of the specification and every check of the project is met on
+this database. Release 1.0 (runs/trunk_signoff.rst, clean clone of 9cf212f)
+differs from it by that one diode and the rerouted trunk net, and missed
+only the stricter antenna deck (one gate at 200.33).
 
 ## Tools
 
@@ -141,18 +147,6 @@ again only when the content of its inputs changes.
 
 ## Open items
 
-- Antennas with the stricter deck (check-antenna-strict): on the signed-off
-  GDS one gate is over the kit's ratio of 200 once a diode counts only
-  where it joins below the judged layer, at 200.33: the leaf clock buffer on
-  the trunk net clknet_5_11_0_g_engine[0].engine_clk. The command's antenna
-  check passes it. The command's notes ('signoff help closing') say that a
-  ratio up to 220 may stand with this deck; the project's check keeps 200.
-  A trial on the branch antenna-diode (a48d3d9) puts a diode beside the
-  gate in the second ECO round and routes that trunk again. On its final
-  database the stricter deck passes (no gate over 200), and check-trunks,
-  slack (+0.071 ns, +0.030 ns), electrical and routing pass as well. DRC,
-  LVS and a full sign-off have not been run on it, so it is not yet in the
-  flow (runs/antenna_strict.rst).
 - The held-net routing relies on the whole-layout routing check
   (flow/route_check.tcl) to find faults against held wires, since the
   router does not mark them. The check runs only in the second ECO round,
@@ -163,14 +157,20 @@ again only when the content of its inputs changes.
   flow/hold_nets.tcl, and flow/trunk_eco.tcl is a copy of flow/eco.tcl with
   five differences, since changing eco.tcl or eco_route.tcl reruns the first
   ECO and every stage after it.
-- The route stage's timing reports are remade whenever flow/report.tcl is
-  newer than them, as in a fresh checkout with an old build folder. The
-  parasitics that they write carry the date, so the first ECO's repair
-  session then runs again too. Its repaired DEF has come out the same each
-  time, so no later stage ran again (runs/eco_signoff.rst, and once more
-  before the sign-off run of runs/trunk_signoff.rst, where the build folder
-  was then copied afresh and the clone's files dated before it, so that
-  nothing ran again).
+- Since ff0bf41 the route and clock tree reports, the GDS stream and the
+  timing and abstract views run again only when the content of their
+  inputs changes, like the stages. Before, a fresh checkout beside an old
+  build folder remade the route reports, whose parasitics carry the date,
+  and so the first ECO's repair session, and streamed the GDS again with
+  new dates in it. A build folder made before that commit has none of the
+  new stamps, so its first make runs those steps once more. In the build
+  folder of runs/antenna_signoff.rst they were written with the content of
+  that build, and `make final` and `make views` then ran nothing.
+- Four mutants survive the bench (runs/mutant_survivors.rst): each only
+  holds a clock gate open while the specification has it closed, in clocks
+  where no valid data moves, so no port shows a difference. Sign-off's
+  bench reads only ports, so only a power figure or a check inside the
+  design would catch them.
 - A second make run in the same build folder at the same time races on the
   stages' input stamps (one removed the other's stamp file and a stage ran
   again); run one make at a time in a build folder.
