@@ -47,7 +47,7 @@ yet met.
 | Hold, slow, typical and fast | slack not negative | met in both modes at every corner, worst +0.030 ns | sign-off run | closed |
 | Outline | 3:2 at 53% | die 2046.72 x 1364.58 um (1.4999), utilization 53.0%, cell area 826,815 um2 | sign-off run, check-final-floorplan there | closed |
 | Max transition, capacitance, fanout | 0.6 ns data, 0.3 ns clock, 16 (Liberty's 8 on IHP) | electrical 19 of 19: worst slew slack +0.040 ns (0.555 ns at a RAM address pin, limit 0.595 ns), RAM outputs at most 62.20 fF, fanout 8; clock slew worst 0.278 ns slow, 0.166 ns fast | sign-off run; check-clock-slew there | closed |
-| Clock slew at the typical corner | 150 ps (sign-off) | clocks 16 of 16 pass; 63 ps worst in the full run | sign-off run | closed |
+| Clock slew at the typical corner | 150 ps (sign-off) | clocks 16 of 16 pass, 75.7 ps worst at the register clock pins; port skew at most 0.143 ns (func, limit 0.5 ns) | sign-off run | closed |
 | Scan | 8 chains, 7 dsp_clk and 1 apb_clk | all 8 chains, lengths 712 to 714 and 84, pattern shifted through with no mismatch on the final netlist | check-scan in the sign-off run | closed |
 | Control outputs known after reset | no unknown | none unknown in three reset orders, on the RTL and on the final netlist | check-reset-x and check-reset-x-netlist in the sign-off run | closed |
 | Clock trunks (exit criterion 2) | Metal4 and Metal5 at double width, below Metal4 only within 5 um of a pin | every trunk net has the rule and double width; 0 shapes below Metal4 more than 5 um from a pin, worst 3.9 um (282 trunk nets, 81,736 um on Metal4 and Metal5, 429 um below) | check-trunks in the sign-off run (runs/clock_trunks.rst) | closed |
