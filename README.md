@@ -77,8 +77,8 @@ checks, runs/antenna_signoff.rst). Since the merge of the branch
 antenna-diode, main's flow scripts, constraints and RTL are the same as
 that commit's; its make rules now compare content rather than dates, and
 its testbench catches two more mutants. `signoff run signoff/ddc_pool.toml
---release` on main with the same build is in the same record, "Release
-run". `make views` on that build writes the GDS, the abstract LEF, Liberty
+--release` on main at 86cf2ac with the same build gave SIGNOFF PASS with 30
+checks, lock and record included (same record, "Release run"). `make views` on that build writes the GDS, the abstract LEF, Liberty
 at the slow corner (aging and OCV) and the fast corner, the netlist with
 supplies, SPEF at both corners, the SDC of each mode, and
 doc/pin_order.rst. Their hashes are in the same record. The abstract LEF,
