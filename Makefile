@@ -2,7 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ddc_pool.toml
 
-.PHONY: test all vectors tables model-test bench mutants coverage ci early signoff clean check-reset-x check-reset-x-test
+.PHONY: test all vectors tables model-test bench mutants coverage ci early signoff clean check-reset-x check-reset-x-test \
+	check-clock-gates check-clock-gates-test
 
 all: place
 
@@ -31,8 +32,19 @@ check-reset-x:
 check-reset-x-test:
 	tests/cases/reset_x/run_bad.sh
 
+# gated clocks of the engines and MAC units in every bench run, and the same
+# with one gate held open
+check-clock-gates:
+	scripts/check_clock_gates.sh
+
+check-clock-gates-test:
+	tests/cases/clock_gates/run_bad.sh
+
 include flow/flow.mk
 include scripts/add_drop.mk
+
+OWN_CHECKS += check-clock-gates
+OWN_CHECK_TESTS += check-clock-gates-test
 
 clean:
 	rm -rf build/*

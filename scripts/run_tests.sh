@@ -80,6 +80,7 @@ step bench signoff_only build/signoff/bench lock,design,bench
 step mutants signoff_only build/signoff/mutants mutants
 step coverage signoff_only build/signoff/coverage coverage
 step reset_x make -s check-reset-x check-reset-x-test
+step clock_gates make -s check-clock-gates check-clock-gates-test
 step antenna_reader make -s check-antenna-strict-test
 step flow make -s flow-ci flow-ci-test THREADS="$FLOW_THREADS"
 step place make -s place THREADS="$FLOW_THREADS"

@@ -103,7 +103,7 @@ Only SIGNOFF PASS from `signoff` is signed off.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command, run by CI: `make test` |
-| `make test` | lock, NCO table and vectors up to date, model tests, `signoff --only lock,design,bench`, mutants, coverage, the four-state reset simulation and its bad case, the flow through placement with its checks, `signoff --early` on the placed database, the floorplan and scan check |
+| `make test` | lock, NCO table and vectors up to date, model tests, `signoff --only lock,design,bench`, mutants, coverage, the four-state reset simulation and the clock gate check with their bad cases, the flow through placement with its checks, `signoff --early` on the placed database, the floorplan and scan check |
 | `make vectors` | expected outputs of every scenario from the reference model |
 | `make tables` | the scheduling tables in doc/scheduling_tables.rst |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement, stitching |
@@ -118,6 +118,7 @@ The project's own checks cover what `signoff` does not measure:
 |---|---|---|
 | scan shift through all eight chains on the final netlist | `check-scan` | `check-scan-test` (a chain cut, a flop held in reset) |
 | four-state reset simulation of the RTL and of the final netlist, no control output unknown | `check-reset-x`, `check-reset-x-netlist` | `check-reset-x-test`, `check-reset-x-netlist-test` |
+| clock gates: in every bench run and an idle-drop scenario, no edge of an engine's or MAC unit's gated clock while its positions are neither live nor armed (from a reset, or 32 samples after STATUS shows it) and an edge in every clock while a position is live or scan_en is high | `check-clock-gates` | `check-clock-gates-test` (engine 0's enable stuck at 1, scan_en inverted at engine 1's gate, the MAC pipeline count stuck, engine 1's mixer busy stuck) |
 | clock slew at every tree pin, 0.3 ns, each corner and mode | `check-clock-slew` | `check-clock-slew-test` |
 | clock trunks on Metal4 and Metal5 at double width | `check-trunks` | `check-trunks-test` |
 | antenna ratios of the GDS with a stricter copy of the kit's deck, which counts a diode only where it joins the net at or below the layer judged | `check-antenna-strict` | `check-antenna-strict-test` (a ratio over 200, a rule that is not a metal ratio, an item without its ratio, a report cut short) |
@@ -169,8 +170,8 @@ again only when the content of its inputs changes.
 - Four mutants survive the bench (runs/mutant_survivors.rst): each only
   holds a clock gate open while the specification has it closed, in clocks
   where no valid data moves, so no port shows a difference. Sign-off's
-  bench reads only ports, so only a power figure or a check inside the
-  design would catch them.
+  bench reads only ports, so they stay survivors there. check-clock-gates,
+  which watches the gated clocks, rejects each of the four.
 - A second make run in the same build folder at the same time races on the
   stages' input stamps (one removed the other's stamp file and a stage ran
   again); run one make at a time in a build folder.
