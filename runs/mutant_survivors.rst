@@ -72,8 +72,49 @@ the first MAC product starts from zero, and the outputs and history writes
 are masked by their valid bits. Every output and APB response of all twelve
 runs was traced in every cycle with each of these mutants, and the traces
 equal those of the design, while those of mutants 4 and 103 differ. The
-sign-off bench may only read ports, so these four stay as survivors. Only
-the power figure, or a check inside the design, would show them.
+sign-off bench may only read ports, so these four stay as survivors there.
+
+The requirement that clock gates close idle engines and MAC units is not
+measured by the sign-off command, so the project's own check
+check-clock-gates now covers it. A monitor top holds the unchanged bench and
+counts the edges of the six gated clocks (``g_engine[0..1].u_gate``,
+``g_mac[0..3].u_gate``). It takes its windows from the ports only: a gate
+must stay still from the release of the dsp_clk reset until the first ARM
+write to one of its positions, and from 32 accepted samples after a STATUS
+read shows its positions neither live nor armed (the Timing table of the
+specification gives about 12 samples for a dropped carrier to leave the
+engine and the MAC units, and start slots come only with samples). It must
+have an edge in every clock while STATUS shows a position live and not
+armed, and in every clock of 64 idle clocks with scan_en high. It runs the
+twelve bench runs and an idle-drop scenario (tests/cases/clock_gates.scn,
+one carrier per engine, dropped one engine at a time, then idle). On the RTL
+it judges 333 windows in 13 runs and passes, in 27 s. Its bad-input test
+applies each of the four mutations as a patch to a copy of the RTL and
+passes only if the check fails on exactly the expected windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Windows that the check finds wrong
+   * - 10 (applied to engine 0)
+     - engine 0 closed since reset (1888 edges in 1891 clocks), closed after
+       drain
+   * - 18
+     - engine 1 closed since reset (5092 edges) and after drain, held open by
+       scan_en (0 edges in 64 clocks)
+   * - 93
+     - MAC units 0 to 3 closed after drain (1096 edges in 1096 clocks)
+   * - 105
+     - engine 1 closed since reset and closed after drain
+
+Windows that the check does not judge: the clocks from an ARM write to the
+next STATUS read with no admission check running (the specification gives
+no exact clock at which a position becomes armed), the clocks from a drop's
+strobe until 32 samples after the read, and a position armed but not live.
+The windows rest on STATUS as the design reports it. The four MAC gates
+share one enable, so the check cannot tell them apart, and the scan_en
+window is a single one of 64 clocks. Runs start from zeroed registers.
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,9 @@ project's own checks passes on the same database, among them the clock
 trunk rule (exit criterion 2: no trunk shape below Metal4 lies more than
 3.9 um from a pin, runs/clock_trunks.rst) and the stricter antenna check,
 which the diode beside one leaf clock buffer brought from 200.33 to under
-the limit of 200 (runs/antenna_strict.rst). Nothing is pending. The RTL is
+the limit of 200 (runs/antenna_strict.rst). check-clock-gates, an RTL
+check added after that run, passes in CI (runs/mutant_survivors.rst).
+Nothing is pending. The RTL is
 frozen at 2c6fc7e (runs/rtl_freeze.rst).
 
 ## Targets and results
@@ -49,6 +51,7 @@ yet met.
 | Max transition, capacitance, fanout | 0.6 ns data, 0.3 ns clock, 16 (Liberty's 8 on IHP) | electrical 19 of 19: worst slew slack +0.040 ns (0.555 ns at a RAM address pin, limit 0.595 ns), RAM outputs at most 62.20 fF, fanout 8; clock slew worst 0.278 ns slow, 0.166 ns fast | sign-off run; check-clock-slew there | closed |
 | Clock slew at the typical corner | 150 ps (sign-off) | clocks 16 of 16 pass, 75.7 ps worst at the register clock pins; port skew at most 0.143 ns (func, limit 0.5 ns) | sign-off run | closed |
 | Scan | 8 chains, 7 dsp_clk and 1 apb_clk | all 8 chains, lengths 712 to 714 and 84, pattern shifted through with no mismatch on the final netlist | check-scan in the sign-off run | closed |
+| Clock gates close idle engines and MAC units | no gated clock edge while idle | 333 windows in 13 RTL runs, none wrong; each of the four mutants that hold a gate open is rejected | check-clock-gates and its bad input in CI on a clean clone of 6caa9f5 (runs/mutant_survivors.rst) | closed on the RTL |
 | Control outputs known after reset | no unknown | none unknown in three reset orders, on the RTL and on the final netlist | check-reset-x and check-reset-x-netlist in the sign-off run | closed |
 | Clock trunks (exit criterion 2) | Metal4 and Metal5 at double width, below Metal4 only within 5 um of a pin | every trunk net has the rule and double width; 0 shapes below Metal4 more than 5 um from a pin, worst 3.9 um (282 trunk nets, 81,736 um on Metal4 and Metal5, 429 um below) | check-trunks in the sign-off run (runs/clock_trunks.rst) | closed |
 | Crossings | every crossing listed | crossings 9 of 9 items pass | sign-off run | closed |
