@@ -27,7 +27,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: kit synth floorplan pdn scan place cts route eco final pictures flow-ci flow-ci-test check-floorplan check-floorplan-test \
+.PHONY: kit synth r11-synth floorplan pdn scan place cts route eco final pictures flow-ci flow-ci-test check-floorplan check-floorplan-test \
     check-antenna-strict check-antenna-strict-test check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test check-eco-held-test check-route-check-test signoff FORCE
 
 timing = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_timing_$(corner).txt)
@@ -67,6 +67,15 @@ $(FLOW_DIR)/synth/$(TOP).v: $(FLOW_DIR)/synth/inputs.stamp
 	FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) DESIGN_JSON=$(DESIGN_JSON) \
 	    yosys -q -l $(FLOW_DIR)/logs/synth.log -c $(FLOW)/synth.tcl
 	$(PYTHON) $(FLOW)/cell_report.py $(FLOW_DIR)/synth/$(TOP).json $(FLOW_DIR)/reports/synth_cells.txt
+
+# release 1.1's netlist, from the same script without register gates, for the
+# equivalence proof of the gated netlist (signoff ... -D synth=...)
+R11_SYNTH := build/r11/synth/$(TOP).v
+r11-synth: $(R11_SYNTH)
+$(R11_SYNTH): $(FLOW_DIR)/synth/inputs.stamp
+	@mkdir -p build/r11/logs
+	REGISTER_GATES=0 FLOW_DIR=build/r11 KIT_DIR=$(KIT_DIR) DESIGN_JSON=$(DESIGN_JSON) \
+	    yosys -q -l build/r11/logs/synth.log -c $(FLOW)/synth.tcl
 
 # openroad stages: name, script, inputs
 define stage

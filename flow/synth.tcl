@@ -38,22 +38,24 @@ opt_clean -purge
 # scan stitcher can find the synchronizer stages by instance name
 yosys rename -wire -suffix _reg t:*DFF*
 
-# register-level clock gating: every set of at least GATE_MIN registers that
+# register-level clock gating: every set of eight or more registers that
 # share a clock and a load enable, as synthesis extracted it from the RTL's
 # recirculation multiplexers, is clocked through an sg13g2_slgcp_1 of its own,
 # whose enable is that load condition; the gate's test enable is scan_en, so
-# that shift clocks every register
-set gate_min [expr {[info exists ::env(GATE_MIN)] ? $::env(GATE_MIN) : 8}]
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $gate_min
-yosys rename -enumerate -pattern register_gate_% t:sg13g2_slgcp_1 {n:$auto$*} %i
-tee -q -o $out/clock_gates.txt select -list t:sg13g2_slgcp_1
-set file [open $out/clock_gates.txt]
-set gates [split [string trim [read $file]] "\n"]
-close $file
-foreach gate $gates {
-    connect -port [lindex [split $gate /] end] SCE scan_en
+# that shift clocks every register. REGISTER_GATES=0 gives release 1.1's
+# netlist, which the gated one is proved against.
+if {![info exists ::env(REGISTER_GATES)] || $::env(REGISTER_GATES)} {
+    clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
+    yosys rename -enumerate -pattern register_gate_% t:sg13g2_slgcp_1 {n:$auto$*} %i
+    tee -q -o $out/clock_gates.txt select -list t:sg13g2_slgcp_1
+    set file [open $out/clock_gates.txt]
+    set gates [split [string trim [read $file]] "\n"]
+    close $file
+    foreach gate $gates {
+        connect -port [lindex [split $gate /] end] SCE scan_en
+    }
+    select -assert-none t:sg13g2_slgcp_1 %x:+\[SCE\] t:sg13g2_slgcp_1 %d w:scan_en %d
 }
-select -assert-none t:sg13g2_slgcp_1 %x:+\[SCE\] t:sg13g2_slgcp_1 %d w:scan_en %d
 
 # the clock gates are instantiated in the rtl; the scan twins come later
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}

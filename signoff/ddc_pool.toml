@@ -2,9 +2,16 @@ include = "signoff/ddc_pool.limits.toml"
 design = "design.json"
 patience = 3
 
-[files]
+# -D synth=... proves the final netlist against another synthesized netlist
+# (release 1.1's, from make r11-synth), and -D stage=... judges an earlier
+# stage's database while the flow is tuned
+[vars]
 synth = "build/flow/synth/ddc_pool.v"
-odb = "build/flow/final/ddc_pool.odb"
+stage = "final"
+
+[files]
+synth = "$synth"
+odb = "build/flow/$stage/ddc_pool.odb"
 gds = "build/flow/final/ddc_pool.gds"
 
 # The database is built on the run-time copy of the technology LEF, which
@@ -66,3 +73,9 @@ scheme = "reset"
 from = ["dsp_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset is released through a two-flop reset_sync of its own domain; the raw dsp_clk reset also clears the ready and acknowledge synchronizers on the apb_clk side, whose first stages take a foreign signal anyway"
+
+# release 1.2: 20% below release 1.1's 51.27 mW on the same workload, period
+# and corner
+[[goal]]
+figure = "power_mw"
+max = 41.0
