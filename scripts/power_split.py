@@ -115,9 +115,9 @@ def budget(rows, group_of, counts, powers, parents_path, duty_path):
         base = re.sub(r"(\[\d+\])?_reg$", "", register)
         labels.setdefault(group, collections.Counter())[base] += 1
     lines = ["Budget by register gate", "",
-             "=================== ===== =================================== ======= ======= ======= ========",
-             "Gate                Flops Registers                           1.1 mW  1.1 rate New rate Saving mW",
-             "=================== ===== =================================== ======= ======= ======= ========"]
+             "=================== ===== =================================== ======== ======== ======== =========",
+             "Gate                Flops Registers                           1.1 mW   1.1 rate New rate Saving mW",
+             "=================== ===== =================================== ======== ======== ======== ========="]
     total_saving = 0.0
     for group in sorted(counts, key=lambda g: -powers[g]):
         if group not in parents or group.endswith("u_clock_gate"):
@@ -128,10 +128,12 @@ def budget(rows, group_of, counts, powers, parents_path, duty_path):
         keep = new_rate / old_rate if old_rate > 0 else 0.0
         saving = (powers[group] + counts[group] * leaf_per_flop) * (1 - keep) - gate_cost
         total_saving += saving
-        label = ", ".join(name for name, _ in labels[group].most_common(2))
-        lines.append(f"{group:<19} {counts[group]:>5} {label[:35]:<35} {powers[group] * 1e3:>7.3f} {old_rate:>7.3f} {new_rate:>7.3f} {saving * 1e3:>8.3f}")
-    lines.append(f"{'Total':<19} {'':>5} {'':<35} {'':>7} {'':>7} {'':>7} {total_saving * 1e3:>8.3f}")
-    lines.append("=================== ===== =================================== ======= ======= ======= ========")
+        label = labels[group].most_common(1)[0][0]
+        if len(label) > 35:
+            label = "..." + label[-32:]
+        lines.append(f"{group:<19} {counts[group]:>5} {label:<35} {powers[group] * 1e3:>8.3f} {old_rate:>8.3f} {new_rate:>8.3f} {saving * 1e3:>9.3f}")
+    lines.append(f"{'Total':<19} {'':>5} {'':<35} {'':>8} {'':>8} {'':>8} {total_saving * 1e3:>9.3f}")
+    lines.append("=================== ===== =================================== ======== ======== ======== =========")
     lines.append("")
     lines.append(f"Leaf buffer power per flip-flop in 1.1: {leaf_per_flop * 1e6:.2f} uW. Cost of a gate, from 1.1's gates: {gate_cost * 1e6:.2f} uW.")
     return "\n".join(lines) + "\n"
@@ -180,9 +182,10 @@ def main():
         if missing:
             sys.exit(f"power_split: {len(missing)} registers of the groups are not in the table, such as {sorted(missing)[0]}")
         flops = sum(powers.values())
-        print(table("Flip-flops by clock gate group", "Group", counts, powers, flops))
         if arguments.parents and arguments.duty:
             print(budget(rows, group_of, counts, powers, arguments.parents, arguments.duty))
+        else:
+            print(table("Flip-flops by clock gate group", "Group", counts, powers, flops))
 
 
 if __name__ == "__main__":
