@@ -115,3 +115,55 @@ tables are those printed by the reference model (model/tables.py).
      - Bench: add_drop writes a coefficient in the transfer right after the
        ARM write (during the check, accepted) and after the acceptance
        (refused); refusals covers the armed bank and profiles in use.
+   * - 12
+     - Register gate enables written from a hand list miss loads: comb delays
+       cleared at an add, shadow phases loaded at an arm, hold counters after
+       a strobe, the register file's request and response on every APB
+       access. Sign-off's equivalence compares the final netlist only with
+       its own synthesis, so it would prove a wrong enable correct.
+     - Serious
+     - Enables are taken from the logic. Synthesis gates each set of eight or
+       more registers that share the load enable it extracted from the RTL's
+       recirculation multiplexers (yosys clockgate), so every enable is the
+       register's existing load condition.
+     - Equivalence of the final netlist with release 1.1's synthesized
+       netlist (make equiv-r11, which make r11-synth rebuilds byte for byte).
+       Bench: add_drop, two_replacements and refusals among the twelve runs.
+   * - 13
+     - Without the post-route trunk stage, clock nets left below Metal4 fail
+       the trunk rule, and a net that feeds a gate's clock pin is not counted
+       as a trunk.
+     - Serious
+     - Clock nets routed before the signals on Metal4 and Metal5 and held
+       through every later route. A gate's clock pin counts as a tree load.
+     - check-trunks on the route and final databases, with the trunk count
+       against release 1.1's 282.
+   * - 14
+     - Skew between gated subtrees read only at the tree stage misses nets
+       that route shorter than estimated, which turned a safe pair into a
+       hold miss of -0.176 ns in the first full run. Short paths such as the
+       integrator into the first comb delay span two gates.
+     - Serious
+     - Each register gate gets a subtree of its own and is hung from its
+       parent tree at the arrival that lines its registers up with the rest.
+       Skew is read for every gate at the tree stage and after extraction.
+     - The clock gates section of every timing report (flow/report.tcl), one
+       corner per session, at the tree stage and on the routed and final
+       databases. Sign-off hold at the fast corner.
+   * - 15
+     - A port budget written as one number from the clock port holds at one
+       corner only, since the mean register clock arrival is about 2.6 ns at
+       slow and 1.26 ns at fast.
+     - Serious
+     - Hand-off SDCs name a register clock pin as each budget's reference.
+     - check-timing-model: plain OpenSTA with the hand-off SDCs at both
+       corners, port slacks within 10 ps of the block's own timing.
+   * - 16
+     - The power budget is thin: about 2,000 gateable registers save 9 to
+       12 mW against 10.27 mW needed, before the gates, balancing buffers and
+       hold cells.
+     - Serious
+     - Savings budgeted by gate group before layout (runs/power_baseline.rst),
+       and the tree and repair buffers counted in the recovery.
+     - The power check's table split by cell kind and gate group on the
+       first routed database, against the budget.

@@ -23,6 +23,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# register gates
+# The tree builder clusters no sinks on a net of fewer than 200, and over the
+# registers of each register gate it strung buf_16 at full depth (1,116 tree
+# buffers in the first gated run, against 411). These gates are taken off the
+# tree while it is built. Each gets a subtree of its own afterwards and is
+# then hung from its parent tree at the level that lines its registers up
+# with the others.
+set register_gates {}
+foreach inst [$block getInsts] {
+    if {[string match register_gate_* [$inst getName]]} {
+        set iterm [$inst findITerm CLK]
+        lappend register_gates [list $inst [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $register_gates] register gates off the tree"
+
 # clock entry
 # dsp_clk enters at the west edge, about 1 mm from the middle of its
 # registers, where the tree builder puts its root. Left to the port's driver,
@@ -72,7 +89,7 @@ puts "cts: dsp_clk reaches the middle through $stages buffers"
 # the root of its subtree will be. The gate cell comes in one weak size only,
 # and left in place it drove its subtree root over up to 640 um.
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] || [string match register_gate_* [$inst getName]]} {
         continue
     }
     set xs {}
@@ -247,6 +264,243 @@ foreach net [clock_nets $block] {
     $net setSigType CLOCK
 }
 
+# register gate subtrees
+# The registers of a gate are split at the median of the longer side until
+# each group holds at most 8 within 200 um, and each group gets a buf_4 leaf
+# at its centre. Leaves are grouped the same way under buf_8 until at most 8
+# remain, and a gate whose remaining loads span more than 200 um drives them
+# through a buf_16 beside it. The gate sits at the centre of what it drives.
+proc centre_of {loads} {
+    set x 0
+    set y 0
+    foreach load $loads {
+        incr x [lindex $load 0]
+        incr y [lindex $load 1]
+    }
+    return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+proc span_of {loads} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc split_loads {loads size reach} {
+    if {[llength $loads] <= $size && [span_of $loads] <= $reach} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set groups [expr {max(2, ([llength $loads] + $size - 1) / $size)}]
+    set left [expr {max(1, min([llength $loads] - 1, $size * (($groups + 1) / 2)))}]
+    if {[llength $loads] <= $size} {
+        set left [expr {[llength $loads] / 2}]
+    }
+    return [concat [split_loads [lrange $sorted 0 [expr {$left - 1}]] $size $reach] \
+        [split_loads [lrange $sorted $left end] $size $reach]]
+}
+proc load_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+proc add_buffer {block master name feed loads} {
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $output
+    foreach load $loads {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $output
+    }
+    lassign [centre_of $loads] x y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    return [load_of [$buffer findITerm A]]
+}
+set levels {{sg13g2_buf_4 200} {sg13g2_buf_8 600} {sg13g2_buf_8 1800}}
+set subtree_buffers 0
+foreach entry $register_gates {
+    lassign $entry gate parent
+    set net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [load_of $iterm]
+        }
+    }
+    set level 0
+    foreach {master_name reach} [join $levels] {
+        if {[llength $loads] <= 8 && [span_of $loads] <= [expr {$reach * $dbu}]} {
+            break
+        }
+        set master [[ord::get_db] findMaster $master_name]
+        set next {}
+        set index 0
+        foreach group [split_loads $loads 8 [expr {$reach * $dbu}]] {
+            lappend next [add_buffer $block $master "clkbuf_gate_${level}_${index}_[$gate getName]" $net $group]
+            incr index
+            incr subtree_buffers
+        }
+        set loads $next
+        incr level
+    }
+    if {[llength $loads] > 8} {
+        error "cts: [$gate getName] still drives [llength $loads] loads"
+    }
+    if {[span_of $loads] > 200 * $dbu} {
+        set loads [list [add_buffer $block [[ord::get_db] findMaster sg13g2_buf_16] "clkbuf_gate_root_[$gate getName]" $net $loads]]
+        incr subtree_buffers
+    }
+    lassign [centre_of $loads] x y
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y + 4 * $dbu}]
+    $gate setPlacementStatus PLACED
+}
+puts "cts: $subtree_buffers subtree buffers under [llength $register_gates] register gates"
+detailed_placement
+
+# register gate taps
+# Each gate is timed first from its parent net, which gives the delay from
+# its clock pin to its registers. It then hangs from the buffer of its parent
+# tree whose arrival, with a buf_8 tap beside the gate, brings its registers
+# to the mean arrival of the parent tree's registers.
+foreach entry $register_gates {
+    lassign $entry gate parent
+    [$gate findITerm CLK] connect [$block findNet $parent]
+}
+foreach net [clock_nets $block] {
+    $net setSigType CLOCK
+}
+estimate_parasitics -placement
+proc late {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+proc tree_of {net} {
+    set buffers {}
+    set registers {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $cell]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend buffers $inst
+                    lappend queue $output
+                }
+            } elseif {[regexp {^sg13g2_s?dfrbp} $cell]} {
+                lappend registers "[$inst getName]/CLK"
+            }
+        }
+    }
+    return [list $buffers $registers]
+}
+proc mean_late {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [late $pin]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tap_delay 0.2
+set parents {}
+foreach entry $register_gates {
+    lassign $entry gate parent
+    if {![dict exists $parents $parent]} {
+        lassign [tree_of [$block findNet $parent]] buffers registers
+        set candidates {}
+        foreach buffer $buffers {
+            if {![string match register_gate_* [$buffer getName]] && ![string match clkbuf_gate_* [$buffer getName]]} {
+                lappend candidates [list $buffer [late "[$buffer getName]/X"]]
+            }
+        }
+        dict set parents $parent [list $candidates [mean_late $registers]]
+    }
+    lassign [dict get $parents $parent] candidates target
+    lassign [tree_of [[$gate findITerm GCLK] getNet]] buffers registers
+    set delay [expr {[mean_late $registers] - [late "[$gate getName]/CLK"]}]
+    set wanted [expr {$target - $delay - $tap_delay}]
+    lassign [centre_of [list [load_of [$gate findITerm CLK]]]] x y
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate buffer arrival
+        if {[llength [[[$buffer findITerm X] getNet] getITerms]] > 8} {
+            continue
+        }
+        set box [$buffer getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+        set score [expr {abs($arrival - $wanted) + 0.0005 * $distance}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $buffer $arrival $distance]
+        }
+    }
+    if {$best eq ""} {
+        puts "cts: [$gate getName] stays on $parent, no buffer with room"
+        continue
+    }
+    lassign $best score source arrival distance
+    set clock [$gate findITerm CLK]
+    $clock disconnect
+    add_buffer $block $tap_master "clkbuf_tap_[$gate getName]" [[$source findITerm X] getNet] [list [load_of $clock]]
+    puts [format "cts: %s, %d registers %.3f ns behind its clock, from %s (%.3f ns, %.0f um away)" \
+        [$gate getName] [llength $registers] $delay [$source getName] $arrival $distance]
+}
+estimate_parasitics -placement
+
+# The first delay is read with the gate's clock pin on its whole parent net,
+# whose slew makes the gate slow, so each tap is moved once more by the
+# offset that its registers then show.
+set moved 0
+foreach entry $register_gates {
+    lassign $entry gate parent
+    set tap [$block findInst "clkbuf_tap_[$gate getName]"]
+    if {$tap eq "NULL"} {
+        continue
+    }
+    lassign [dict get $parents $parent] candidates target
+    lassign [tree_of [[$gate findITerm GCLK] getNet]] buffers registers
+    set offset [expr {[mean_late $registers] - $target}]
+    set feed [[$tap findITerm A] getNet]
+    set wanted [expr {[late "[[[$feed getFirstOutput] getInst] getName]/X"] - $offset}]
+    lassign [centre_of [list [load_of [$tap findITerm A]]]] x y
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate buffer arrival
+        set net [[$buffer findITerm X] getNet]
+        if {$net ne $feed && [llength [$net getITerms]] > 8} {
+            continue
+        }
+        set box [$buffer getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+        set score [expr {abs($arrival - $wanted) + 0.0005 * $distance}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $buffer $arrival $distance]
+        }
+    }
+    lassign $best score source arrival distance
+    if {[[$source findITerm X] getNet] ne $feed} {
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect [[$source findITerm X] getNet]
+        incr moved
+        puts [format "cts: %s %+.3f ns off, now from %s (%.3f ns, %.0f um away)" \
+            [$gate getName] $offset [$source getName] $arrival $distance]
+    }
+}
+puts "cts: $moved taps moved"
+detailed_placement
+foreach net [clock_nets $block] {
+    $net setSigType CLOCK
+}
+estimate_parasitics -placement
+
 # macro clock buffers
 # The RAMs take the free-running dsp_clk, so they are tapped only from the
 # part of the tree that no clock gate drives.
@@ -322,6 +576,12 @@ dict for {macro iterms} $macro_clocks {
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# Register gates sit with their registers now, up to 1 mm from where
+# placement left them, so their enable and scan_en nets are repaired again
+# (1.35 ns of slew at the slow corner without).
+repair_design
 estimate_parasitics -placement
 
 # port budgets from the mean arrival of the built tree

@@ -27,7 +27,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: kit synth r11-synth floorplan pdn scan place cts route eco final pictures flow-ci flow-ci-test check-floorplan check-floorplan-test \
+.PHONY: kit synth r11-synth equiv-r11 floorplan pdn scan place cts route eco final pictures flow-ci flow-ci-test check-floorplan check-floorplan-test \
     check-antenna-strict check-antenna-strict-test check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test check-eco-held-test check-route-check-test signoff FORCE
 
 timing = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_timing_$(corner).txt)
@@ -377,7 +377,12 @@ check-final-floorplan: $(FLOW_DIR)/final/$(TOP).odb
 
 # full sign-off: every stage to GDS, the command, then the checks of our own
 # and each of them once on a bad input
-OWN_CHECKS := check-trunks check-clock-slew check-final-floorplan check-scan check-reset-x check-reset-x-netlist
+# the gated netlist proved against release 1.1's with sign-off's equivalence
+# check, since the sign-off run compares it only with its own synthesis
+equiv-r11: $(FLOW_DIR)/final/$(TOP).odb $(R11_SYNTH)
+	signoff run $(SIGNOFF_CONFIG) --only equiv -D synth=$(R11_SYNTH) --out build/signoff/equiv_r11
+
+OWN_CHECKS := equiv-r11 check-trunks check-clock-slew check-final-floorplan check-scan check-reset-x check-reset-x-netlist
 OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check-reset-x-test check-reset-x-netlist-test check-eco-held-test check-route-check-test check-antenna-strict-test
 
 # The stricter antenna deck runs on one thread beside the command.

@@ -111,4 +111,72 @@ foreach pin $macro_clocks {
 }
 close $file
 
+# skew through the clock gates
+# Each gate with the late arrival at its clock pin and at the registers behind
+# it, traced through buffers and inverters. A gate behind a gate has a row of
+# its own. The offset is the gate's mean register arrival less the mean of the
+# registers that no gate drives.
+section "clock gates"
+set block [ord::get_db_block]
+proc gate_registers {net} {
+    set pins {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+                set output [[$inst findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } elseif {[regexp {^sg13g2_s?dfrbp} $cell] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins "[$inst getName]/CLK"
+            }
+        }
+    }
+    return $pins
+}
+proc late_arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+set rows {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pins [gate_registers [[$inst findITerm GCLK] getNet]]
+    set arrivals {}
+    foreach pin $pins {
+        lappend arrivals [late_arrival $pin]
+    }
+    lappend rows [list [$inst getName] [late_arrival "[$inst getName]/CLK"] $arrivals]
+}
+set free {}
+foreach pin [gate_registers [[$block findBTerm dsp_clk] getNet]] {
+    lappend free [late_arrival $pin]
+}
+set free_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$free]] / max(1, [llength $free])}]
+set file [open $report a]
+puts $file [format "%d dsp_clk registers behind no gate, mean late arrival %.3f ns" [llength $free] $free_mean]
+puts $file [format "%-36s %9s %6s %7s %7s %7s %7s %7s" gate registers clock minimum mean maximum spread offset]
+foreach row [lsort -index 0 -dictionary $rows] {
+    lassign $row name clock arrivals
+    if {![llength $arrivals]} {
+        puts $file [format "%-36s %9d %6.3f" $name 0 $clock]
+        continue
+    }
+    set minimum [tcl::mathfunc::min {*}$arrivals]
+    set maximum [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[::tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    puts $file [format "%-36s %9d %6.3f %7.3f %7.3f %7.3f %7.3f %+7.3f" $name [llength $arrivals] $clock \
+        $minimum $mean $maximum [expr {$maximum - $minimum}] [expr {$mean - $free_mean}]]
+}
+close $file
+
 puts "report: $corner [exec grep -m2 -E {^(wns|tns)} $report]"
