@@ -22,14 +22,31 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $views/timing/$top.views.sdc
 
-# routed parasitics, scaled to the corner's RC as sign-off reads them
+# routed parasitics at the corner's RC
+# Sign-off scales only the capacitance of the kit's nominal rules, by the
+# spread of the kit's other rule sets, and keeps the resistance. The SPEF
+# follows it, so that the hand-off SDC's reference pins and slacks are the
+# ones sign-off finds.
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set factor [dict get {slow 1.11 fast 0.89} $corner]
-adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+set factor [dict get {slow 1.12 fast 0.88} $corner]
+adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
 write_spef $views/partial_$top.$corner.spef
 file rename -force $views/partial_$top.$corner.spef $views/$top.$corner.spef
 read_spef $views/$top.$corner.spef
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/partial_${top}_$corner.lib
 file rename -force $views/partial_${top}_$corner.lib $views/${top}_$corner.lib
-puts "views_timing: $views/${top}_$corner.lib and $views/$top.$corner.spef written"
+
+# clock arrival at every register, late and early
+# The hand-off SDC moves its port budgets by the reference pin's arrival
+# when the timing model stands in for the netlist. The cell derates are
+# already in the Liberty copies, so the SDC's are set to 1 first.
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -cell_delay
+set file [open $views/timing/partial_arrival_$corner.txt w]
+foreach pin [all_registers -clock_pins] {
+    puts $file [list [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+close $file
+file rename -force $views/timing/partial_arrival_$corner.txt $views/timing/arrival_$corner.txt
+puts "views_timing: $views/${top}_$corner.lib, $views/$top.$corner.spef and $views/timing/arrival_$corner.txt written"
