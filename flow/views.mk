@@ -47,16 +47,35 @@ define timing_view
 $(VIEWS_DIR)/timing/model_$(1).stamp: $(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.done FORCE
 	$$(call stamp,$(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.stamp $(FLOW)/views_timing.tcl)
 
-$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP).$(1).spef &: $(VIEWS_DIR)/timing/model_$(1).stamp
+$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP).$(1).spef $(VIEWS_DIR)/timing/arrival_$(1).txt &: $(VIEWS_DIR)/timing/model_$(1).stamp
 	@mkdir -p $(VIEWS_DIR)/logs
 	CORNER=$(1) $$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/timing_$(1).log $(FLOW)/views_timing.tcl
 endef
 $(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
 
-# constraints of each mode
-$(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# constraints of each mode, with the reference pin of every port budget
+# found at each corner as sign-off finds it
+REFERENCE_INPUTS := /opt/signoff/sdc.tcl $(FLOW)/views_reference.tcl \
+    $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib) \
+    $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(corner).lib))
+
+define reference
+$(VIEWS_DIR)/timing/reference_$(1)_$(2).stamp: $(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/$(TOP).$(2).spef FORCE
+	$$(call stamp,$(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/$(TOP).$(2).spef constraints/$(1).sdc $(REFERENCE_INPUTS))
+
+$(VIEWS_DIR)/timing/reference_$(1)_$(2).txt: $(VIEWS_DIR)/timing/reference_$(1)_$(2).stamp
+	@mkdir -p $(VIEWS_DIR)/logs
+	MODE=$(1) CORNER=$(2) $$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/reference_$(1)_$(2).log $(FLOW)/views_reference.tcl
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call reference,$(mode),$(corner)))))
+
+# The timing models describe the functional mode, so only its SDC carries
+# budgets for them.
+$(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc $(FLOW)/views_sdc.py \
+    $(foreach corner,$(CORNERS),$(VIEWS_DIR)/timing/reference_%_$(corner).txt $(VIEWS_DIR)/timing/arrival_$(corner).txt)
+	$(PYTHON) $(FLOW)/views_sdc.py --sdc $< --mode $* --top $(TOP) --database $(FLOW_DIR)/final/$(TOP).odb --out $@ \
+	    --reference $(foreach corner,$(CORNERS),$(corner)=$(VIEWS_DIR)/timing/reference_$*_$(corner).txt) \
+	    $(if $(filter func,$*),--arrival $(foreach corner,$(CORNERS),$(corner)=$(VIEWS_DIR)/timing/arrival_$(corner).txt))
 
 # pin order for the integration notes
 doc/pin_order.rst: $(VIEWS_DIR)/final.stamp scripts/pin_order.py
@@ -70,17 +89,38 @@ check-abstract-test: $(VIEWS_DIR)/$(TOP).lef
 	FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) LEF=$< WORK=$(VIEWS_TEST_DIR)/abstract \
 	    tests/cases/views/run_bad_abstract.sh
 
-# each timing model against the block's own paths at its corner, and a model
-# with one arc altered
-check-timing-model: $(MODEL_LIBS) $(SPEFS)
+# each timing model against the block's own paths at its corner, and the
+# port slacks of the hand-off SDC in plain OpenSTA, with the netlist and with
+# the functional timing model, against the block's
+# The block's table is removed first, so that a failed block session leaves
+# nothing to compare with.
+VIEWS_STA = VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) \
+    sta -no_init -no_splash -threads $(THREADS) -exit
+
+check-timing-model: $(MODEL_LIBS) $(SPEFS) $(MODE_SDCS) $(VIEWS_DIR)/$(TOP).v
 	@status=0; for corner in $(CORNERS); do \
 	    CORNER=$$corner $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/check_timing_model_$$corner.log \
 	        scripts/check_timing_model.tcl || status=1; \
+	    for mode in $(MODES); do \
+	        rm -f $(VIEWS_DIR)/reports/port_slacks_$${mode}_$$corner.tsv; \
+	        SESSION=block MODE=$$mode CORNER=$$corner $(VIEWS_OPENROAD) \
+	            -log $(VIEWS_DIR)/logs/port_slacks_$${mode}_$${corner}_block.log scripts/check_timing_model.tcl || status=1; \
+	        sessions=netlist; test $$mode != func || sessions="netlist model"; \
+	        for session in $$sessions; do \
+	            SESSION=$$session MODE=$$mode CORNER=$$corner $(VIEWS_STA) scripts/check_timing_model.tcl \
+	                > $(VIEWS_DIR)/logs/port_slacks_$${mode}_$${corner}_$$session.log 2>&1 || status=1; \
+	            grep -E '^(hand-off|FAIL|pass)' $(VIEWS_DIR)/logs/port_slacks_$${mode}_$${corner}_$$session.log; \
+	        done; \
+	    done; \
 	done; exit $$status
 
-check-timing-model-test: $(MODEL_LIBS) $(SPEFS)
+check-timing-model-test: $(MODEL_LIBS) $(SPEFS) $(MODE_SDCS) $(VIEWS_DIR)/$(TOP).v
+	@status=0; \
 	FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) \
-	    WORK=$(VIEWS_TEST_DIR)/timing_model tests/cases/views/run_bad_timing_model.sh
+	    WORK=$(VIEWS_TEST_DIR)/timing_model tests/cases/views/run_bad_timing_model.sh || status=1; \
+	FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) \
+	    WORK=$(VIEWS_TEST_DIR)/reference tests/cases/views/run_bad_reference.sh || status=1; \
+	exit $$status
 
 # sign-off runs them with the project's other checks
 OWN_CHECKS += check-abstract check-timing-model
