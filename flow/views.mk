@@ -92,13 +92,14 @@ check-abstract-test: $(VIEWS_DIR)/$(TOP).lef
 # each timing model against the block's own paths at its corner, and the
 # port slacks of the hand-off SDC in plain OpenSTA, with the netlist and with
 # the functional timing model, against the block's
-# The block's table is removed first, so that a failed block session leaves
-# nothing to compare with.
+# Each table of the block's slacks is removed first, so that a failed
+# session leaves nothing to compare with.
 VIEWS_STA = VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) \
     sta -no_init -no_splash -threads $(THREADS) -exit
 
 check-timing-model: $(MODEL_LIBS) $(SPEFS) $(MODE_SDCS) $(VIEWS_DIR)/$(TOP).v
 	@status=0; for corner in $(CORNERS); do \
+	    rm -f $(VIEWS_DIR)/reports/port_slacks_model_$$corner.tsv; \
 	    CORNER=$$corner $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/check_timing_model_$$corner.log \
 	        scripts/check_timing_model.tcl || status=1; \
 	    for mode in $(MODES); do \

@@ -3,7 +3,10 @@ set kit $::env(KIT_DIR)
 set top $::env(TOP)
 set views $::env(VIEWS_DIR)
 set corner $::env(CORNER)
-set_thread_count $::env(THREADS)
+# plain OpenSTA takes its thread count on the command line
+if {[info commands set_thread_count] ne ""} {
+    set_thread_count $::env(THREADS)
+}
 if {[info exists ::env(MODEL)]} {
     set model $::env(MODEL)
 } else {
@@ -19,6 +22,195 @@ set tolerance 0.020
 set errors {}
 proc fault {message} {
     lappend ::errors $message
+}
+
+# Port slacks, setup and hold, of the block and of the hand-off views. The
+# block session reads the project's SDC as sign-off does and writes its
+# slacks, and the netlist session, in plain OpenSTA, reads the hand-off SDC
+# and compares its slacks with those. The timing model was written with the
+# clock ports undriven, so the arcs session writes the block's slacks under
+# that condition for the model session to compare with.
+
+# worst slack over both edges and every clock, or - without a path
+proc port_slacks {} {
+    set rows {}
+    foreach port [lsort -dictionary [lmap port [get_ports {rx_* cx_* apb_p*}] {get_full_name $port}]] {
+        set direction [get_property [get_ports $port] direction]
+        set through [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach side {max min} check {setup hold} {
+            set worst ""
+            foreach end [find_timing_paths $through [get_ports $port] -path_delay $side] {
+                set slack [sta::time_sta_ui [$end slack]]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            dict set rows [list $port $check] [expr {$worst eq "" ? "-" : $worst}]
+        }
+    }
+    return $rows
+}
+
+proc write_slacks {rows path} {
+    file mkdir [file dirname $path]
+    set file [open $path.partial w]
+    dict for {key slack} $rows {
+        puts $file [join [concat $key $slack] \t]
+    }
+    close $file
+    file rename -force $path.partial $path
+}
+
+set session arcs
+if {[info exists ::env(SESSION)]} {
+    set session $::env(SESSION)
+}
+if {$session ne "arcs"} {
+    if {$session ni {block netlist model}} {
+        puts "FAIL  unknown session $session"
+        exit 1
+    }
+    set mode $::env(MODE)
+    if {[info exists ::env(SLACKS)]} {
+        set slacks $::env(SLACKS)
+    } elseif {$session eq "model"} {
+        set slacks $views/reports/port_slacks_model_$corner.tsv
+    } else {
+        set slacks $views/reports/port_slacks_${mode}_$corner.tsv
+    }
+    if {[info exists ::env(HANDOFF_SDC)]} {
+        set handoff $::env(HANDOFF_SDC)
+    } else {
+        set handoff $views/$top.$mode.sdc
+    }
+    if {![info exists ::env(REPORT)]} {
+        set report $views/reports/port_slacks_${mode}_${corner}_$session.txt
+    }
+
+    # tolerance, from the view checks table of the integration notes
+    set file [open doc/integration.rst]
+    set notes [read $file]
+    close $file
+    if {![regexp {\* - Port slacks of the hand-off views\s+- ([0-9.]+) ps} $notes -> picoseconds]} {
+        puts "FAIL  doc/integration.rst gives no port slack tolerance"
+        exit 1
+    }
+    set tolerance [expr {$picoseconds / 1000.0}]
+
+    set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
+    lassign [dict get $names $corner] cells macros
+    read_liberty $kit/lib/sg13g2_stdcell_$cells.lib
+    if {$session eq "model"} {
+        read_liberty $model
+
+        # a top with the block's ports around one instance of the model
+        set file [open $views/$top.v]
+        set head [read $file 200000]
+        close $file
+        set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $head]
+        set ports {}
+        set lines {}
+        foreach {line direction range name} $declarations {
+            lappend ports $name
+            lappend lines "  $direction $range$name;"
+        }
+        set wrapper $views/reports/${top}_model_$corner.v
+        file mkdir [file dirname $wrapper]
+        set file [open $wrapper w]
+        puts $file "module ${top}_model ([join $ports {, }]);"
+        puts $file [join $lines \n]
+        puts $file "  $top u_model ([join [lmap port $ports {format .%s(%s) $port $port}] {, }]);"
+        puts $file "endmodule"
+        close $file
+        read_verilog $wrapper
+        link_design ${top}_model
+    } else {
+        foreach view [lsort [glob $kit/lib/RM_*_$macros.lib]] {
+            read_liberty $view
+        }
+        if {$session eq "block"} {
+            read_db $flow/final/$top.odb
+        } else {
+            read_verilog $views/$top.v
+            link_design $top
+        }
+        read_spef $views/$top.$corner.spef
+    }
+    if {$session eq "block"} {
+        set ::clock_tree_built 1
+        read_sdc constraints/$mode.sdc
+    } else {
+        read_sdc $handoff
+    }
+
+    set rows [port_slacks]
+    if {$session eq "block"} {
+        write_slacks $rows $slacks
+        puts "port slacks of the block, $mode mode, $corner corner: [dict size $rows] written to $slacks"
+        exit 0
+    }
+
+    if {![file readable $slacks]} {
+        puts "FAIL  no port slacks of the block at $slacks"
+        exit 1
+    }
+    set file [open $slacks]
+    set block {}
+    foreach line [split [string trim [read $file]] \n] {
+        lassign [split $line \t] port check slack
+        dict set block [list $port $check] $slack
+    }
+    close $file
+
+    set lines {}
+    set compared 0
+    set worst 0.0
+    dict for {key slack} $block {
+        lassign $key port check
+        set figure [expr {[dict exists $rows $key] ? [dict get $rows $key] : "missing"}]
+        if {$slack eq "-" && $figure eq "-"} {
+            lappend lines [format "%-16s %-5s %9s %9s %9s  %s" $port $check - - - "no path"]
+            continue
+        }
+        if {$slack eq "-" || ![string is double -strict $figure]} {
+            fault "$port $check: block slack $slack, $session slack $figure"
+            lappend lines [format "%-16s %-5s %9s %9s %9s  %s" $port $check $slack $figure - over]
+            continue
+        }
+        incr compared
+        set difference [expr {$figure - $slack}]
+        if {abs($difference) > abs($worst)} {
+            set worst $difference
+        }
+        set verdict ok
+        if {abs($difference) > $tolerance} {
+            set verdict over
+            fault [format "%s %s: %s %.3f ns, block %.3f ns, %+.3f ns apart" $port $check $session $figure $slack $difference]
+        }
+        lappend lines [format "%-16s %-5s %9.3f %9.3f %+9.3f  %s" $port $check $slack $figure $difference $verdict]
+    }
+
+    file mkdir [file dirname $report]
+    set file [open $report w]
+    puts $file "port slacks of the hand-off $session with $handoff against the block, $mode mode, $corner corner, written by scripts/check_timing_model.tcl\n"
+    puts $file [format "%-16s %-5s %9s %9s %9s" port check block $session diff]
+    puts $file [join $lines \n]
+    close $file
+
+    puts [format "hand-off %s, %s mode, %s corner: %d slacks compared, largest difference %+.3f ns, tolerance %.3f ns" \
+        $session $mode $corner $compared $worst $tolerance]
+    if {!$compared} {
+        fault "no slacks compared"
+    }
+    foreach message [lrange $errors 0 19] {
+        puts "FAIL  $message"
+    }
+    if {[llength $errors]} {
+        puts "FAIL  [llength $errors] port slacks missing or outside $tolerance ns"
+        exit 1
+    }
+    puts "pass  every port slack within $tolerance ns of the block"
+    exit 0
 }
 
 # liberty reader, which gives each statement as {attribute name value} or
@@ -290,6 +482,13 @@ puts $file "setup for inputs and clock to output for outputs, in ns from the clo
 puts $file [format "%-16s %-4s %-6s %-12s %8s %8s %8s %8s" port edge dir clock block model diff slack]
 puts $file [join $lines \n]
 close $file
+
+# the block's port slacks for the model session
+set slacks $views/reports/port_slacks_model_$corner.tsv
+if {[info exists ::env(SLACKS)]} {
+    set slacks $::env(SLACKS)
+}
+write_slacks [port_slacks] $slacks
 
 puts [format "timing model, %s corner: %d ports, %d arcs compared, largest difference %+.3f ns, tolerance %.3f ns" \
     $corner [llength $ports] $compared $worst $tolerance]
