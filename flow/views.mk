@@ -2,7 +2,7 @@ VIEWS_DIR ?= build/views
 VIEWS_TEST_DIR ?= build/views_test
 VIEWS_OPENROAD = VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD)
 FINAL := $(addprefix $(FLOW_DIR)/final/$(TOP).,odb def gds)
-MODEL_LIBS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+MODEL_LIBS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner)_early.lib)
 SPEFS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).spef)
 MODE_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 
@@ -33,7 +33,7 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(VIEWS_DIR)/abstract.stamp
 	$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/abstract.log $(FLOW)/views_abstract.tcl
 
 # timing views, one session for each corner, with the SDC's clock drivers
-# taken off and its cell derates carried by Liberty copies
+# taken off and its cell derates carried by Liberty copies for the model
 $(VIEWS_DIR)/timing/inputs.stamp: FORCE
 	@test -s $(KIT_DIR)/kit.stamp || { echo "views: no kit copy in $(KIT_DIR), run make kit"; exit 1; }
 	$(call stamp,constraints/func.sdc $(FLOW)/views_inputs.py $(KIT_DIR)/kit.stamp)
@@ -47,9 +47,20 @@ define timing_view
 $(VIEWS_DIR)/timing/model_$(1).stamp: $(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.done FORCE
 	$$(call stamp,$(VIEWS_DIR)/final.stamp $(VIEWS_DIR)/timing/inputs.stamp $(FLOW)/views_timing.tcl)
 
-$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP).$(1).spef $(VIEWS_DIR)/timing/arrival_$(1).txt &: $(VIEWS_DIR)/timing/model_$(1).stamp
+$(VIEWS_DIR)/timing/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP).$(1).spef &: $(VIEWS_DIR)/timing/model_$(1).stamp
 	@mkdir -p $(VIEWS_DIR)/logs
 	CORNER=$(1) $$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/timing_$(1).log $(FLOW)/views_timing.tcl
+
+# the block's own figures, which replace the model's check and clock-to-output
+# values, and an early copy of the model for hold
+$(VIEWS_DIR)/timing/figures_$(1).txt $(VIEWS_DIR)/timing/arrival_$(1).txt &: $(VIEWS_DIR)/$(TOP).$(1).spef \
+    $(VIEWS_DIR)/timing/inputs.done $(FLOW)/views_figures.tcl
+	CORNER=$(1) $$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/figures_$(1).log $(FLOW)/views_figures.tcl
+
+$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1)_early.lib &: $(VIEWS_DIR)/timing/$(TOP)_$(1).lib \
+    $(VIEWS_DIR)/timing/figures_$(1).txt $(FLOW)/views_model.py
+	$(PYTHON) $(FLOW)/views_model.py --model $(VIEWS_DIR)/timing/$(TOP)_$(1).lib --figures $(VIEWS_DIR)/timing/figures_$(1).txt \
+	    --sdc $(VIEWS_DIR)/timing/$(TOP).views.sdc --out $(VIEWS_DIR)/$(TOP)_$(1).lib --out-early $(VIEWS_DIR)/$(TOP)_$(1)_early.lib
 endef
 $(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
 
@@ -92,14 +103,13 @@ check-abstract-test: $(VIEWS_DIR)/$(TOP).lef
 # each timing model against the block's own paths at its corner, and the
 # port slacks of the hand-off SDC in plain OpenSTA, with the netlist and with
 # the functional timing model, against the block's
-# Each table of the block's slacks is removed first, so that a failed
-# session leaves nothing to compare with.
+# The block's table is removed first, so that a failed block session leaves
+# nothing to compare with.
 VIEWS_STA = VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) \
     sta -no_init -no_splash -threads $(THREADS) -exit
 
 check-timing-model: $(MODEL_LIBS) $(SPEFS) $(MODE_SDCS) $(VIEWS_DIR)/$(TOP).v
 	@status=0; for corner in $(CORNERS); do \
-	    rm -f $(VIEWS_DIR)/reports/port_slacks_model_$$corner.tsv; \
 	    CORNER=$$corner $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/check_timing_model_$$corner.log \
 	        scripts/check_timing_model.tcl || status=1; \
 	    for mode in $(MODES); do \

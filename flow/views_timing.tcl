@@ -34,19 +34,7 @@ write_spef $views/partial_$top.$corner.spef
 file rename -force $views/partial_$top.$corner.spef $views/$top.$corner.spef
 read_spef $views/$top.$corner.spef
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/partial_${top}_$corner.lib
-file rename -force $views/partial_${top}_$corner.lib $views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $views/timing/partial_${top}_$corner.lib
+file rename -force $views/timing/partial_${top}_$corner.lib $views/timing/${top}_$corner.lib
 
-# clock arrival at every register, late and early
-# The hand-off SDC moves its port budgets by the reference pin's arrival
-# when the timing model stands in for the netlist. The cell derates are
-# already in the Liberty copies, so the SDC's are set to 1 first.
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -cell_delay
-set file [open $views/timing/partial_arrival_$corner.txt w]
-foreach pin [all_registers -clock_pins] {
-    puts $file [list [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-}
-close $file
-file rename -force $views/timing/partial_arrival_$corner.txt $views/timing/arrival_$corner.txt
-puts "views_timing: $views/${top}_$corner.lib, $views/$top.$corner.spef and $views/timing/arrival_$corner.txt written"
+puts "views_timing: $views/timing/${top}_$corner.lib and $views/$top.$corner.spef written"

@@ -26,10 +26,8 @@ proc fault {message} {
 
 # Port slacks, setup and hold, of the block and of the hand-off views. The
 # block session reads the project's SDC as sign-off does and writes its
-# slacks, and the netlist session, in plain OpenSTA, reads the hand-off SDC
-# and compares its slacks with those. The timing model was written with the
-# clock ports undriven, so the arcs session writes the block's slacks under
-# that condition for the model session to compare with.
+# slacks, and the netlist and model sessions, in plain OpenSTA, read the
+# hand-off SDC and compare their slacks with those.
 
 # worst slack over both edges and every clock, or - without a path
 proc port_slacks {} {
@@ -73,8 +71,6 @@ if {$session ne "arcs"} {
     set mode $::env(MODE)
     if {[info exists ::env(SLACKS)]} {
         set slacks $::env(SLACKS)
-    } elseif {$session eq "model"} {
-        set slacks $views/reports/port_slacks_model_$corner.tsv
     } else {
         set slacks $views/reports/port_slacks_${mode}_$corner.tsv
     }
@@ -102,6 +98,7 @@ if {$session ne "arcs"} {
     read_liberty $kit/lib/sg13g2_stdcell_$cells.lib
     if {$session eq "model"} {
         read_liberty $model
+        read_liberty -min [file rootname $model]_early.lib
 
         # a top with the block's ports around one instance of the model
         set file [open $views/$top.v]
@@ -131,6 +128,9 @@ if {$session ne "arcs"} {
         if {$session eq "block"} {
             read_db $flow/final/$top.odb
         } else {
+            # OpenSTA links no supply pins and would report every VDD and
+            # VSS connection of the netlist
+            suppress_msg 201
             read_verilog $views/$top.v
             link_design $top
         }
@@ -385,9 +385,9 @@ foreach view [lsort [glob $kit/lib/RM_*_$macros.lib]] {
 }
 read_db $flow/final/$top.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_spef $views/$top.$corner.spef
 set ::clock_tree_built 1
 read_sdc $views/timing/$top.views.sdc
-read_spef $views/$top.$corner.spef
 
 proc ns {time} {
     return [sta::time_sta_ui $time]
@@ -482,13 +482,6 @@ puts $file "setup for inputs and clock to output for outputs, in ns from the clo
 puts $file [format "%-16s %-4s %-6s %-12s %8s %8s %8s %8s" port edge dir clock block model diff slack]
 puts $file [join $lines \n]
 close $file
-
-# the block's port slacks for the model session
-set slacks $views/reports/port_slacks_model_$corner.tsv
-if {[info exists ::env(SLACKS)]} {
-    set slacks $::env(SLACKS)
-}
-write_slacks [port_slacks] $slacks
 
 puts [format "timing model, %s corner: %d ports, %d arcs compared, largest difference %+.3f ns, tolerance %.3f ns" \
     $corner [llength $ports] $compared $worst $tolerance]
