@@ -40,21 +40,22 @@ as it stands, without rerunning any stage of the flow.
      - ``ddc_pool.v``
      - ``write_verilog -include_pwr_gnd`` (flow/views_abstract.tcl)
    * - Timing models
-     - ``ddc_pool_slow.lib``, ``ddc_pool_fast.lib``
-     - ``write_timing_model``, one session for each corner (flow/views_timing.tcl)
+     - ``ddc_pool_slow.lib``, ``ddc_pool_fast.lib``, and for hold
+       ``ddc_pool_slow_early.lib``, ``ddc_pool_fast_early.lib``
+     - ``write_timing_model``, one session for each corner (flow/views_timing.tcl),
+       with the block's own figures put in by flow/views_model.py
    * - Parasitics
      - ``ddc_pool.slow.spef``, ``ddc_pool.fast.spef``
-     - ``extract_parasitics`` with the kit's rules, scaled by 1.11 (slow) and
-       0.89 (fast) as the flow's timing reports scale them
+     - ``extract_parasitics`` with the kit's rules, capacitance scaled by 1.12
+       (slow) and 0.88 (fast) as sign-off scales it
    * - Constraints
      - ``ddc_pool.func.sdc``, ``ddc_pool.shift.sdc``
-     - copies of the functional and shift mode SDC
+     - generated from the mode SDCs by flow/views_sdc.py
 
 The netlist contains every physical cell of the layout, fillers and antenna
-diodes included, so that it can be compared with the GDS. The mode SDCs source
-the clock arrival helper of the sign-off installation (``/opt/signoff/sdc.tcl``),
-which provides ``at_mean_arrival``. A chip flow that reads them needs the same
-file.
+diodes included, so that it can be compared with the GDS. The SDCs read in
+plain OpenSTA and need nothing from the sign-off installation, as described
+under Hand-off constraints.
 
 Outline and pin sides
 ---------------------
@@ -139,12 +140,12 @@ arrival at the register nearest the mean clock latency of its domain, so the
 chip launches and captures against the block's clock at its registers, not at
 its clock port. Every input is driven by ``sg13g2_buf_4``.
 
-The slack column is the worst setup slack of the group from
-``make check-timing-model`` on the views of the named database, at the slow
-and fast corners. That run leaves the clock ports undriven, as the timing models do. With the
-functional SDC as it stands, which drives them with ``sg13g2_buf_4``, the same
-paths read up to 0.03 ns less at the slow corner on the first sign-off
-run's database; that difference was not measured again on this one.
+The slack columns are the worst setup slack of the group in the block
+session of ``make check-timing-model``, which reads the functional SDC as
+sign-off does but times the cells with the kit's Liberty. Sign-off reads the
+ORFS platform's standard cell Liberty, an earlier revision. Sign-off's own
+slack records from its run on this database list 48 of these port slacks, at
+each corner, and give them 13 to 183 ps more.
 
 .. list-table:: Port budgets, functional mode
    :header-rows: 1
@@ -161,106 +162,106 @@ run's database; that difference was not measured again on this one.
      - 3.3 (input)
      - 0.0
      -
-     - 0.711
-     - 2.503
+     - 0.668
+     - 2.480
    * - ``rx_frame``
      - ``dsp_clk``
      - 3.3 (input)
      - 0.0
      -
-     - 1.509
-     - 2.806
+     - 1.467
+     - 2.783
    * - ``rx_i``
      - ``dsp_clk``
      - 3.3 (input)
      - 0.0
      -
-     - 1.316
-     - 2.728
+     - 1.267
+     - 2.715
    * - ``rx_q``
      - ``dsp_clk``
      - 3.3 (input)
      - 0.0
      -
-     - 1.218
-     - 2.695
+     - 1.169
+     - 2.682
    * - ``cx_valid``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 2.559
-     - 3.091
+     - 2.585
+     - 3.108
    * - ``cx_tag``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 2.512
-     - 3.076
+     - 2.538
+     - 3.093
    * - ``cx_i``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 2.402
-     - 3.040
+     - 2.427
+     - 3.057
    * - ``cx_q``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 2.499
-     - 3.072
+     - 2.525
+     - 3.088
    * - ``apb_psel``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 8.033
-     - 10.316
+     - 8.012
+     - 10.310
    * - ``apb_paddr[11:2]``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 10.958
-     - 11.456
+     - 10.944
+     - 11.448
    * - ``apb_pwrite``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 11.004
-     - 11.473
+     - 10.991
+     - 11.466
    * - ``apb_pwdata``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 10.939
-     - 11.451
+     - 10.925
+     - 11.444
    * - ``apb_prdata``
      - ``apb_clk``
      - 8.0 (output)
      - 0.0
      - 0.020
-     - 9.837
-     - 11.015
+     - 9.832
+     - 11.017
    * - ``apb_pready``
      - ``apb_clk``
      - 8.0 (output)
      - 0.0
      - 0.020
-     - 11.058
-     - 11.481
+     - 11.057
+     - 11.482
    * - ``apb_pslverr``
      - ``apb_clk``
      - 8.0 (output)
      - 0.0
      - 0.020
-     - 10.091
-     - 11.115
+     - 10.087
+     - 11.117
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``dsp_clk``
      - 1.447 (20% of the period)
@@ -287,6 +288,82 @@ run's database; that difference was not measured again on this one.
 32-bit words and a transfer starts on PSEL. In shift mode every data port has
 20% of the 50 ns shift period.
 
+Hand-off constraints
+--------------------
+
+Each port budget of the mode SDCs counts from ``at_mean_arrival``, which the
+sign-off installation resolves to the register clock pin nearest the mean
+clock arrival of the domain. ``make views`` writes SDCs that name that pin
+themselves, so that they read in plain OpenSTA. flow/views_reference.tcl
+resolves the pins in one session for each mode and corner, which reads what
+sign-off reads: the ORFS platform's standard cell Liberty, the PDK's SRAM
+Liberty, the corner's SPEF and then the mode SDC. flow/views_sdc.py writes
+the mode SDC again with each budget as ``-clock CLOCK -reference_pin
+[get_pins {INSTANCE/CLK}]``. The rest of the SDC, the reasons for its
+exceptions included, is unchanged, and its first lines say that it was
+generated and by which script.
+
+The pin nearest the mean is a different register at each corner, so both
+files hold the pins of both corners and take the one named by the Tcl
+variable ``corner`` (``slow`` or ``fast``). The variable must be set before
+the file is read, and the file stops with an error without it, because a
+budget counted from the other corner's pin would be off by the difference of
+the two pins' arrival. One corner is timed in each session. The clocks are
+propagated by the file itself.
+
+.. list-table:: Reference pins, both modes
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Reference pin
+     - Arrival, late and early (ns)
+   * - slow
+     - ``dsp_clk``
+     - ``g_engine[1].u_mixer.g_product[1].product_carry[28]_reg/CLK``
+     - 2.320, 1.938
+   * - slow
+     - ``apb_clk``
+     - ``reg_wdata[18]_reg/CLK``
+     - 0.430, 0.354
+   * - fast
+     - ``dsp_clk``
+     - ``g_engine[1].u_mixer.digits_q[16]_reg/CLK``
+     - 1.072, 0.888
+   * - fast
+     - ``apb_clk``
+     - ``u_apb_regs.prdata_q[13]_reg/CLK``
+     - 0.201, 0.164
+
+All eight pins are those of the effective SDCs that sign-off wrote in its
+run on this database. The arrival is the pin's clock arrival with the clock
+ports undriven, as in the timing models.
+
+The netlist is read with the SPEF of the same corner::
+
+    read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+    read_verilog ddc_pool.v
+    link_design ddc_pool
+    read_spef ddc_pool.slow.spef
+    set corner slow
+    read_sdc ddc_pool.func.sdc
+
+OpenSTA links no supply pins and warns once for every ``VDD`` and ``VSS``
+connection of the netlist (warning 201), which ``suppress_msg 201`` hides.
+
+The functional SDC also reads with the timing model in place of the netlist,
+under a top that holds one ``ddc_pool`` instance with its ports wired to the
+top's ports of the same names. Both model files of the corner are read, the
+early one with ``read_liberty -min``. The SDC then finds no reference pin
+and a Liberty cell ``ddc_pool``, and counts each budget from the clock port,
+moved by the reference pin's arrival in the table above (late for ``-max``,
+early for ``-min``). With the model it leaves the inputs undriven, because the
+model's input arcs already hold the ``sg13g2_buf_4`` driver, and it sets the
+cell derates of the model to 1, because its delays carry them. The shift SDC
+reads with the netlist only.
+
 Timing models
 -------------
 
@@ -294,38 +371,127 @@ Each model is written by ``write_timing_model`` in a session that loads one
 corner only, from the routed parasitics of that corner and from the functional
 SDC with the driving cell taken off the two clock ports. The chip times its own
 clock driver, and a driving cell in the SDC would be counted into every arc.
-``write_timing_model`` sets the SDC's derates aside, so the session reads Liberty
-copies whose cell delays are scaled by the SDC's derates instead (1.113 on late
-paths, which holds the 6% aging derate, and 0.95 on early paths). The net delay
-derate (1.05 and 0.95) is not carried into the models.
+``write_timing_model`` sets every derate of the SDC aside, so the session reads
+Liberty copies whose cell delays are scaled by the SDC's cell derates instead
+(1.113 on late paths, which holds the 6% aging derate, and 0.95 on early
+paths). It also writes the late clock-to-output delay only.
+
+flow/views_figures.tcl therefore times the block once more, with the kit's
+Liberty, every derate of the SDC and the clock ports undriven, and
+flow/views_model.py puts the block's figures into the model. Each setup and
+hold value becomes the block's, and each clock-to-output table is moved so
+that it gives the block's delay at the port capacitance plus the SDC load. An
+early copy of the model, read with ``read_liberty -min``, holds the minimum
+clock-to-output delays for hold, with the load-dependent part of each table
+scaled by 0.95/1.113. Without the early copy the model's output hold slacks
+were up to 1.17 ns higher than the block's at slow (``apb_prdata[6]``). The
+recovery arcs of ``dsp_rst_n`` and ``apb_rst_n``, which the block bounds with
+``set_max_delay``, keep the values of ``write_timing_model``. The models
+describe the functional mode only.
+
+Checks of the hand-off timing views
+-----------------------------------
 
 ``make check-timing-model`` compares, at each corner, the setup arc of every
 ``rx_`` and ``apb_`` input and the clock-to-output arc of every ``cx_`` and
-``apb_`` output with the worst path that the block reports for that port, on the
-same parasitics and SDC. The model's output tables are read at the port's
+``apb_`` output with the worst path that the block reports for that port, with
+the clock ports undriven. The model's output tables are read at the port's
 capacitance plus the SDC load. An arc may differ from the block by at most
-20 ps. The models also hold hold arcs and arcs for the scan and reset ports,
-which the check does not compare, and they describe the functional mode only.
+20 ps. Since the model takes its values from a session of the same kind, this
+part mainly guards the figures that flow/views_model.py puts in.
 
-.. list-table:: Model check, from the named database
+The check then times the hand-off views against the block, one session for
+each corner, mode and view. The block session reads the final database, the
+kit's Liberty, the corner's SPEF and the project's SDC through the sign-off
+installation, as sign-off does. Plain OpenSTA (``sta``) then reads the
+hand-off SDC with the netlist and SPEF, and, in the functional mode, with the
+timing model. The worst setup and hold slack of every ``rx_``, ``cx_`` and
+``apb_`` port, over both edges and every clock, must agree with the block's
+within the tolerance given under Checks of the views. Its bad input, in
+``make check-timing-model-test``, is the functional SDC with the slow
+``dsp_clk`` reference pin replaced by the ``dsp_clk`` port, which is a budget
+counted from the clock port.
+
+The figures below are from ``make views`` and ``make check-timing-model`` on
+the final database named at the top, with the scripts of this release, and
+``make check-timing-model-test`` on the same views.
+
+.. list-table:: Timing view checks, from the named database
    :header-rows: 1
 
    * - Corner
-     - Ports
-     - Arcs compared
+     - Mode
+     - Compared
+     - Slacks or arcs
      - Largest difference (ns)
      - Result
    * - slow
-     - 152
-     - 298, and 6 without a path or an arc (``apb_paddr[1:0]`` and
-       ``apb_penable``, rise and fall)
-     - +0.014 (``apb_psel``)
+     - func
+     - model arcs
+     - 298
+     - +0.000
+     - pass
+   * - slow
+     - func
+     - netlist
+     - 298
+     - +0.000
+     - pass
+   * - slow
+     - func
+     - model
+     - 298
+     - +0.015 (``apb_pwdata``, setup)
+     - fail
+   * - slow
+     - shift
+     - netlist
+     - 298
+     - +0.000
      - pass
    * - fast
-     - 152
+     - func
+     - model arcs
      - 298
-     - -0.007
+     - -0.000
      - pass
+   * - fast
+     - func
+     - netlist
+     - 298
+     - +0.000
+     - pass
+   * - fast
+     - func
+     - model
+     - 298
+     - +0.005
+     - pass
+   * - fast
+     - shift
+     - netlist
+     - 298
+     - -0.000
+     - pass
+
+Six of the 304 slacks of each session have no path (``apb_paddr[1:0]`` and
+``apb_penable``, setup and hold) in the block and in the view alike.
+
+The model misses the tolerance at the slow corner. Its output slacks agree
+with the block's within 1 ps, but every input slack, setup and hold alike, is
+12 ps higher for ``dsp_clk`` and 15 ps higher for ``apb_clk`` (4 and 5 ps at
+fast). The block is timed as sign-off times it, with ``sg13g2_buf_4`` on the
+clock ports, while the model leaves the clock driver to the chip. At slow that
+driver delays the ``dsp_clk`` reference pin by 60 ps on late paths and 49 ps
+on early ones (its arrival in a session of the block with the hand-off SDC,
+against the arrival in the table of reference pins). Sign-off counts that
+difference against every input check, because a port path gets no common
+path credit, and the model has no driver to count it on.
+
+With the ORFS platform's Liberty in place of the kit's, plain OpenSTA with
+the hand-off netlist, SPEF and SDC gave exactly the port slacks of
+sign-off's own records (48 at each corner, none apart by 0.1 ps or more), in
+a session run once for this comparison.
 
 Power grid
 ----------
@@ -524,9 +690,20 @@ Checks of the views
      - ``check-abstract-test``: a pin moved by one track, a pin left out, an
        obstruction on TopMetal2
    * - ``check-timing-model``
-     - The model arcs against the block at each corner, within 20 ps
+     - The model arcs, and the port slacks of the hand-off views, against
+       the block at each corner
      - ``check-timing-model-test``: the slow model with the setup arc of
-       ``rx_i[7]`` made 50 ps longer
+       ``rx_i[7]`` made 50 ps longer, and the functional SDC with the
+       ``dsp_clk`` reference pin at the slow corner replaced by the clock port
 
-On the named database every check passed and every bad input failed for the
+.. list-table:: Tolerances of the view checks
+   :header-rows: 1
+
+   * - Check
+     - Tolerance
+   * - Port slacks of the hand-off views
+     - 10 ps
+
+On the named database every check passed, except the timing model's port
+slacks at the slow corner described above, and every bad input failed for the
 expected reason.
