@@ -486,7 +486,9 @@ driver delays the ``dsp_clk`` reference pin by 60 ps on late paths and 49 ps
 on early ones (its arrival in a session of the block with the hand-off SDC,
 against the arrival in the table of reference pins). Sign-off counts that
 difference against every input check, because a port path gets no common
-path credit, and the model has no driver to count it on.
+path credit, and the model has no driver to count it on. With the clock ports
+of the netlist session left undriven as well, the model's slacks at slow agree
+with the netlist's within 0.5 ps, in a session run once for this comparison.
 
 With the ORFS platform's Liberty in place of the kit's, plain OpenSTA with
 the hand-off netlist, SPEF and SDC gave exactly the port slacks of
