@@ -412,9 +412,9 @@ within the tolerance given under Checks of the views. Its bad input, in
 ``dsp_clk`` reference pin replaced by the ``dsp_clk`` port, which is a budget
 counted from the clock port.
 
-The figures below are from ``make views`` and ``make check-timing-model`` on
-the final database named at the top, with the scripts of this release, and
-``make check-timing-model-test`` on the same views.
+The figures below are from ``make views``, ``make check-timing-model`` and
+``make check-timing-model-test`` on the final database named at the top, with
+the view scripts of commit a00103b.
 
 .. list-table:: Timing view checks, from the named database
    :header-rows: 1
