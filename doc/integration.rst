@@ -109,14 +109,14 @@ Clocks and resets
    * - ``dsp_clk``
      - 7.234 ns
      - 50 ns
-     - 1.28 to 2.62
-     - 0.57 to 1.19
+     - 1.27 to 2.59
+     - 0.58 to 1.21
      - 0.020
    * - ``apb_clk``
      - 20 ns
      - 50 ns
      - 0.35 to 0.45
-     - 0.16 to 0.21
+     - 0.16 to 0.22
      - 0.031
 
 The insertion delays are the minimum and maximum clock tree path arcs of the
