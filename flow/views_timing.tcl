@@ -22,14 +22,19 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $views/timing/$top.views.sdc
 
-# routed parasitics, scaled to the corner's RC as sign-off reads them
+# routed parasitics at the corner's RC
+# Sign-off scales only the capacitance of the kit's nominal rules, by the
+# spread of the kit's other rule sets, and keeps the resistance. The SPEF
+# follows it, so that the hand-off SDC's reference pins and slacks are the
+# ones sign-off finds.
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set factor [dict get {slow 1.11 fast 0.89} $corner]
-adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+set factor [dict get {slow 1.12 fast 0.88} $corner]
+adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
 write_spef $views/partial_$top.$corner.spef
 file rename -force $views/partial_$top.$corner.spef $views/$top.$corner.spef
 read_spef $views/$top.$corner.spef
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/partial_${top}_$corner.lib
-file rename -force $views/partial_${top}_$corner.lib $views/${top}_$corner.lib
-puts "views_timing: $views/${top}_$corner.lib and $views/$top.$corner.spef written"
+write_timing_model -library_name ${top}_$corner -cell_name $top $views/timing/partial_${top}_$corner.lib
+file rename -force $views/timing/partial_${top}_$corner.lib $views/timing/${top}_$corner.lib
+
+puts "views_timing: $views/timing/${top}_$corner.lib and $views/$top.$corner.spef written"
