@@ -103,6 +103,9 @@ check-abstract-test: $(VIEWS_DIR)/$(TOP).lef
 # each timing model against the block's own paths at its corner, and the
 # port slacks of the hand-off SDC in plain OpenSTA, with the netlist and with
 # the functional timing model, against the block's
+# The model leaves the clock ports' driver to the chip, as the chip times its
+# own, so it is held to the block timed from the views' SDC, whose clock
+# ports are undriven. The netlist is held to the block as sign-off times it.
 # The block's table is removed first, so that a failed block session leaves
 # nothing to compare with.
 VIEWS_STA = VIEWS_DIR=$(VIEWS_DIR) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) \
@@ -116,12 +119,17 @@ check-timing-model: $(MODEL_LIBS) $(SPEFS) $(MODE_SDCS) $(VIEWS_DIR)/$(TOP).v
 	        rm -f $(VIEWS_DIR)/reports/port_slacks_$${mode}_$$corner.tsv; \
 	        SESSION=block MODE=$$mode CORNER=$$corner $(VIEWS_OPENROAD) \
 	            -log $(VIEWS_DIR)/logs/port_slacks_$${mode}_$${corner}_block.log scripts/check_timing_model.tcl || status=1; \
-	        sessions=netlist; test $$mode != func || sessions="netlist model"; \
-	        for session in $$sessions; do \
-	            SESSION=$$session MODE=$$mode CORNER=$$corner $(VIEWS_STA) scripts/check_timing_model.tcl \
-	                > $(VIEWS_DIR)/logs/port_slacks_$${mode}_$${corner}_$$session.log 2>&1 || status=1; \
-	            grep -E '^(hand-off|FAIL|pass)' $(VIEWS_DIR)/logs/port_slacks_$${mode}_$${corner}_$$session.log; \
-	        done; \
+	        SESSION=netlist MODE=$$mode CORNER=$$corner $(VIEWS_STA) scripts/check_timing_model.tcl \
+	            > $(VIEWS_DIR)/logs/port_slacks_$${mode}_$${corner}_netlist.log 2>&1 || status=1; \
+	        grep -E '^(hand-off|FAIL|pass)' $(VIEWS_DIR)/logs/port_slacks_$${mode}_$${corner}_netlist.log; \
+	        test $$mode = func || continue; \
+	        undriven=$(VIEWS_DIR)/reports/port_slacks_$${mode}_$${corner}_undriven.tsv; rm -f $$undriven; \
+	        SESSION=block BLOCK_SDC=$(VIEWS_DIR)/timing/$(TOP).views.sdc SLACKS=$$undriven MODE=$$mode CORNER=$$corner \
+	            $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/port_slacks_$${mode}_$${corner}_undriven.log \
+	            scripts/check_timing_model.tcl || status=1; \
+	        SESSION=model SLACKS=$$undriven MODE=$$mode CORNER=$$corner $(VIEWS_STA) scripts/check_timing_model.tcl \
+	            > $(VIEWS_DIR)/logs/port_slacks_$${mode}_$${corner}_model.log 2>&1 || status=1; \
+	        grep -E '^(hand-off|FAIL|pass)' $(VIEWS_DIR)/logs/port_slacks_$${mode}_$${corner}_model.log; \
 	    done; \
 	done; exit $$status
 

@@ -136,7 +136,10 @@ if {$session ne "arcs"} {
         }
         read_spef $views/$top.$corner.spef
     }
-    if {$session eq "block"} {
+    if {$session eq "block" && [info exists ::env(BLOCK_SDC)]} {
+        set ::clock_tree_built 1
+        read_sdc $::env(BLOCK_SDC)
+    } elseif {$session eq "block"} {
         set ::clock_tree_built 1
         read_sdc constraints/$mode.sdc
     } else {
