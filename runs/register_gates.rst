@@ -43,7 +43,7 @@ repair_design runs again after the gates move.
 ================================ =========== ========= ==========
 Tree stage, slow corner          Release 1.1 CTS alone Subtrees
 ================================ =========== ========= ==========
-Free-running register arrival         2.33 ns     3.25 ns   2.73 ns
+Free-running register arrival    2.33 ns     3.25 ns   2.73 ns
 buf_16 on dsp_clk, all levels    432         1,251     378
 Buffers on the free-running tree 433         282       241
 Subtree and tap buffers          none        none      610 and 61
