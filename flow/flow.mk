@@ -85,7 +85,19 @@ $(eval $(call stage,scan_replace,scan_replace.tcl,$(call checkpoint,floorplan)))
 $(eval $(call stage,pdn,pdn.tcl,$(call checkpoint,scan_replace)))
 $(eval $(call stage,global_place,global_place.tcl,$(call checkpoint,pdn)))
 $(eval $(call stage,scan_stitch,scan_stitch.tcl,$(call checkpoint,global_place)))
-$(eval $(call stage,place,place.tcl,$(call checkpoint,scan_stitch)))
+
+# Spare cells join the legal placement before the clock tree, after placement
+# has shared out its tie cells and the chains are stitched, so they keep ties
+# of their own and stay off the chains. A place database left without them by
+# a failed spares step is removed, so that make runs both scripts again.
+$(FLOW_DIR)/place/inputs.stamp: $(call checkpoint,scan_stitch) $(KIT_DIR)/kit.done FORCE
+	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/place.tcl $(FLOW)/spares.tcl $(call checkpoint,scan_stitch) $(KIT_DIR)/kit.stamp)
+
+$(FLOW_DIR)/place/$(TOP).odb: $(FLOW_DIR)/place/inputs.stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	$(OPENROAD) -log $(FLOW_DIR)/logs/place.log $(FLOW)/place.tcl
+	$(OPENROAD) -log $(FLOW_DIR)/logs/spares.log $(FLOW)/spares.tcl || { rm -f $@; exit 1; }
+
 $(eval $(call stage,cts,cts.tcl,$(call checkpoint,place) $(FLOW)/repair.tcl))
 $(eval $(call stage,route,route.tcl,$(call checkpoint,cts)))
 $(eval $(call stage,eco_repair,eco.tcl,$(call checkpoint,route) $(FLOW_DIR)/route/$(TOP).slow.spef $(FLOW_DIR)/route/$(TOP).fast.spef $(FLOW)/repair.tcl))
