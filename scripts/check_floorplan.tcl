@@ -211,15 +211,34 @@ proc clock_of {inst} {
     return "none"
 }
 
+# a pin driven by a tie cell
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    return [string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}
+
+# Spare flip-flops (spare_*) are on no chain, and must have their clock,
+# reset and scan enable tied so that they never toggle.
 set scan_flops 0
+set spares {}
+set live_spares {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $cell]} {
+    if {[string match sg13g2_sdf* $cell] && [string match spare_* [$inst getName]]} {
+        lappend spares $inst
+        if {![tied [$inst findITerm CLK]] || ![tied [$inst findITerm RESET_B]] || ![tied [$inst findITerm SCE]]} {
+            lappend live_spares [$inst getName]
+        }
+    } elseif {[string match sg13g2_sdf* $cell]} {
         incr scan_flops
     } elseif {[string match sg13g2_df* $cell]} {
         judge 0 "[$inst getName] is a flip-flop without scan"
     }
 }
+judge [expr {![llength $live_spares]}] "[llength $spares] spare flip-flops with clock, reset and scan enable tied [lrange $live_spares 0 4]"
 
 # a net that the scan_en port drives, through buffers
 proc from_scan_enable {net} {
@@ -314,7 +333,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lappend lengths [llength $members]
     }
 }
-judge [expr {[dict size $visited] == $scan_flops}] "[dict size $visited] of $scan_flops scan flip-flops are in a chain"
+set chained_spares [lmap inst $spares {expr {[dict exists $visited $inst] ? [$inst getName] : [continue]}}]
+judge [expr {![llength $chained_spares]}] "no spare flip-flop in a chain [lrange $chained_spares 0 4]"
+judge [expr {[dict size $visited] - [llength $chained_spares] == $scan_flops}] \
+    "[expr {[dict size $visited] - [llength $chained_spares]}] of $scan_flops scan flip-flops are in a chain"
 if {[llength $lengths]} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]

@@ -204,12 +204,31 @@ dict for {index planned} $plan {
     }
 }
 
-# every register on exactly one chain, and no register without scan
+# a pin driven by a tie cell
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    return [string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}
+
+# every register on exactly one chain, and no register without scan; spare
+# flip-flops (spare_*) on none, with clock, reset and scan enable tied
 set unreached {}
 set plain {}
+set spares 0
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $cell] && ![dict exists $chain_of $inst]} {
+    if {[string match sg13g2_sdf* $cell] && [string match spare_* [$inst getName]]} {
+        incr spares
+        if {[dict exists $chain_of $inst]} {
+            fault "spare flip-flop [$inst getName] is on chain [dict get $chain_of $inst]"
+        }
+        if {![tied [$inst findITerm CLK]] || ![tied [$inst findITerm RESET_B]] || ![tied [$inst findITerm SCE]]} {
+            fault "spare flip-flop [$inst getName] has a clock, reset or scan enable that is not tied"
+        }
+    } elseif {[string match sg13g2_sdf* $cell] && ![dict exists $chain_of $inst]} {
         lappend unreached [$inst getName]
     } elseif {[string match sg13g2_df* $cell]} {
         lappend plain [$inst getName]
@@ -229,7 +248,7 @@ foreach chain $chains {
 }
 close $table
 
-puts "scan_chains: [llength $chains] complete chains, [dict size $chain_of] stages"
+puts "scan_chains: [llength $chains] complete chains, [dict size $chain_of] stages, $spares spare flip-flops left out"
 foreach message $errors {
     puts "scan_chains: FAIL $message"
 }

@@ -42,6 +42,14 @@ set scan_input [$inst findITerm SCD]
 $scan_input disconnect
 $scan_input connect [[$inst findITerm Q] getNet]
 
+# a spare flip-flop clocked by dsp_clk
+set spare [lindex [lmap inst [$block getInsts] {expr {[string match spare_*_flop [$inst getName]] ? $inst : [continue]}}] 0]
+if {$spare eq ""} {
+    error "bad_floorplan: no spare flip-flop in the database"
+}
+[$spare findITerm CLK] disconnect
+[$spare findITerm CLK] connect [[$block findBTerm dsp_clk] getNet]
+
 # signals allowed onto TopMetal1
 $block setMaxRoutingLayer [[$tech findLayer TopMetal1] getRoutingLevel]
 
@@ -68,6 +76,7 @@ foreach fault {
     "signal pins on the side of their interface"
     "keep-out around"
     "scan flip-flops are in a chain"
+    "spare flip-flops with clock, reset and scan enable tied"
     "signal routing layers"
     "signal wires on"
 } {
