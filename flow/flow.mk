@@ -27,7 +27,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: kit synth floorplan pdn scan place cts route eco final pictures flow-ci flow-ci-test check-floorplan check-floorplan-test \
+.PHONY: kit synth floorplan pdn scan place cts route eco final pictures spare-table flow-ci flow-ci-test check-floorplan check-floorplan-test \
     check-antenna-strict check-antenna-strict-test check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test check-eco-held-test check-route-check-test signoff FORCE
 
 timing = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_timing_$(corner).txt)
@@ -316,6 +316,11 @@ check-eco-held-test: $(FLOW_DIR)/eco/$(TOP).odb $(FLOW_DIR)/trunk/$(TOP).odb $(T
 # layout with a wire copied onto another net, which it must mark
 check-route-check-test: $(TRUNK_ECO)/eco/$(TOP).odb
 	KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) tests/cases/eco/bad_route_check.sh $(FLOW_DIR) $(TOP)
+
+# the table of spare cells in doc/integration.rst, from the placed database
+spare-table: $(FLOW_DIR)/place/$(TOP).odb
+	STAGE=place $(OPENROAD) $(FLOW)/write_def.tcl
+	$(PYTHON) scripts/spare_table.py $(FLOW_DIR)/place/$(TOP).def doc/integration.rst
 
 # pictures of the placed and routed block
 pictures: runs/placed.png runs/routed.png
