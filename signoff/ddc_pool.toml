@@ -37,6 +37,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis, and the RTL ties scan_out low"
 
+# The spare cells (spare_*) need no entry: their inputs are tied and their
+# outputs open, so structure finds no undriven pin or unread input among them,
+# and equiv and rtl compare only registers that an output or a macro can see.
+
 # crossings between apb_clk and dsp_clk
 
 [[crossing]]
