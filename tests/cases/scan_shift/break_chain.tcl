@@ -44,6 +44,8 @@ if {$tie_low eq ""} {
 
 # scan_input: the register takes a constant 0 in place of the chain
 # reset: the register is held in reset while the chain shifts
+# spare: a spare flip-flop takes the register's clock
+set net $tie_low
 switch $fault {
     scan_input {
         set pin [$register findITerm SCD]
@@ -51,12 +53,20 @@ switch $fault {
     reset {
         set pin [$register findITerm RESET_B]
     }
+    spare {
+        set spare [lindex [lmap inst [$block getInsts] {expr {[string match spare_*_flop [$inst getName]] ? $inst : [continue]}}] 0]
+        if {$spare eq ""} {
+            error "break_chain: no spare flip-flop"
+        }
+        set pin [$spare findITerm CLK]
+        set net [[$register findITerm CLK] getNet]
+    }
     default {
         error "break_chain: unknown fault $fault"
     }
 }
 $pin disconnect
-$pin connect $tie_low
-puts "break_chain: $fault of [$register getName], register $place of chain 3, after [$previous getName], tied to [$tie_low getName]"
+$pin connect $net
+puts "break_chain: $fault of [[$pin getInst] getName], register $place of chain 3, after [$previous getName], tied to [$net getName]"
 
 write_db $::env(OUT)

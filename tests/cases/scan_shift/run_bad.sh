@@ -11,7 +11,7 @@ wrong() {
     status=1
 }
 
-for fault in scan_input reset; do
+for fault in scan_input reset spare; do
     folder=$WORK/$fault
     mkdir -p "$folder"
     rm -f "$folder/ddc_pool.odb" "$folder/check.log"
@@ -53,6 +53,10 @@ for fault in scan_input reset; do
         stuck=$(grep -c '^scan_shift_tb: mismatch chain 3 .* expected 1 seen 0$' "$folder/check.log")
         ((mismatches > 0 && stuck == mismatches)) || wrong "the mismatches shown are not the stuck 0 of chain 3"
         ;;
+    spare)
+        grep -q '^scan_chains: FAIL spare flip-flop spare_\w* has a clock, reset or scan enable that is not tied' "$folder/check.log" ||
+            wrong "the trace did not report the spare flip-flop on a live clock"
+        ;;
     esac
 done
 
@@ -60,4 +64,4 @@ if ((status != 0)); then
     echo "run_bad: FAIL"
     exit 1
 fi
-echo "run_bad: the check failed on both broken databases, for the right reasons"
+echo "run_bad: the check failed on every broken database, for the right reasons"
