@@ -473,18 +473,40 @@ stopped, so it never toggles, and it is on no scan chain.
 
 The spares are added at the end of the place stage by ``flow/spares.tcl``,
 after placement has shared out its own tie cells and stitched the chains, so
-they keep their own ties and stay off the chains. Each group is set on the
-site nearest its grid point and fixed, and the cells that it covers move to
-the nearest free sites. The later stages leave fixed cells where they are.
+they keep their own ties and stay off the chains. Each group is set where it
+covers the least cell area within five rows and 40 um of its grid point, and
+is fixed there. The cells that it covers move to the nearest free sites.
 Placement's mirroring is run again afterwards, because legalizing resets
-every cell to its row's orientation.
+every cell to its row's orientation. The later stages move only cells that
+are not fixed.
 
 On the release 1.2 netlist with register clock gates, the place stage gives
-77 groups of 616 cells and 9,500 um2, which is 0.36% of the core. The
-spares moved 598 cells aside by at most 15.2 um, and the worst setup slack at
-placement went from -1.05 ns to -1.06 ns (total -65.59 ns to -65.78 ns) with
-ideal clocks. The step fails if the spares take one percent of the core or
-more.
+77 groups of 616 cells and 9,500 um2, which is 0.36% of the core. The step
+fails if the spares take one percent of the core or more. The spares moved
+139 cells aside by at most 11.3 um, and the wire length estimate rose by
+0.14%. The clock tree stage, run with two threads on the same netlist with and
+without the spares, left the spares where they were placed and gave the
+results below. No path passes through a spare, whose outputs are open. The
+worst paths end at the same engine 1 integrator registers in both runs,
+through a select net that repair buffered differently, so the loss comes
+from repair's response to the moved cells. Routing was not run with the
+spares.
+
+.. list-table:: Timing at the slow corner with and without spares
+   :header-rows: 1
+
+   * - Stage
+     - Without spares
+     - With spares
+   * - Placement, ideal clocks (WNS, TNS)
+     - -1.05 ns, -65.59 ns
+     - -1.05 ns, -65.83 ns
+   * - Clock tree (WNS, TNS)
+     - -0.11 ns, -1.46 ns
+     - -0.16 ns, -2.51 ns
+   * - Clock tree, worst hold slack at the fast corner
+     - +0.05 ns
+     - +0.05 ns
 
 The sign-off configuration needs no entry for the spares. Their inputs are
 driven and their outputs drive nothing, so the structure check finds no
@@ -512,83 +534,83 @@ left corner of its ``_tie_0`` cell, and the row's orientation.
 =================  ===============  ==========  ===========
 Group              West end x (um)  Row y (um)  Orientation
 =================  ===============  ==========  ===========
-spare_x0075_y0075  58.56            71.82       N
+spare_x0075_y0075  59.04            71.82       N
 spare_x0225_y0075  208.80           71.82       N
-spare_x0375_y0075  358.56           71.82       N
+spare_x0375_y0075  359.04           71.82       N
 spare_x0525_y0075  508.80           71.82       N
-spare_x0675_y0075  658.56           71.82       N
-spare_x0825_y0075  808.80           71.82       N
-spare_x0975_y0075  958.56           71.82       N
-spare_x1125_y0075  1108.80          71.82       N
-spare_x1275_y0075  1258.56          71.82       N
-spare_x1425_y0075  1408.80          71.82       N
-spare_x1575_y0075  1558.56          71.82       N
+spare_x0675_y0075  659.04           71.82       N
+spare_x0825_y0075  780.96           71.82       N
+spare_x0975_y0075  994.56           86.94       N
+spare_x1125_y0075  1129.92          64.26       N
+spare_x1275_y0075  1263.84          68.04       FS
+spare_x1425_y0075  1396.32          60.48       FS
+spare_x1575_y0075  1559.04          71.82       N
 spare_x1725_y0075  1708.80          71.82       N
-spare_x1875_y0075  1858.56          71.82       N
-spare_x0075_y0225  58.56            223.02      N
-spare_x0225_y0225  208.80           223.02      N
-spare_x0375_y0225  358.56           223.02      N
-spare_x0525_y0225  508.80           223.02      N
-spare_x0675_y0225  658.56           223.02      N
-spare_x0825_y0225  808.80           223.02      N
-spare_x0975_y0225  958.56           223.02      N
-spare_x1125_y0225  1108.80          223.02      N
-spare_x1275_y0225  1258.56          223.02      N
-spare_x1425_y0225  1408.80          223.02      N
-spare_x1575_y0225  1558.56          223.02      N
-spare_x1725_y0225  1708.80          223.02      N
-spare_x1875_y0225  1858.56          223.02      N
-spare_x0075_y0375  58.56            374.22      N
-spare_x0225_y0375  208.80           374.22      N
-spare_x0375_y0375  358.56           374.22      N
-spare_x0525_y0375  508.80           374.22      N
-spare_x1875_y0375  1858.56          374.22      N
-spare_x0075_y0525  58.56            521.64      FS
-spare_x0225_y0525  208.80           521.64      FS
-spare_x0375_y0525  358.56           521.64      FS
-spare_x0525_y0525  508.80           521.64      FS
-spare_x1875_y0525  1858.56          521.64      FS
-spare_x0075_y0675  58.56            672.84      FS
-spare_x0225_y0675  208.80           672.84      FS
-spare_x0375_y0675  358.56           672.84      FS
-spare_x0525_y0675  508.80           672.84      FS
-spare_x0675_y0675  658.56           672.84      FS
-spare_x0825_y0675  808.80           672.84      FS
-spare_x0975_y0675  958.56           672.84      FS
-spare_x1125_y0675  1108.80          672.84      FS
-spare_x1275_y0675  1258.56          672.84      FS
-spare_x1425_y0675  1408.80          672.84      FS
-spare_x1575_y0675  1558.56          672.84      FS
-spare_x1725_y0675  1708.80          672.84      FS
-spare_x1875_y0675  1858.56          672.84      FS
-spare_x0075_y0825  58.56            824.04      FS
-spare_x0225_y0825  208.80           824.04      FS
-spare_x0375_y0825  358.56           824.04      FS
-spare_x0525_y0825  508.80           824.04      FS
-spare_x1875_y0825  1858.56          824.04      FS
-spare_x0075_y0975  58.56            971.46      N
-spare_x0225_y0975  208.80           971.46      N
-spare_x0375_y0975  358.56           971.46      N
-spare_x0525_y0975  508.80           971.46      N
-spare_x1875_y0975  1858.56          971.46      N
-spare_x0075_y1125  58.56            1122.66     N
+spare_x1875_y0075  1859.04          71.82       N
+spare_x0075_y0225  73.44            215.46      N
+spare_x0225_y0225  248.16           234.36      FS
+spare_x0375_y0225  398.40           207.90      N
+spare_x0525_y0225  494.40           238.14      N
+spare_x0675_y0225  659.04           226.80      FS
+spare_x0825_y0225  780.00           234.36      FS
+spare_x0975_y0225  984.96           226.80      FS
+spare_x1125_y0225  1104.00          230.58      N
+spare_x1275_y0225  1224.48          226.80      FS
+spare_x1425_y0225  1432.80          238.14      N
+spare_x1575_y0225  1584.00          207.90      N
+spare_x1725_y0225  1695.36          219.24      FS
+spare_x1875_y0225  1859.04          223.02      N
+spare_x0075_y0375  37.92            374.22      N
+spare_x0225_y0375  208.80           355.32      FS
+spare_x0375_y0375  322.56           374.22      N
+spare_x0525_y0375  522.24           374.22      N
+spare_x1875_y0375  1890.72          374.22      N
+spare_x0075_y0525  90.72            521.64      FS
+spare_x0225_y0525  226.08           532.98      N
+spare_x0375_y0525  359.04           521.64      FS
+spare_x0525_y0525  482.88           532.98      N
+spare_x1875_y0525  1882.08          532.98      N
+spare_x0075_y0675  43.68            672.84      FS
+spare_x0225_y0675  238.56           657.72      FS
+spare_x0375_y0675  394.56           684.18      N
+spare_x0525_y0675  494.40           687.96      FS
+spare_x0675_y0675  633.12           653.94      N
+spare_x0825_y0675  806.88           684.18      N
+spare_x0975_y0675  920.64           676.62      N
+spare_x1125_y0675  1102.08          676.62      N
+spare_x1275_y0675  1291.68          676.62      N
+spare_x1425_y0675  1368.48          684.18      N
+spare_x1575_y0675  1559.04          661.50      N
+spare_x1725_y0675  1744.32          684.18      N
+spare_x1875_y0675  1877.28          676.62      N
+spare_x0075_y0825  46.56            835.38      N
+spare_x0225_y0825  246.24           831.60      FS
+spare_x0375_y0825  380.16           824.04      FS
+spare_x0525_y0825  478.08           835.38      N
+spare_x1875_y0825  1859.04          824.04      FS
+spare_x0075_y0975  18.72            975.24      FS
+spare_x0225_y0975  248.16           963.90      N
+spare_x0375_y0975  381.12           967.68      FS
+spare_x0525_y0975  520.32           986.58      N
+spare_x1875_y0975  1859.04          971.46      N
+spare_x0075_y1125  59.04            1122.66     N
 spare_x0225_y1125  208.80           1122.66     N
-spare_x0375_y1125  358.56           1122.66     N
+spare_x0375_y1125  359.04           1122.66     N
 spare_x0525_y1125  508.80           1122.66     N
-spare_x0675_y1125  658.56           1122.66     N
+spare_x0675_y1125  659.04           1122.66     N
 spare_x0825_y1125  808.80           1122.66     N
-spare_x0975_y1125  958.56           1122.66     N
+spare_x0975_y1125  959.04           1122.66     N
 spare_x1125_y1125  1108.80          1122.66     N
-spare_x1275_y1125  1258.56          1122.66     N
-spare_x1425_y1125  1408.80          1122.66     N
-spare_x1575_y1125  1558.56          1122.66     N
-spare_x1725_y1125  1708.80          1122.66     N
-spare_x1875_y1125  1858.56          1122.66     N
-spare_x0075_y1275  58.56            1273.86     N
+spare_x1275_y1125  1247.52          1141.56     FS
+spare_x1425_y1125  1386.72          1118.88     FS
+spare_x1575_y1125  1533.12          1111.32     FS
+spare_x1725_y1125  1704.00          1141.56     FS
+spare_x1875_y1125  1874.40          1103.76     FS
+spare_x0075_y1275  59.04            1273.86     N
 spare_x0225_y1275  208.80           1273.86     N
-spare_x0375_y1275  358.56           1273.86     N
+spare_x0375_y1275  359.04           1273.86     N
 spare_x0525_y1275  508.80           1273.86     N
-spare_x1875_y1275  1858.56          1273.86     N
+spare_x1875_y1275  1859.04          1273.86     N
 =================  ===============  ==========  ===========
 
 .. end of spare table

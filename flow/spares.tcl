@@ -77,12 +77,25 @@ if {![llength $points]} {
     error "spares: no grid point clears the macros"
 }
 
-# groups, each cell named after its grid point and placed in one row from
-# the site nearest it
-set rows {}
+# Each group is one row of cells, set where it covers the least cell area
+# within five rows and 40 um of its grid point, so that few cells have to
+# move aside. Its cells are named after the grid point.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set segments {}
 foreach row [$block getRows] {
-    lappend rows $row
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
+set occupied {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set reach [expr {round(40 * $dbu)}]
+set rows_away [expr {5.5 * $height}]
+
 set spares {}
 foreach point $points {
     lassign $point x y
@@ -90,26 +103,49 @@ foreach point $points {
     if {[$block findInst ${group}_flop] ne "NULL"} {
         error "spares: the database already has $group"
     }
-    set left [expr {round($x * $dbu) - $width / 2}]
-    set bottom [expr {round($y * $dbu) - $height / 2}]
-    set nearest ""
-    foreach row $rows {
-        set box [$row getBBox]
-        if {[$box xMin] <= $left && $left + $width <= [$box xMax]
-            && ($nearest eq "" || abs([$box yMin] - $bottom) < abs([[$nearest getBBox] yMin] - $bottom))} {
-            set nearest $row
+    set wanted_x [expr {round($x * $dbu) - $width / 2}]
+    set wanted_y [expr {round($y * $dbu) - $height / 2}]
+    set best ""
+    dict for {row_y spans} $segments {
+        if {abs($row_y - $wanted_y) > $rows_away} {
+            continue
+        }
+        set near {}
+        if {[dict exists $occupied $row_y]} {
+            foreach cell [dict get $occupied $row_y] {
+                lassign $cell x1 x2
+                if {$x2 > $wanted_x - $reach && $x1 < $wanted_x + $width + $reach} {
+                    lappend near $cell
+                }
+            }
+        }
+        foreach span $spans {
+            lassign $span row_start row_end orient
+            for {set shift -$reach} {$shift <= $reach} {incr shift [expr {2 * $site}]} {
+                set left [expr {$row_start + round(double($wanted_x + $shift - $row_start) / $site) * $site}]
+                if {$left < $row_start || $left + $width > $row_end} {
+                    continue
+                }
+                set covered 0
+                foreach cell $near {
+                    lassign $cell x1 x2
+                    incr covered [expr {max(0, min($x2, $left + $width) - max($x1, $left))}]
+                }
+                set distance [expr {abs($left - $wanted_x) + abs($row_y - $wanted_y)}]
+                if {$best eq "" || $covered < [lindex $best 0] || ($covered == [lindex $best 0] && $distance < [lindex $best 1])} {
+                    set best [list $covered $distance $left $row_y $orient]
+                }
+            }
         }
     }
-    if {$nearest eq ""} {
+    if {$best eq ""} {
         error "spares: no row holds $group"
     }
-    lassign [$nearest getOrigin] row_x row_y
-    set site [[$nearest getSite] getWidth]
-    set left [expr {$row_x + round(double($left - $row_x) / $site) * $site}]
+    lassign $best covered distance left bottom orient
     foreach {kind master_name} $cells {
         set inst [odb::dbInst_create $block [dict get $masters $kind] ${group}_$kind]
-        $inst setOrient [$nearest getOrient]
-        $inst setLocation $left $row_y
+        $inst setOrient $orient
+        $inst setLocation $left $bottom
         $inst setPlacementStatus FIRM
         incr left [[dict get $masters $kind] getWidth]
         dict set spares $inst [list $x $y]
