@@ -514,10 +514,12 @@ The sign-off configuration needs no entry for the spares. Their inputs are
 driven and their outputs drive nothing, so the structure check finds no
 undriven pin, unread input or constant output among them, and the
 equivalence checks compare only registers that an output or a macro can see.
-Structure, equivalence, the RTL comparison and crossings passed unchanged on
-the release 1.1 final database with 85 groups added (equivalence 5074 of 5074
-registers), and the structure check failed the same database with one spare
-input left open. The scan shift check passed on it as well. The floorplan check and the scan trace fail a
+With the configuration unchanged, structure, equivalence and the RTL
+comparison passed on the clock tree database of the release 1.2 netlist with
+its 77 groups (equivalence 5074 of 5074 registers against that netlist's
+synthesis). The same three and crossings passed on the release 1.1 final
+database with 85 groups added, and so did the scan shift check. The structure
+check failed that database with one spare input left open. The floorplan check and the scan trace fail a
 ``spare_*`` flip-flop whose clock, reset or scan enable is not tied, or
 that is on a chain.
 
