@@ -517,8 +517,9 @@ equivalence checks compare only registers that an output or a macro can see.
 With the configuration unchanged, structure, equivalence and the RTL
 comparison passed on the clock tree database of the release 1.2 netlist with
 its 77 groups (equivalence 5074 of 5074 registers against that netlist's
-synthesis). The same three and crossings passed on the release 1.1 final
-database with 85 groups added, and so did the scan shift check. The structure
+synthesis). The same three, crossings and the gate-level bench passed on
+the release 1.1 final database with 85 groups added, and so did the scan
+shift check. The structure
 check failed that database with one spare input left open. The floorplan check and the scan trace fail a
 ``spare_*`` flip-flop whose clock, reset or scan enable is not tied, or
 that is on a chain.

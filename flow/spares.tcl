@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Spare groups stand on a 150 um grid, half a pitch in from the die origin.
+# Spare groups stand near the points of a 150 um grid, half a pitch in from
+# the die origin.
 # Each group ties its inputs low in two runs of seven pins, under the kit's
 # fanout limit of 8: the flop (clock, reset, scan enable, data and scan data,
 # so that it is held in reset and never toggles) with the inverter and buffer,
