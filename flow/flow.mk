@@ -27,7 +27,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: kit synth r11-synth equiv-r11 floorplan pdn scan place cts route eco final pictures flow-ci flow-ci-test check-floorplan check-floorplan-test \
+.PHONY: kit synth r11-synth equiv-r11 floorplan pdn scan place cts route eco final pictures spare-table flow-ci flow-ci-test check-floorplan check-floorplan-test \
     check-antenna-strict check-antenna-strict-test check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test check-eco-held-test check-route-check-test signoff FORCE
 
 timing = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_timing_$(corner).txt)
@@ -94,7 +94,19 @@ $(eval $(call stage,scan_replace,scan_replace.tcl,$(call checkpoint,floorplan)))
 $(eval $(call stage,pdn,pdn.tcl,$(call checkpoint,scan_replace)))
 $(eval $(call stage,global_place,global_place.tcl,$(call checkpoint,pdn)))
 $(eval $(call stage,scan_stitch,scan_stitch.tcl,$(call checkpoint,global_place)))
-$(eval $(call stage,place,place.tcl,$(call checkpoint,scan_stitch)))
+
+# Spare cells join the legal placement before the clock tree, after placement
+# has shared out its tie cells and the chains are stitched, so they keep ties
+# of their own and stay off the chains. A place database left without them by
+# a failed spares step is removed, so that make runs both scripts again.
+$(FLOW_DIR)/place/inputs.stamp: $(call checkpoint,scan_stitch) $(KIT_DIR)/kit.done FORCE
+	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/place.tcl $(FLOW)/spares.tcl $(call checkpoint,scan_stitch) $(KIT_DIR)/kit.stamp)
+
+$(FLOW_DIR)/place/$(TOP).odb: $(FLOW_DIR)/place/inputs.stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	$(OPENROAD) -log $(FLOW_DIR)/logs/place.log $(FLOW)/place.tcl
+	$(OPENROAD) -log $(FLOW_DIR)/logs/spares.log $(FLOW)/spares.tcl || { rm -f $@; exit 1; }
+
 $(eval $(call stage,cts,cts.tcl,$(call checkpoint,place) $(FLOW)/repair.tcl))
 $(eval $(call stage,route,route.tcl,$(call checkpoint,cts)))
 $(eval $(call stage,eco_repair,eco.tcl,$(call checkpoint,route) $(FLOW_DIR)/route/$(TOP).slow.spef $(FLOW_DIR)/route/$(TOP).fast.spef $(FLOW)/repair.tcl))
@@ -313,6 +325,11 @@ check-eco-held-test: $(FLOW_DIR)/eco/$(TOP).odb $(FLOW_DIR)/trunk/$(TOP).odb $(T
 # layout with a wire copied onto another net, which it must mark
 check-route-check-test: $(TRUNK_ECO)/eco/$(TOP).odb
 	KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) tests/cases/eco/bad_route_check.sh $(FLOW_DIR) $(TOP)
+
+# the table of spare cells in doc/integration.rst, from the placed database
+spare-table: $(FLOW_DIR)/place/$(TOP).odb
+	STAGE=place $(OPENROAD) $(FLOW)/write_def.tcl
+	$(PYTHON) scripts/spare_table.py $(FLOW_DIR)/place/$(TOP).def doc/integration.rst
 
 # pictures of the placed and routed block
 pictures: runs/placed.png runs/routed.png
