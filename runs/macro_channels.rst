@@ -312,3 +312,228 @@ Routing and sign-off were not run on this placement, and the flow keeps
 its unfenced placement, because this one trades 27 ns of TNS at placement and
 longer RAM nets for the read slack that the unfenced flow already meets after
 routing.
+
+Third attempt: turned RAMs
+--------------------------
+
+This attempt changes the floorplan alone. Placement runs unchanged and
+without fences, by ``make place THREADS=4`` on the netlist with
+register-level clock gating. That netlist is smaller than the one of the first
+two attempts, so the die is 2018.40 x 1345.68 um, the stack spans x = 630.2 to
+1773.1 um, the upper channel lies between y = 1007.4 and 1197.4 um and the
+lower one between y = 533.4 and 723.4 um.
+
+Where the logic lands
+~~~~~~~~~~~~~~~~~~~~~
+
+In the placement of the unchanged floorplan, unit 1 sits in the middle and the
+east of the upper channel, and unit 0 along the north side of its east half
+and beyond the stack, with 1,086 of its 2,665 cells east of it. The west third
+of the upper channel holds 115 cells. Unit 2 fills the east half of the lower
+channel. Unit 3 sits east of the stack beside row 3, because CIC engine 1 and
+the scheduler take the west half of the lower channel.
+
+.. image:: macro_channels_before.png
+
+Cells are drawn in the colour of their unit: units 0 to 3 red, blue, green and
+magenta, the sum tree black, the scheduler orange, the aligner teal and all
+other cells grey.
+
+Variants
+~~~~~~~~
+
+The bits of a data bus lie in order along the south edge of a RAM, bit 0 at
+the west end of an unturned RAM. Units 0 and 1 read bits 31 to 16 of the
+history word, so the pins that they read are the east half of the history RAM
+and the whole coefficient RAM (x = 980 to 1773 um). Two variants bring such
+pins to the west of the channel. Rows 2 and 3 are unchanged in both.
+
+* Turned. The history RAMs of units 0 and 1 are turned east for west (MY in
+  row 0, R180 in row 1). Bits 31 to 16 then lie between x = 630 and 980 um.
+* Swapped. In rows 0 and 1 the coefficient RAM stands west and the turned
+  history RAM east of it, so every pin that the two units read lies between
+  x = 630 and 1418 um.
+
+A small change of the floorplan moves the placement a long way. The unchanged
+and the turned floorplans were therefore each placed a second time with the
+whole stack one site (0.48 um) further east, and the two placements of the
+unchanged floorplan give the scatter against which a difference is judged.
+
+Measurement
+~~~~~~~~~~~
+
+Every figure comes from the placed database of its run
+(build/flow/place/ddc_pool.odb after ``make place``).
+
+* Unit cells are counted as in the first attempt, each cell at its centre.
+* RAM nets of a unit are the half-perimeter lengths of every signal net on its
+  two RAMs, clocks and tie cells aside, as in the tables above. A write bus
+  net that reaches several RAMs counts in each of their units. The RAM nets are
+  also summed with each net once, as half-perimeter and as global route.
+* Slack is taken at the slow corner with placement parasitics and ideal clocks,
+  under the functional SDC with the test inputs free, as flow/place.tcl times
+  it. Read is the worst path from the clock pins of a unit's RAMs. Write is the
+  worst path from a register to their other inputs. The paths from the
+  scan_en port bind the enables at 0.9 to 2.7 ns in every run, with no pattern,
+  and are left out.
+* Total wire is the HPWL after detailed placement (DPL-0022 in the place log)
+  and the length (GRT-0018) of ``global_route`` on the placed database with
+  the layer settings of flow/route.tcl. The clock nets are not yet buffered
+  and are part of both.
+* Power is an estimate by OpenSTA ``report_power`` at the typical corner with
+  placement parasitics and ideal clocks, scan_en and test_mode at 0, and an
+  activity of 0.1 per clock with a duty of 0.5 on every net that is not a
+  clock. It counts the flip-flops, the logic, the clock gates with the
+  unbuffered clock nets, and the RAMs with their typical model. The clock tree
+  is not yet built, so its buffers are missing. The figure compares floorplans
+  and is not the power of the block.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Unchanged
+     - Unchanged, one site east
+     - Turned
+     - Turned, one site east
+     - Swapped
+   * - unit cells in the upper channel, units 0 and 1
+     - 1,502, 2,507
+     - 1,371, 2,432
+     - 2,136, 2,620
+     - 2,074, 2,650
+     - 2,585, 2,652
+   * - unit 0 cells east of the stack
+     - 1,086
+     - 1,197
+     - 523
+     - 544
+     - 67
+   * - cells in the west third of the upper channel
+     - 115
+     - 91
+     - 467
+     - 439
+     - 669
+   * - unit cells in the lower channel, units 2 and 3
+     - 2,585, 206
+     - 2,514, 221
+     - 2,559, 219
+     - 2,569, 205
+     - 1,922, 104
+   * - RAM nets (um), units 0 to 3
+     - 41,430, 41,692, 41,459, 33,259
+     - 42,852, 40,605, 41,848, 31,224
+     - 41,442, 46,374, 44,087, 35,329
+     - 42,072, 44,151, 42,788, 35,025
+     - 32,582, 48,774, 40,906, 42,576
+   * - longest RAM net (um), units 0 to 3
+     - 680, 727, 727, 727
+     - 673, 698, 698, 698
+     - 930, 930, 886, 741
+     - 933, 933, 905, 851
+     - 814, 884, 1,008, 1,001
+   * - all RAM nets once, HPWL and global route (um)
+     - 87,008, 160,654
+     - 86,379, 156,355
+     - 107,579, 173,268
+     - 104,540, 168,746
+     - 115,131, 187,639
+   * - of these, history write data
+     - 22,739, 35,712
+     - 23,430, 37,577
+     - 38,455, 49,219
+     - 38,475, 49,694
+     - 33,887, 52,589
+   * - RAM read slack (ns), units 0 to 3
+     - 0.169, 0.743, 0.351, 0.210
+     - 0.191, 0.780, 0.405, 0.186
+     - 0.168, 0.658, 0.371, 0.091
+     - 0.277, 0.666, 0.406, 0.140
+     - 0.693, 0.771, 0.153, 0.116
+   * - RAM write slack (ns), units 0 to 3
+     - 4.654, 4.755, 4.839, 4.484
+     - 4.426, 4.434, 4.185, 4.172
+     - 4.383, 4.400, 4.133, 3.927
+     - 4.069, 4.206, 4.475, 4.414
+     - 4.072, 4.082, 4.440, 4.778
+   * - WNS, TNS at placement (ns)
+     - -1.05, -65.59
+     - -0.84, -34.69
+     - -0.84, -22.36
+     - -0.51, -20.49
+     - -1.28, -49.21
+   * - HPWL after detailed placement (um)
+     - 1,772,330
+     - 1,713,753
+     - 1,744,185
+     - 1,732,207
+     - 1,785,961
+   * - global route (um), overflow
+     - 2,921,011, 0
+     - 2,851,588, 0
+     - 2,878,322, 0
+     - 2,864,980, 0
+     - 2,979,979, 0
+   * - power estimate, of it logic (mW)
+     - 68.98, 9.21
+     - 68.76, 8.99
+     - 68.88, 9.11
+     - 68.83, 9.06
+     - 68.96, 9.16
+
+Unit 0's worst read path ends at the read-back register (``coef_a_rdata``)
+in every run. The placer puts that register in the lower channel, on its way
+to the register file. The turned floorplan
+was placed a third time for the commit that keeps it and gave the same HPWL
+and TNS to the last digit.
+
+With the history RAMs turned, unit 1 moves west into the free half of the
+channel and unit 0 follows into the room that it leaves. The channel then
+holds 77 to 78% of unit 0 (52 to 56% before) and 98% of unit 1 (91 to 93%). The total wire and the power estimate lie between the two placements of
+the unchanged floorplan. Taken over each pair, the HPWL is 0.3% lower, the
+global route 0.5% lower and the power estimate 0.01 mW lower, well inside the
+3.3% by which the two unchanged placements differ in HPWL. TNS at placement
+falls from -65.6 and -34.7 ns to -22.4 and -20.5 ns.
+
+The RAM nets grow by about 19,000 um of half-perimeter and 12,500 um of global
+route, mostly on the history write bus. A write data bit now reaches its pin at
+mirrored places in rows 0 and 1 and in rows 2 and 3, so the longest such net
+spans 930 um (``hist_wdata[25]``). The write slack is 0.24 ns lower on average
+and stays above 3.9 ns. Unit 1's read slack drops by about 0.1 ns to 0.66 ns.
+
+The swapped floorplan puts units 0 and 1 almost whole into the channel, but
+its HPWL and global route lie above both unchanged placements, its RAM nets
+are the longest, WNS falls to -1.28 ns, and the lower channel loses unit 2
+(661 cells east of the stack) while unit 3 moves south of row 3 (1,906 cells).
+
+Verdict
+~~~~~~~
+
+The turned floorplan is kept in flow/floorplan.tcl, because neither the total
+wire nor the power estimate rises and the upper channel now holds unit 1 and
+most of unit 0. scripts/check_floorplan.tcl expects the turned history RAMs,
+and its bad input, which leaves unit 0's history RAM unturned, fails it. The
+swapped floorplan is not kept.
+
+.. image:: macro_channels_turned.png
+
+What is open
+~~~~~~~~~~~~
+
+Unit 0 keeps about 530 cells, a fifth of it, east of the stack. Unit 3 still
+sits outside the lower channel, because CIC engine 1 and the scheduler fill
+its west half, and this attempt did not change the lower pair of rows.
+
+The clock tree, route and ECO stages (flow/cts.tcl, flow/route.tcl,
+flow/eco.tcl, flow/trunk_eco.tcl) take a RAM's pins to face north only when
+the RAM is MX. Unit 1's history RAM is now R180, whose pins also face north,
+so these stages drop its clock buffer, diodes and output buffers 8 to 10 um
+inside the RAM and leave them to the legalizer. Their test must count R180
+as facing north. The specification's floorplan section still gives every row
+a single orientation.
+
+Routing and sign-off were not run on this floorplan.
