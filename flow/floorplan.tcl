@@ -94,12 +94,6 @@ if {![dict size $units]} {
     error "floorplan: no macros of $history_master or $coefficient_master"
 }
 
-# Units 0 and 1 read only the in-phase half of each history word
-# (B_DOUT[31:16]), which lies in the east half of an unturned RAM. Their history
-# RAMs are turned east for west (MY, and R180 in the mirrored row), so that the
-# west half of the upper channel faces pins that they read.
-set in_phase_units {0 1}
-
 set core_top [expr {$margin_y + $core_height}]
 set row_top $core_top
 foreach unit [lsort -integer [dict keys $units]] {
@@ -111,10 +105,9 @@ foreach unit [lsort -integer [dict keys $units]] {
     set height [expr {double([[$history getMaster] getHeight]) / $dbu}]
     set y [expr {$row_top - $height}]
     set orient [expr {$unit % 2 ? "MX" : "R0"}]
-    set turned [dict get {R0 MY MX R180} $orient]
     set x $stack_west
     foreach inst [list $history $coefficient] {
-        $inst setOrient [expr {$inst eq $history && $unit in $in_phase_units ? $turned : $orient}]
+        $inst setOrient $orient
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus FIRM
         set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]

@@ -58,8 +58,7 @@ foreach inst $macros {
 }
 
 # macro stack: one row per unit from the north edge of the core, history RAM
-# west of coefficient RAM, even rows R0 and odd rows MX, facing rows about 190 um
-# apart, and the history RAMs of units 0 and 1 turned east for west (MY, R180)
+# west of coefficient RAM, even rows R0 and odd rows MX, facing rows about 190 um apart
 set units {}
 foreach inst $macros {
     if {![regexp {g_mac\\?\[(\d+)\\?\]\.u_mac\.u_(history|coefficient)} [$inst getName] -> unit kind]} {
@@ -79,9 +78,8 @@ foreach unit $rows {
     set history [dict get $units $unit history]
     set coefficient [dict get $units $unit coefficient]
     set orient [expr {$unit % 2 ? "MX" : "R0"}]
-    set history_orient [expr {$unit < 2 ? [dict get {R0 MY MX R180} $orient] : $orient}]
-    judge [expr {[$history getOrient] eq $history_orient && [$coefficient getOrient] eq $orient}] \
-        "unit $unit in row $unit is $orient with its history RAM $history_orient ([$history getOrient], [$coefficient getOrient])"
+    judge [expr {[$history getOrient] eq $orient && [$coefficient getOrient] eq $orient}] \
+        "unit $unit in row $unit is $orient ([$history getOrient], [$coefficient getOrient])"
     set box [$history getBBox]
     judge [expr {[$box yMin] == [[$coefficient getBBox] yMin] && [$box xMax] <= [[$coefficient getBBox] xMin]}] \
         "unit $unit has its history RAM west of its coefficient RAM in one row"

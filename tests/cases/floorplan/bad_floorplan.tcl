@@ -15,17 +15,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# unit 0's history RAM left unturned
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {g_mac\\?\[0\\?\]\.u_mac\.u_history} [$inst getName]]} {
-        set location [$inst getLocation]
-        $inst setPlacementStatus PLACED
-        $inst setOrient R0
-        $inst setLocation {*}$location
-        $inst setPlacementStatus FIRM
-    }
-}
-
 # a sample input on the east edge
 set bterm [$block findBTerm rx_valid]
 set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
@@ -75,7 +64,6 @@ set failed [catch {exec openroad -no_init -no_splash -exit scripts/check_floorpl
 puts $output
 set missed {}
 foreach fault {
-    "unit 0 in row 0 is R0 with its history RAM MY"
     "unit 1 in row 1 is MX"
     "signal pins on the side of their interface"
     "keep-out around"
