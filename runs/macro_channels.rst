@@ -313,8 +313,8 @@ its unfenced placement, because this one trades 27 ns of TNS at placement and
 longer RAM nets for the read slack that the unfenced flow already meets after
 routing.
 
-Third attempt: turned RAMs
---------------------------
+Third attempt: turned and swapped RAMs
+--------------------------------------
 
 This attempt changes the floorplan alone. Placement runs unchanged and
 without fences, by ``make place THREADS=4`` on the netlist with
@@ -331,13 +331,7 @@ east of the upper channel, and unit 0 along the north side of its east half
 and beyond the stack, with 1,086 of its 2,665 cells east of it. The west third
 of the upper channel holds 115 cells. Unit 2 fills the east half of the lower
 channel. Unit 3 sits east of the stack beside row 3, because CIC engine 1 and
-the scheduler take the west half of the lower channel.
-
-.. image:: macro_channels_before.png
-
-Cells are drawn in the colour of their unit: units 0 to 3 red, blue, green and
-magenta, the sum tree black, the scheduler orange, the aligner teal and all
-other cells grey.
+part of the scheduler take the west half of the lower channel.
 
 Variants
 ~~~~~~~~
@@ -374,19 +368,22 @@ Every figure comes from the placed database of its run
   under the functional SDC with the test inputs free, as flow/place.tcl times
   it. Read is the worst path from the clock pins of a unit's RAMs. Write is the
   worst path from a register to their other inputs. The paths from the
-  scan_en port bind the enables at 0.9 to 2.7 ns in every run, with no pattern,
+  scan_en port bind the enables at 0.9 to 3.0 ns in every run, with no pattern,
   and are left out.
 * Total wire is the HPWL after detailed placement (DPL-0022 in the place log)
   and the length (GRT-0018) of ``global_route`` on the placed database with
   the layer settings of flow/route.tcl. The clock nets are not yet buffered
   and are part of both.
 * Power is an estimate by OpenSTA ``report_power`` at the typical corner with
-  placement parasitics and ideal clocks, scan_en and test_mode at 0, and an
-  activity of 0.1 per clock with a duty of 0.5 on every net that is not a
-  clock. It counts the flip-flops, the logic, the clock gates with the
-  unbuffered clock nets, and the RAMs with their typical model. The clock tree
-  is not yet built, so its buffers are missing. The figure compares floorplans
-  and is not the power of the block.
+  placement parasitics and ideal clocks, under the same SDC, and with an
+  activity of 0.1 per clock and a duty of 0.5 on every net that is not a
+  clock, the test inputs included. It counts the flip-flops, the logic, the
+  clock gates with the unbuffered clock nets, and the RAMs with their typical
+  model. The clock tree is not yet built, so its buffers are missing. The
+  figure compares floorplans and is not the power of the block.
+
+These figures were taken by scripts run on the databases, which are not kept
+in the repository.
 
 Results
 ~~~~~~~
@@ -487,17 +484,17 @@ Results
 
 Unit 0's worst read path ends at the read-back register (``coef_a_rdata``)
 in every run. The placer puts that register in the lower channel, on its way
-to the register file. The turned floorplan
-was placed a third time for the commit that keeps it and gave the same HPWL
-and TNS to the last digit.
+to the register file. The turned floorplan was placed a third time and gave
+the same HPWL and TNS to the last digit.
 
 With the history RAMs turned, unit 1 moves west into the free half of the
 channel and unit 0 follows into the room that it leaves. The channel then
-holds 77 to 78% of unit 0 (52 to 56% before) and 98% of unit 1 (91 to 93%). The total wire and the power estimate lie between the two placements of
-the unchanged floorplan. Taken over each pair, the HPWL is 0.3% lower, the
-global route 0.5% lower and the power estimate 0.01 mW lower, well inside the
-3.3% by which the two unchanged placements differ in HPWL. TNS at placement
-falls from -65.6 and -34.7 ns to -22.4 and -20.5 ns.
+holds 77 to 78% of unit 0 (52 to 56% before) and 98% of unit 1 (91 to 93%).
+The total wire and the power estimate lie between the two placements of the
+unchanged floorplan. Taken over each pair, the HPWL is 0.3% lower, the global
+route 0.5% lower and the power estimate 0.01 mW lower, well inside the 3.3% by
+which the two unchanged placements differ in HPWL. TNS at placement falls from
+-65.6 and -34.7 ns to -22.4 and -20.5 ns.
 
 The RAM nets grow by about 19,000 um of half-perimeter and 12,500 um of global
 route, mostly on the history write bus. A write data bit now reaches its pin at
@@ -510,30 +507,82 @@ its HPWL and global route lie above both unchanged placements, its RAM nets
 are the longest, WNS falls to -1.28 ns, and the lower channel loses unit 2
 (661 cells east of the stack) while unit 3 moves south of row 3 (1,906 cells).
 
+Clock tree stage
+~~~~~~~~~~~~~~~~
+
+flow/cts.tcl and then flow/report.tcl at each corner were run on the four
+placements of the unchanged and the turned floorplans, the first turned one
+by ``make cts THREADS=4``. The power estimate is made as at placement, with
+the built tree and propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Unchanged
+     - Unchanged, one site east
+     - Turned
+     - Turned, one site east
+   * - setup WNS, TNS at the slow corner (ns)
+     - -0.11, -1.46
+     - -0.13, -0.32
+     - -0.47, -6.32
+     - -0.38, -4.01
+   * - worst setup endpoints
+     - CIC engine 1 integrators
+     - CIC engine 0 and mixer 0
+     - CIC engine 1 integrators
+     - CIC engine 1 integrators
+   * - hold at the slow, fast corner (ns)
+     - +0.08, +0.05
+     - +0.09, +0.05
+     - +0.09, 0.00
+     - +0.10, -0.03
+   * - macro input hold, worst at slow, fast (ns)
+     - 0.10, 0.05
+     - 0.09, 0.05
+     - 0.13, 0.05
+     - 0.17, 0.05
+   * - power estimate, of it clock (mW)
+     - 109.63, 43.47
+     - 107.21, 41.31
+     - 108.36, 42.34
+     - 109.68, 43.58
+
+The advantage at placement is gone after the tree stage's repair. Both turned
+runs end 0.25 to 0.36 ns worse in setup than both unchanged ones, and every
+listed endpoint of theirs (the 20 worst) is an integrator of CIC engine 1. Why
+that engine loses was not isolated. The turned placements put 275 and 371 of
+its cells south of the stack, against 16 and 23. The power estimates of the
+turned runs differ from the unchanged ones by less than the 2.4 mW between
+those two, and are 0.6 mW higher on average.
+
+flow/cts.tcl takes only MX as facing north, so it dropped the clock buffer of
+unit 1's history RAM, which is R180, 8 um inside the RAM. The legalizer moved
+it to y = 1020.6 um, the height of the buffer of the MX coefficient RAM beside
+it, so the tree came to no harm.
+
 Verdict
 ~~~~~~~
 
-The turned floorplan is kept in flow/floorplan.tcl, because neither the total
-wire nor the power estimate rises and the upper channel now holds unit 1 and
-most of unit 0. scripts/check_floorplan.tcl expects the turned history RAMs,
-and its bad input, which leaves unit 0's history RAM unturned, fails it. The
-swapped floorplan is not kept.
-
-.. image:: macro_channels_turned.png
+Neither variant is kept, and flow/floorplan.tcl keeps the unturned RAMs. The
+turned floorplan moves most of unit 0 into the upper channel with no change of
+the wire or the power estimate beyond the scatter. It leaves a fifth of unit 0
+east of the stack, and at the clock tree stage it costs about 0.3 ns of setup
+and up to 0.08 ns of hold at the fast corner. The swapped floorplan raises the
+wire. The upper channel stays open after this third attempt.
 
 What is open
 ~~~~~~~~~~~~
 
-Unit 0 keeps about 530 cells, a fifth of it, east of the stack. Unit 3 still
-sits outside the lower channel, because CIC engine 1 and the scheduler fill
-its west half, and this attempt did not change the lower pair of rows.
+Unit 3 sits outside the lower channel in every run, because CIC engine 1 and
+part of the scheduler fill its west half. None of the attempts changed the
+lower pair of rows.
 
-The clock tree, route and ECO stages (flow/cts.tcl, flow/route.tcl,
-flow/eco.tcl, flow/trunk_eco.tcl) take a RAM's pins to face north only when
-the RAM is MX. Unit 1's history RAM is now R180, whose pins also face north,
-so these stages drop its clock buffer, diodes and output buffers 8 to 10 um
-inside the RAM and leave them to the legalizer. Their test must count R180
-as facing north. The specification's floorplan section still gives every row
-a single orientation.
+If a turned RAM is taken up again, the clock tree, route and ECO stages
+(flow/cts.tcl, flow/route.tcl, flow/eco.tcl, flow/trunk_eco.tcl) must count
+R180 as facing north, and the specification's floorplan section must give
+the turned orientations.
 
-Routing and sign-off were not run on this floorplan.
+Routing and sign-off were not run on these floorplans. The scatter rests on two
+placements of each floorplan.
