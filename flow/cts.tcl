@@ -270,6 +270,8 @@ foreach net [clock_nets $block] {
 # at its centre. Leaves are grouped the same way under buf_8 until at most 8
 # remain, and a gate whose remaining loads span more than 200 um drives them
 # through a buf_16 beside it. The gate sits at the centre of what it drives.
+# It drives registers itself only where they lie within 60 um: eight over
+# 200 um had 188 ps of clock slew at the typical corner, against 150.
 proc centre_of {loads} {
     set x 0
     set y 0
@@ -332,7 +334,7 @@ foreach entry $register_gates {
     }
     set level 0
     foreach {master_name reach} [join $levels] {
-        if {[llength $loads] <= 8 && [span_of $loads] <= [expr {$reach * $dbu}]} {
+        if {[llength $loads] <= 8 && [span_of $loads] <= [expr {($level ? $reach : 60) * $dbu}]} {
             break
         }
         set master [[ord::get_db] findMaster $master_name]
@@ -456,45 +458,52 @@ foreach entry $register_gates {
 estimate_parasitics -placement
 
 # The first delay is read with the gate's clock pin on its whole parent net,
-# whose slew makes the gate slow, so each tap is moved once more by the
-# offset that its registers then show.
-set moved 0
-foreach entry $register_gates {
-    lassign $entry gate parent
-    set tap [$block findInst "clkbuf_tap_[$gate getName]"]
-    if {$tap eq "NULL"} {
-        continue
-    }
-    lassign [dict get $parents $parent] candidates target
-    lassign [tree_of [[$gate findITerm GCLK] getNet]] buffers registers
-    set offset [expr {[mean_late $registers] - $target}]
-    set feed [[$tap findITerm A] getNet]
-    set wanted [expr {[late "[[[$feed getFirstOutput] getInst] getName]/X"] - $offset}]
-    lassign [centre_of [list [load_of [$tap findITerm A]]]] x y
-    set best ""
-    foreach candidate $candidates {
-        lassign $candidate buffer arrival
-        set net [[$buffer findITerm X] getNet]
-        if {$net ne $feed && [llength [$net getITerms]] > 8} {
+# whose slew makes the gate slow, so each tap is moved by the offset that its
+# registers then show, in up to three passes. One pass left port registers
+# 0.6 ns early at the route stage, against 0.5 ns allowed.
+foreach pass {1 2 3} {
+    set moved 0
+    foreach entry $register_gates {
+        lassign $entry gate parent
+        set tap [$block findInst "clkbuf_tap_[$gate getName]"]
+        if {$tap eq "NULL"} {
             continue
         }
-        set box [$buffer getBBox]
-        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
-        set score [expr {abs($arrival - $wanted) + 0.0005 * $distance}]
-        if {$best eq "" || $score < [lindex $best 0]} {
-            set best [list $score $buffer $arrival $distance]
+        lassign [dict get $parents $parent] candidates target
+        lassign [tree_of [[$gate findITerm GCLK] getNet]] buffers registers
+        set offset [expr {[mean_late $registers] - $target}]
+        set feed [[$tap findITerm A] getNet]
+        set wanted [expr {[late "[[[$feed getFirstOutput] getInst] getName]/X"] - $offset}]
+        lassign [centre_of [list [load_of [$tap findITerm A]]]] x y
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate buffer arrival
+            set net [[$buffer findITerm X] getNet]
+            if {$net ne $feed && [llength [$net getITerms]] > 8} {
+                continue
+            }
+            set box [$buffer getBBox]
+            set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+            set score [expr {abs($arrival - $wanted) + 0.0002 * $distance}]
+            if {$best eq "" || $score < [lindex $best 0]} {
+                set best [list $score $buffer $arrival $distance]
+            }
+        }
+        lassign $best score source arrival distance
+        if {[[$source findITerm X] getNet] ne $feed && abs($offset) > 0.05} {
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect [[$source findITerm X] getNet]
+            incr moved
+            puts [format "cts: %s %+.3f ns off, now from %s (%.3f ns, %.0f um away)" \
+                [$gate getName] $offset [$source getName] $arrival $distance]
         }
     }
-    lassign $best score source arrival distance
-    if {[[$source findITerm X] getNet] ne $feed} {
-        [$tap findITerm A] disconnect
-        [$tap findITerm A] connect [[$source findITerm X] getNet]
-        incr moved
-        puts [format "cts: %s %+.3f ns off, now from %s (%.3f ns, %.0f um away)" \
-            [$gate getName] $offset [$source getName] $arrival $distance]
+    puts "cts: $moved taps moved in pass $pass"
+    estimate_parasitics -placement
+    if {!$moved} {
+        break
     }
 }
-puts "cts: $moved taps moved"
 detailed_placement
 foreach net [clock_nets $block] {
     $net setSigType CLOCK

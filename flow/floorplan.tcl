@@ -18,8 +18,8 @@ set dbu [$block getDbUnitsPerMicron]
 # synthesis buffers go, and repair puts back only what timing needs
 remove_buffers
 
-# core size from the netlist: flip-flops counted as their scan twins, 15% for
-# the clock tree and repair, macros as they are, all at 53% of the core
+# cell area of the netlist: flip-flops counted as their scan twins, 15% for
+# the clock tree and repair, macros as they are
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,7 +34,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area * 1.15 + $macro_area) / 0.53}]
 
 foreach library [$db getLibs] {
     set site [$library findSite CoreSite]
@@ -48,12 +47,16 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # margins hold the pins and keep the core on the routing grid (0.48 by 0.42)
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set core_height [expr {ceil(sqrt($core_area / 1.5) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {round(1.5 * $die_height / $site_width) * $site_width}]
+
+# The outline was frozen with the RTL, at 53% of that netlist and 3:2, and
+# later netlists keep it (the register gates took 4,275 cells out).
+set die_width 2046.72
+set die_height 1364.58
+set core_height [expr {$die_height - 2 * $margin_y}]
 set core_width [expr {$die_width - 2 * $margin_x}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% of the core at the estimate" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100 * ($cell_area * 1.15 + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
