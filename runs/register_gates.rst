@@ -101,3 +101,46 @@ The flip-flops fall by 9.33 mW and the clock network by 4.68 mW. The 610
 subtree buffers take 0.77 mW, the 61 taps 0.66 mW and the register gates
 0.18 mW. The figure holds no ECO round yet, whose hold cells and repairs add
 to it.
+
+ECO round
+---------
+
+``make eco`` on that database repaired setup to two endpoints (scan_out[7],
+the flow's shift path from the free scan_en, and one more), changed 422 nets
+and routed them with every other net held. Its passes left 221, 24 and 2
+router markers. The two left were one Metal2 spacing between the history RAM
+of MAC unit 0 and an ECO-routed net, named by no held net, so the stage
+stopped as it must, and no ECO database was written.
+
+Trial sign-off on the route database
+------------------------------------
+
+``signoff run signoff/ddc_pool.toml -D stage=route --only ...`` with every
+check but coverage, mutants, frozen, drc, lvs, rebuilt, levels, faults and
+record (no GDS was streamed) gave 21 passes and 4 failures in 625 s:
+
+=========== ==================================================================
+Check       Result on the route database, before any ECO
+=========== ==================================================================
+pass        lock, design, bench, size, structure, placement, equiv, rtl,
+            antenna, crossings, grid, routing, parasitics, corners, macros,
+            constrained, exceptions, sdc, gatesim (24 of 24), power, ir
+slack       setup -0.453 ns (mixer NCO adders, 20 endpoints), hold
+            -0.102 ns slow and -0.071 ns fast at history RAM data inputs
+electrical  20 slew pins (scan_en fanout buffers, 0.699 ns), one history
+            RAM output at 68.3 fF against 64 fF
+clocks      port skew 0.601 ns against 0.5 ns (g_engine[0] extended_i, 1.939
+            ns against a mean of 2.54 ns), clock slew at typical 187.7 ps
+            against 150 ps at the eight registers of one register gate
+goals       die area 2.716e6 um2 against at least 2.765e6 um2
+=========== ==================================================================
+
+The slack and electrical failures are what the ECO rounds repair. The other
+two came from the flow:
+
+* flow/floorplan.tcl sized the die from the netlist at 53%, and the gated
+  netlist is 4,275 cells smaller. It now keeps the outline frozen with the
+  RTL (2046.72 x 1364.58 um).
+* register_gate_59 drove its eight registers itself over up to 200 um. A
+  gate now drives registers only within 60 um, and the tap of each gate is
+  corrected in up to three passes with less weight on distance.
