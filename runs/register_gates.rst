@@ -20,6 +20,9 @@ equivalence check proved the placed database against it::
       5074 of 5074 registers' next states proved equal to the synthesised netlist
       5074 of 5074 registers' clocks and edges proved equal to the synthesised netlist
 
+The same check on the route database (``-D stage=route``) passed too, in
+27 s.
+
 Clock tree
 ----------
 
