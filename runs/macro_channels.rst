@@ -585,4 +585,7 @@ R180 as facing north, and the specification's floorplan section must give
 the turned orientations.
 
 Routing and sign-off were not run on these floorplans. The scatter rests on two
-placements of each floorplan.
+placements of each floorplan. The die of these runs was sized from the gated
+netlist, 2.7% smaller in area than the outline frozen with the RTL, to
+which the flow has since returned (runs/register_gates.rst), so the channels
+of the final floorplan are slightly wider than measured here.
