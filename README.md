@@ -152,6 +152,9 @@ Only SIGNOFF PASS from `signoff` is signed off.
 | `make final` | clock tree, routing, ECO, the trunk stage (clock trunks routed again on Metal4 and Metal5) and a second ECO round, fill and GDS (`build/flow/final/`) |
 | `make signoff` | every stage to GDS, `signoff run` on the result, then the project's own checks and each of them on a bad input |
 | `make views` | hand-off views from the final database into `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist with supplies, SPEF per corner, SDC of each mode, and doc/pin_order.rst |
+| `make r11-synth` | release 1.1's synthesized netlist, byte for byte, from the same script without register gates (`build/r11/synth/`) |
+| `make equiv-r11` | sign-off's equivalence check of the final netlist against release 1.1's synthesized netlist |
+| `make spare-table` | the table of spare cell groups in doc/integration.rst, from the placed database |
 | `make add-drop` | every bench run on the RTL and the final netlist with per-output records, and the add and drop report (runs/add_drop.rst) |
 
 The project's own checks cover what `signoff` does not measure:
