@@ -64,30 +64,45 @@ while {[llength $queue]} {
     }
 }
 
-# trunks: clock nets that drive buffers and inverters only
-# An antenna diode on a net is neither: counted as a load, it would take a
-# trunk with a diode out of the check (two such trunks on the database of
+# trunks: clock nets whose loads are all buffers, inverters and clock gates
+# A gate's clock pin is a tree load, so a net into register gates is a
+# trunk. An antenna diode on a net is no load: counted as one, it would take
+# a trunk with a diode out of the check (two such trunks on the database of
 # 9cf212f's flow).
 set trunks {}
+set gate_trunks 0
+set gate_leaves 0
 foreach net [dict keys $clock_nets] {
     set loads 0
-    set buffers 0
+    set tree 0
+    set gates 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-                continue
-            }
-            incr loads
-            if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
-                incr buffers
-            }
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$master eq "sg13g2_antennanp"} {
+            continue
+        }
+        incr loads
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            incr tree
+        } elseif {[regexp {^sg13g2_s?lgcp_} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr tree
+            incr gates
         }
     }
-    if {$loads && $loads == $buffers} {
+    if {$loads && $loads == $tree} {
         lappend trunks $net
+        if {$gates} {
+            incr gate_trunks
+        }
+    } elseif {$gates} {
+        incr gate_leaves
     }
 }
 judge [expr {[llength $trunks] > 0}] "[llength $trunks] trunk nets found of [dict size $clock_nets] clock nets"
+puts "clock gates: $gate_trunks trunk nets drive gate clock pins, $gate_leaves leaf nets drive gate clock pins beside registers"
 
 # each trunk's wires
 set without_rule {}

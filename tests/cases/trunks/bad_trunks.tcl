@@ -5,21 +5,36 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 set trunks {}
+set gate_trunks {}
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set gates 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+            incr gates
+        }
+    }
+    if {$gates} {
+        lappend gate_trunks $net
+    } else {
         lappend trunks $net
     }
 }
-if {[llength $trunks] < 2} {
-    error "bad_trunks: fewer than two routed trunk nets to spoil"
+if {![llength $trunks] || ![llength $gate_trunks]} {
+    error "bad_trunks: no routed trunk net, or none into a clock gate, to spoil"
 }
 
 # one trunk without its rule
 set plain [lindex $trunks 0]
 $plain setNonDefaultRule NULL
 
-# another rerouted as a long plain Metal2 wire from its driver
-set low [lindex $trunks 1]
+# a trunk into clock gates rerouted as a long plain Metal2 wire from its
+# driver, which the check finds only if it counts gate clock pins as tree
+# loads
+set low [lindex $gate_trunks 0]
+puts "bad_trunks: [$plain getName] loses its rule, [$low getName] runs on Metal2"
 set box [[$low getFirstOutput] getBBox]
 odb::dbWire_destroy [$low getWire]
 set wire [odb::dbWire_create $low]
