@@ -59,12 +59,17 @@ def main():
         if ratio > args.allow:
             failures.append(f"{category} at {polygon}: ratio {ratio:.2f} over {args.allow:g}")
 
-    worst = max((max(r.values()) for r in gates.values()), default=0.0)
     for polygon, ratios in sorted(gates.items()):
         layers = ", ".join(f"{layer} {ratio:.2f}" for layer, ratio in ratios.items())
         print(f"antenna_strict: gate {polygon}: {layers}")
-    print(f"antenna_strict: {len(gates)} gate shapes over the kit's limit of {LIMIT:g}, "
-          f"worst cumulative ratio {worst:.2f}, allowance {args.allow:g}")
+    # The deck lists only gates over the limit, so an empty report has no
+    # ratio to give.
+    if gates:
+        worst = max(max(ratios.values()) for ratios in gates.values())
+        print(f"antenna_strict: {len(gates)} gate shapes over the kit's limit of {LIMIT:g}, "
+              f"worst cumulative ratio {worst:.2f}, allowance {args.allow:g}")
+    elif not failures:
+        print(f"antenna_strict: no gate over the kit's limit of {LIMIT:g}")
     for failure in failures:
         print(f"antenna_strict: {failure}")
     if failures:
