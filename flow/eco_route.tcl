@@ -212,15 +212,20 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
 global_route -verbose
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 
-set_thread_count 8
 set report $flow/reports/eco_drc.rpt
 file delete -force $report
 set arguments [list -droute_end_iter 16 -output_drc $report -verbose 1]
 detailed_route {*}$arguments
 
 # antenna rounds
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp
+# Diodes go in down to 5% below the kit's ratio, as in the route stage,
+# since the antenna checker leaves the gate's own Metal1 pin out.
+for {set round 0} {$round < 3} {incr round} {
+    set before [llength [$block getInsts]]
+    repair_antennas sg13g2_antennanp -ratio_margin 5
+    if {[llength [$block getInsts]] == $before} {
+        break
+    }
     detailed_route {*}$arguments
 }
 check_antennas -report_file $flow/reports/eco_antennas.txt

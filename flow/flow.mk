@@ -97,30 +97,49 @@ ECO_LISTS := $(FLOW_DIR)/eco_repair/changed_nets.txt $(FLOW_DIR)/eco_repair/touc
 $(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LISTS): $(FLOW_DIR)/eco_repair/$(TOP).odb ;
 
 $(FLOW_DIR)/eco_route/inputs.stamp: $(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LISTS) $(KIT_DIR)/kit.done FORCE
-	$(call stamp,$(FLOW)/eco_route.tcl $(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LISTS) $(KIT_DIR)/kit.stamp)
+	$(call stamp,$(FLOW)/eco_route.tcl $(FLOW)/route_check.tcl $(FLOW)/eco_merge.tcl $(FLOW)/eco_splice.py $(FLOW)/setup.tcl $(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LISTS) $(KIT_DIR)/kit.stamp)
 
-# Each pass after the first also releases the held nets that the router's
-# markers named in the pass before. A pass that leaves no fewer markers than
-# the one before, markers that name no held net, or markers after the fifth
-# pass fail the stage.
+# The changed nets are routed in passes. Each pass after the first also
+# releases the held nets that the router's markers named in the pass before.
+# The router's own markers leave out faults between a routed net and a held
+# one: sign-off found five Metal2 spacings and a Metal1 short against held
+# wires in the first layout of release 1.1's second ECO round (clean clone
+# of e5f1a74). Once a pass leaves no marker, its wires are therefore spliced
+# and merged in the folder eco_check and checked whole (route_check.tcl);
+# the nets named in the check's markers are released for the next pass, and
+# the stage ends once the check names none. A pass that leaves no fewer
+# markers than the one before, markers that name no held net, a check that
+# names only nets released before, or markers after the eighth pass fail the
+# stage.
 # eco_route passes in the flow folder $(1), with the openroad command $(2)
 define eco_route_passes
 $(1)/eco_route/$(TOP).def: $(1)/eco_route/inputs.stamp
-	@mkdir -p $(1)/logs $(1)/eco_route
-	rm -f $(1)/eco_route/$(TOP).def $(1)/eco_route/release.txt $(1)/eco_route/markers.txt
+	@mkdir -p $(1)/logs $(1)/eco_route $(1)/eco_check
+	rm -f $$@ $(1)/eco_route/release.txt $(1)/eco_route/markers.txt $(1)/eco_check/markers.txt
 	touch $(1)/eco_route/release.txt
-	@previous=; for pass in 1 2 3 4 5; do \
+	@previous=; for pass in 1 2 3 4 5 6 7 8; do \
 	    echo "eco_route: pass $$$$pass"; \
 	    $(2) -log $(1)/logs/eco_route_$$$$pass.log $(FLOW)/eco_route.tcl || exit 1; \
 	    markers=$$$$(cat $(1)/eco_route/markers.txt); \
-	    if [ "$$$$markers" = 0 ]; then exit 0; fi; \
-	    if [ -n "$$$$previous" ] && [ "$$$$markers" -ge "$$$$previous" ]; then \
-	        echo "eco_route: $$$$markers markers after $$$$previous in the pass before"; rm -f $(1)/eco_route/$(TOP).def; exit 1; fi; \
-	    if [ ! -s $(1)/eco_route/blocking.txt ]; then echo "eco_route: $$$$markers markers name no held net"; rm -f $(1)/eco_route/$(TOP).def; exit 1; fi; \
-	    cat $(1)/eco_route/blocking.txt >> $(1)/eco_route/release.txt; echo >> $(1)/eco_route/release.txt; \
-	    previous=$$$$markers; \
+	    if [ "$$$$markers" != 0 ]; then \
+	        if [ -n "$$$$previous" ] && [ "$$$$markers" -ge "$$$$previous" ]; then \
+	            echo "eco_route: $$$$markers markers after $$$$previous in the pass before"; rm -f $$@; exit 1; fi; \
+	        if [ ! -s $(1)/eco_route/blocking.txt ]; then echo "eco_route: $$$$markers markers name no held net"; rm -f $$@; exit 1; fi; \
+	        cat $(1)/eco_route/blocking.txt >> $(1)/eco_route/release.txt; echo >> $(1)/eco_route/release.txt; \
+	        previous=$$$$markers; continue; fi; \
+	    previous=; \
+	    $(PYTHON) $(FLOW)/eco_splice.py $(1)/eco_repair/$(TOP).def $$@ $(1)/eco_check/$(TOP).spliced.def || exit 1; \
+	    MERGE_STAGE=eco_check $(2) -log $(1)/logs/eco_check_$$$$pass.log $(FLOW)/eco_merge.tcl || exit 1; \
+	    CHECK_DEF=$(1)/eco_check/$(TOP).def CHECK_DIR=$(1)/eco_check/pass_$$$$pass \
+	        $(2) -log $(1)/logs/route_check_$$$$pass.log $(FLOW)/route_check.tcl || exit 1; \
+	    checked=$$$$(cat $(1)/eco_check/pass_$$$$pass/markers.txt); \
+	    echo "eco_route: pass $$$$pass, $$$$checked markers of the whole check name nets that may be routed again"; \
+	    if [ "$$$$checked" = 0 ]; then exit 0; fi; \
+	    if ! grep -qvxF -f $(1)/eco_route/release.txt $(1)/eco_check/pass_$$$$pass/nets.txt; then \
+	        echo "eco_route: the check names only nets released before"; rm -f $$@; exit 1; fi; \
+	    cat $(1)/eco_check/pass_$$$$pass/nets.txt >> $(1)/eco_route/release.txt; echo >> $(1)/eco_route/release.txt; \
 	done; \
-	echo "eco_route: $$$$markers markers left after five passes"; rm -f $(1)/eco_route/$(TOP).def; exit 1
+	echo "eco_route: markers left after eight passes"; rm -f $$@; exit 1
 endef
 
 $(eval $(call eco_route_passes,$(FLOW_DIR),$(OPENROAD)))
@@ -200,7 +219,7 @@ OPENROAD_TRUNK_ECO = FLOW_DIR=$(TRUNK_ECO) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS)
 TRUNK_ECO_LISTS := $(TRUNK_ECO)/eco_repair/changed_nets.txt $(TRUNK_ECO)/eco_repair/touched_cells.txt
 
 $(TRUNK_ECO)/eco_repair/inputs.stamp: $(call checkpoint,trunk) $(KIT_DIR)/kit.done FORCE
-	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/report.tcl $(FLOW)/trunk_eco.tcl $(FLOW)/antenna_gates.txt $(FLOW)/repair.tcl $(call checkpoint,trunk) $(KIT_DIR)/kit.stamp)
+	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/report.tcl $(FLOW)/trunk_eco.tcl $(FLOW)/repair.tcl $(call checkpoint,trunk) $(KIT_DIR)/kit.stamp)
 
 $(TRUNK_ECO)/eco_repair/$(TOP).odb: $(TRUNK_ECO)/eco_repair/inputs.stamp
 	@mkdir -p $(TRUNK_ECO)/route $(TRUNK_ECO)/logs $(TRUNK_ECO)/reports
@@ -215,41 +234,7 @@ $(TRUNK_ECO)/eco_repair/$(TOP).def $(TRUNK_ECO_LISTS): $(TRUNK_ECO)/eco_repair/$
 $(TRUNK_ECO)/eco_route/inputs.stamp: $(TRUNK_ECO)/eco_repair/$(TOP).def $(TRUNK_ECO_LISTS) $(KIT_DIR)/kit.done FORCE
 	$(call stamp,$(FLOW)/eco_route.tcl $(FLOW)/route_check.tcl $(FLOW)/eco_merge.tcl $(FLOW)/eco_splice.py $(FLOW)/setup.tcl $(TRUNK_ECO)/eco_repair/$(TOP).def $(TRUNK_ECO_LISTS) $(KIT_DIR)/kit.stamp)
 
-# The router's own markers leave out faults between a routed net and a held
-# one: sign-off found five Metal2 spacings and a Metal1 short against held
-# wires in the first layout of this round (clean clone of e5f1a74). Once a
-# pass leaves no marker, its wires are therefore spliced and merged in the
-# folder eco_check and checked whole (route_check.tcl); the nets named in
-# the check's markers are released for the next pass, and the stage ends
-# once the check names none. A check that names only nets released before,
-# or markers after the eighth pass, fail the stage.
-$(TRUNK_ECO)/eco_route/$(TOP).def: $(TRUNK_ECO)/eco_route/inputs.stamp
-	@mkdir -p $(TRUNK_ECO)/logs $(TRUNK_ECO)/eco_route $(TRUNK_ECO)/eco_check
-	rm -f $@ $(TRUNK_ECO)/eco_route/release.txt $(TRUNK_ECO)/eco_route/markers.txt $(TRUNK_ECO)/eco_check/markers.txt
-	touch $(TRUNK_ECO)/eco_route/release.txt
-	@previous=; for pass in 1 2 3 4 5 6 7 8; do \
-	    echo "eco_route: pass $$pass"; \
-	    $(OPENROAD_TRUNK_ECO) -log $(TRUNK_ECO)/logs/eco_route_$$pass.log $(FLOW)/eco_route.tcl || exit 1; \
-	    markers=$$(cat $(TRUNK_ECO)/eco_route/markers.txt); \
-	    if [ "$$markers" != 0 ]; then \
-	        if [ -n "$$previous" ] && [ "$$markers" -ge "$$previous" ]; then \
-	            echo "eco_route: $$markers markers after $$previous in the pass before"; rm -f $@; exit 1; fi; \
-	        if [ ! -s $(TRUNK_ECO)/eco_route/blocking.txt ]; then echo "eco_route: $$markers markers name no held net"; rm -f $@; exit 1; fi; \
-	        cat $(TRUNK_ECO)/eco_route/blocking.txt >> $(TRUNK_ECO)/eco_route/release.txt; echo >> $(TRUNK_ECO)/eco_route/release.txt; \
-	        previous=$$markers; continue; fi; \
-	    previous=; \
-	    $(PYTHON) $(FLOW)/eco_splice.py $(TRUNK_ECO)/eco_repair/$(TOP).def $@ $(TRUNK_ECO)/eco_check/$(TOP).spliced.def || exit 1; \
-	    MERGE_STAGE=eco_check $(OPENROAD_TRUNK_ECO) -log $(TRUNK_ECO)/logs/eco_check_$$pass.log $(FLOW)/eco_merge.tcl || exit 1; \
-	    CHECK_DEF=$(TRUNK_ECO)/eco_check/$(TOP).def CHECK_DIR=$(TRUNK_ECO)/eco_check/pass_$$pass \
-	        $(OPENROAD_TRUNK_ECO) -log $(TRUNK_ECO)/logs/route_check_$$pass.log $(FLOW)/route_check.tcl || exit 1; \
-	    checked=$$(cat $(TRUNK_ECO)/eco_check/pass_$$pass/markers.txt); \
-	    echo "eco_route: pass $$pass, $$checked markers of the whole check name nets that may be routed again"; \
-	    if [ "$$checked" = 0 ]; then exit 0; fi; \
-	    if ! grep -qvxF -f $(TRUNK_ECO)/eco_route/release.txt $(TRUNK_ECO)/eco_check/pass_$$pass/nets.txt; then \
-	        echo "eco_route: the check names only nets released before"; rm -f $@; exit 1; fi; \
-	    cat $(TRUNK_ECO)/eco_check/pass_$$pass/nets.txt >> $(TRUNK_ECO)/eco_route/release.txt; echo >> $(TRUNK_ECO)/eco_route/release.txt; \
-	done; \
-	echo "eco_route: markers left after eight passes"; rm -f $@; exit 1
+$(eval $(call eco_route_passes,$(TRUNK_ECO),$(OPENROAD_TRUNK_ECO)))
 
 $(TRUNK_ECO)/eco/inputs.stamp: $(TRUNK_ECO)/eco_route/$(TOP).def $(TRUNK_ECO)/eco_repair/$(TOP).odb FORCE
 	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/eco_merge.tcl $(FLOW)/eco_splice.py $(TRUNK_ECO)/eco_route/$(TOP).def $(TRUNK_ECO)/eco_repair/$(TOP).def $(TRUNK_ECO)/eco_repair/$(TOP).sdc $(KIT_DIR)/kit.stamp)

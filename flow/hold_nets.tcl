@@ -22,9 +22,8 @@ proc shape_layer {shape {end top}} {
     return [[$via getBottomLayer] getName]
 }
 
-# every net of the block not in the dict route becomes special with its
-# wires; returns the dict of held net names
-proc hold_nets {block def route} {
+# patches of a DEF's wires by layer and point
+proc read_patches {def} {
     set patches {}
     set stream [open $def]
     set pattern {(\S+) (?:TAPER |TAPERRULE \S+ )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
@@ -34,7 +33,65 @@ proc hold_nets {block def route} {
         }
     }
     close $stream
+    return $patches
+}
 
+# special wires with every shape of a net's wire; each patch used is taken
+# out of the dict in patches_name; returns the count of shapes
+proc special_copy {net patches_name} {
+    upvar $patches_name patches
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes 0
+    set wire [$net getWire]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+            incr shapes
+        }
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            set layer [$decoder getLayer]
+            set key "[$layer getName] $point"
+            if {![dict exists $patches $key] || ![llength [dict get $patches $key]]} {
+                error "hold_nets: no patch in the DEF at $key for [$net getName]"
+            }
+            set rest [lassign [dict get $patches $key] offsets]
+            dict set patches $key $rest
+            lassign $point x y
+            lassign $offsets x1 y1 x2 y2
+            odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] \
+                [expr {$x + $x2}] [expr {$y + $y2}] NONE
+            incr shapes
+        }
+    }
+    return $shapes
+}
+
+# every net of the block not in the dict route becomes special with its
+# wires; returns the dict of held net names
+proc hold_nets {block def route} {
+    set patches [read_patches $def]
     set held_nets {}
     set shapes 0
     foreach net [$block getNets] {
@@ -43,49 +100,7 @@ proc hold_nets {block def route} {
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            set swire [odb::dbSWire_create $net ROUTED]
-            set paths [odb::dbWirePathItr]
-            set path [odb::dbWirePath]
-            set path_shape [odb::dbWirePathShape]
-            $paths begin $wire
-            while {[$paths getNextPath $path]} {
-                while {[$paths getNextShape $path_shape]} {
-                    set shape [odb::dbWirePathShape_shape_get $path_shape]
-                    if {[$shape isVia]} {
-                        set via [$shape getTechVia]
-                        if {$via eq "NULL"} {
-                            set via [$shape getVia]
-                        }
-                        lassign [$shape getViaXY] x y
-                        odb::dbSBox_create $swire $via $x $y NONE
-                    } else {
-                        odb::dbSBox_create $swire [$shape getTechLayer] \
-                            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                    }
-                    incr shapes
-                }
-            }
-            set decoder [odb::dbWireDecoder]
-            $decoder begin $wire
-            set point {}
-            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-                if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-                    set point [lrange [$decoder getPoint] 0 1]
-                } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-                    set layer [$decoder getLayer]
-                    set key "[$layer getName] $point"
-                    if {![dict exists $patches $key] || ![llength [dict get $patches $key]]} {
-                        error "hold_nets: no patch in the DEF at $key for [$net getName]"
-                    }
-                    set rest [lassign [dict get $patches $key] offsets]
-                    dict set patches $key $rest
-                    lassign $point x y
-                    lassign $offsets x1 y1 x2 y2
-                    odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] \
-                        [expr {$x + $x2}] [expr {$y + $y2}] NONE
-                    incr shapes
-                }
-            }
+            incr shapes [special_copy $net patches]
             odb::dbWire_destroy $wire
         }
         $net setSpecial
@@ -93,6 +108,31 @@ proc hold_nets {block def route} {
     }
     puts "hold_nets: [dict size $held_nets] nets held with $shapes shapes, [dict size $route] nets to route"
     return $held_nets
+}
+
+# The listed nets are held within one session: each becomes special with
+# special wires over its own wires, which it keeps, since the router reads
+# only the special wires of a special net and writes no wire of its own into
+# it. release_wires makes them regular nets again.
+proc hold_wires {nets def} {
+    set patches [read_patches $def]
+    set shapes 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            incr shapes [special_copy $net patches]
+        }
+        $net setSpecial
+    }
+    return $shapes
+}
+
+proc release_wires {nets} {
+    foreach net $nets {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+    }
 }
 
 # the router's markers in a report, and the held nets that they name

@@ -105,22 +105,52 @@ foreach net [$block getNets] {
 }
 puts "route: $clock_buffer clock pins far from their tree buffer get a buffer"
 
-# A tree net left driving buffers only is a trunk and takes the trunk rule.
+# trunks
+# A clock net whose loads are all buffers, inverters and clock gates is a
+# trunk and takes the trunk rule. The tree stage gives it only to nets that
+# drive buffers and inverters, so the nets into the register gates, and tree
+# nets that the buffers above left without a register, get it here.
+proc tree_load {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    return [expr {[regexp {^sg13g2_(buf|inv)_} $master]
+        || ([regexp {^sg13g2_s?lgcp_} $master] && [[$iterm getMTerm] getName] eq "CLK")}]
+}
 set rule [[[ord::get_db] getTech] findNonDefaultRule CLOCK_TRUNK]
-set trunk_nets 0
-foreach net [dict keys $emptied] {
+set trunks {}
+set new_trunks 0
+set gate_trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
     set loads 0
+    set tree 0
+    set gates 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
-            incr loads
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+        }
+        incr loads
+        if {[tree_load $iterm]} {
+            incr tree
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr gates
+            }
         }
     }
-    if {!$loads} {
-        $net setNonDefaultRule $rule
-        incr trunk_nets
+    if {!$loads || $loads != $tree} {
+        continue
     }
+    if {[$net getNonDefaultRule] ne $rule} {
+        $net setNonDefaultRule $rule
+        incr new_trunks
+    }
+    if {$gates} {
+        incr gate_trunks
+    }
+    lappend trunks $net
 }
-puts "route: $trunk_nets tree nets now drive buffers only and take the trunk rule"
+puts "route: [llength $trunks] trunk nets, $gate_trunks of them into clock gates, $new_trunks given the trunk rule here"
 
 detailed_placement
 global_connect
@@ -150,7 +180,6 @@ global_connect
 # The trunk rule has widths for Metal4 and Metal5 only, and the parasitic
 # estimate crashes on its pin-access segments below them, so the rule is off
 # the nets while timing is estimated and repaired.
-set rule [[[ord::get_db] getTech] findNonDefaultRule CLOCK_TRUNK]
 set trunks {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq $rule} {
@@ -195,19 +224,177 @@ foreach net $trunks {
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 global_connect
 
-# detailed route
-set_thread_count 8
-set arguments [list \
-    -droute_end_iter 64 -output_drc $flow/reports/route_drc.rpt -verbose 1]
-detailed_route {*}$arguments
+# antenna rounds on detailed wires
+# Diodes go in down to 5% below the kit's ratio. The antenna checker leaves
+# the gate's own Metal1 pin out of the cumulative ratio, which the kit's deck
+# counts. That is up to 5.3 of the ratio for an input pin of the library
+# (0.59 on a buf_4, which let a leaf buffer of release 1.1's tree reach
+# 200.33 in the stricter deck).
+proc antenna_rounds {arguments} {
+    for {set round 0} {$round < 3} {incr round} {
+        set before [llength [[ord::get_db_block] getInsts]]
+        repair_antennas sg13g2_antennanp -ratio_margin 5
+        global_connect
+        if {[llength [[ord::get_db_block] getInsts]] == $before} {
+            break
+        }
+        detailed_route {*}$arguments
+    }
+}
 
-# antenna rounds on the detailed wires
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp
-    global_connect
+proc marker_count {report} {
+    set markers 0
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $stream
+    return $markers
+}
+
+# shapes of a net's wire, to tell whether it changed
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            lappend shapes [list [shape_layer $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+# clock trunks first
+# Every other net is hidden from the router as a special net without wires,
+# and the lowest routing layer is Metal4, so each trunk reaches its pins by a
+# via stack while no signal wire covers them yet. The router still reads the
+# hidden nets' guides and stops on those cut off below Metal4 (DRT-0218), so
+# their guides are kept aside until the signal route.
+source [file dirname [info script]]/hold_nets.tcl
+set hidden {}
+set guides {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq $rule} {
+        continue
+    }
+    set kept {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    lappend guides $kept
+    $net clearGuides
+    $net setSpecial
+    lappend hidden $net
+}
+set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+set report $flow/reports/route_trunks_drc.rpt
+set arguments [list -droute_end_iter 64 -output_drc $report -verbose 1]
+detailed_route {*}$arguments
+antenna_rounds $arguments
+puts "route: [llength $trunks] trunks routed first, [marker_count $report] markers"
+foreach net $hidden kept $guides {
+    $net clearSpecial
+    foreach item $kept {
+        lassign $item layer via_layer x1 y1 x2 y2 congested jumper connected
+        set box [odb::Rect]
+        $box init $x1 $y1 $x2 $y2
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $connected
+    }
+}
+set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
+
+# signals with the trunks held
+file mkdir $flow/route
+write_def $flow/route/trunks.def
+set before {}
+foreach net $trunks {
+    dict set before [$net getName] [wire_shapes $net]
+}
+set shapes [hold_wires $trunks $flow/route/trunks.def]
+puts "route: [llength $trunks] trunks held with $shapes shapes"
+set report $flow/reports/route_drc.rpt
+set arguments [list -droute_end_iter 64 -output_drc $report -verbose 1]
+detailed_route {*}$arguments
+antenna_rounds $arguments
+
+# whole-layout check
+# The router does not mark a fault between its own wires and a held net's
+# special wires, so the layout is checked with the trunks as plain nets
+# again. Signal nets named in a marker are routed again, up to three times.
+set supplies {POWER GROUND}
+for {set pass 1} {1} {incr pass} {
+    release_wires $trunks
+    set check $flow/reports/route_check_$pass.rpt
+    drt::check_drc -output_file $check -marker_name route_check_$pass
+    set named {}
+    set trunk_only 0
+    set markers 0
+    set stream [open $check]
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        incr markers
+        set signal 0
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {![regexp {^net:(.+)$} $source -> name]} {
+                continue
+            }
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net ne "NULL" && [$net getSigType] ni $supplies && [$net getNonDefaultRule] ne $rule} {
+                dict set named [$net getName] $net
+                set signal 1
+            }
+        }
+        if {!$signal} {
+            incr trunk_only
+        }
+    }
+    close $stream
+    puts "route: check $pass, $markers markers, [dict size $named] signal nets named, $trunk_only markers on trunks or supplies only"
+    if {![dict size $named] || $pass > 3} {
+        break
+    }
+    hold_wires $trunks $flow/route/trunks.def
+    dict for {name net} $named {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     detailed_route {*}$arguments
+    antenna_rounds $arguments
 }
 check_antennas -report_file $flow/reports/route_antennas.txt
+
+# the trunks must come out of the signal route as they went in
+set changed 0
+foreach net $trunks {
+    if {[wire_shapes $net] ne [dict get $before [$net getName]]} {
+        incr changed
+        puts "route: trunk [$net getName] changed while held"
+    }
+}
+puts "route: [expr {[llength $trunks] - $changed}] of [llength $trunks] trunks unchanged by the signal route"
+if {$changed} {
+    error "route: $changed trunks changed while held"
+}
 
 # fill
 # Decap cells break Metal1 spacing next to some wires, so only plain fill

@@ -145,7 +145,6 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
 global_route -verbose
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 
-set_thread_count 8
 set report $flow/reports/trunk_blockers_drc.rpt
 file delete -force $report
 set arguments [list -droute_end_iter 6 -output_drc $report -verbose 1]

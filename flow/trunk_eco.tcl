@@ -1,10 +1,9 @@
 # The second ECO round, on the trunk stage's database
-# A copy of eco.tcl with six differences: it reads the trunk stage's
+# A copy of eco.tcl with five differences: it reads the trunk stage's
 # checkpoint and the parasitics that report.tcl wrote for it in the flow
 # folder trunk_eco; it routes the design globally before the repair, since a
 # database read back from DEF has no global routes; it buffers the nets
-# that the extracted parasitics put over the slew limit and puts diodes
-# beside the gates of flow/antenna_gates.txt (see below); its
+# that the extracted parasitics put over the slew limit (see below); its
 # setup repair sizes cells and swaps pins only; and it writes into
 # trunk_eco.
 # eco.tcl itself is left as it is, since a change to it would rebuild the
@@ -165,42 +164,6 @@ foreach name [dict keys $slew_nets] {
     puts "eco: $name, [llength $far] loads beyond 100 um buffered at its driver [get_full_name $driver]"
 }
 puts "eco: $count nets over the slew limit buffered"
-
-# Diodes beside the gates that the stricter antenna deck finds over the
-# kit's ratio (flow/antenna_gates.txt). A gate on a trunk net sees Metal4
-# before Metal5 joins the driver, and the router's antenna check counts the
-# driver that only Metal5 reaches, so it adds no diode there. Each diode is
-# placed at its gate and legalised with the other new cells; its net is
-# routed again with every changed net.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set count 0
-set stream [open [file dirname [info script]]/antenna_gates.txt]
-foreach line [split [read $stream] \n] {
-    if {[regexp {^\s*(#|$)} $line]} {
-        continue
-    }
-    if {![regexp {^\s*(\S+)\s+(\S+)\s*$} $line -> inst_name pin_name]} {
-        error "eco: unread line in antenna_gates.txt: $line"
-    }
-    set gate [$block findInst $inst_name]
-    if {$gate eq "NULL"} {
-        error "eco: no instance $inst_name for a diode"
-    }
-    set iterm [$gate findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: no connected pin $pin_name on $inst_name for a diode"
-    }
-    set net [$iterm getNet]
-    set diode [odb::dbInst_create $block $diode_master antenna_gate_$count]
-    lassign [$gate getLocation] x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    puts "eco: diode antenna_gate_$count beside $inst_name/$pin_name on [$net getName]"
-    incr count
-}
-close $stream
-puts "eco: $count diodes beside gates of the stricter antenna deck"
 
 # timing repair would take such a buffer out again
 set ram_buffers [get_cells -quiet {ram_output_* slew_buffer_*}]

@@ -184,7 +184,6 @@ global_route -verbose
 
 set bottom [expr {[info exists ::env(TRUNK_BOTTOM)] ? $::env(TRUNK_BOTTOM) : "Metal4"}]
 set_routing_layers -signal $bottom-Metal5 -clock $bottom-Metal5
-set_thread_count 8
 set report $flow/reports/trunk_drc.rpt
 file delete -force $report
 set arguments [list -droute_end_iter 16 -output_drc $report -verbose 1]
