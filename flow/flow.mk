@@ -87,7 +87,8 @@ $(eval $(call stage,global_place,global_place.tcl,$(call checkpoint,pdn)))
 $(eval $(call stage,scan_stitch,scan_stitch.tcl,$(call checkpoint,global_place)))
 $(eval $(call stage,place,place.tcl,$(call checkpoint,scan_stitch)))
 $(eval $(call stage,cts,cts.tcl,$(call checkpoint,place) $(FLOW)/repair.tcl))
-$(eval $(call stage,route,route.tcl,$(call checkpoint,cts)))
+$(eval $(call stage,route_trunks,route_trunks.tcl,$(call checkpoint,cts)))
+$(eval $(call stage,route,route.tcl,$(call checkpoint,route_trunks) $(FLOW)/hold_nets.tcl))
 $(eval $(call stage,eco_repair,eco.tcl,$(call checkpoint,route) $(FLOW_DIR)/route/$(TOP).slow.spef $(FLOW_DIR)/route/$(TOP).fast.spef $(FLOW)/repair.tcl))
 
 # The ECO's changed nets are routed in a session of their own, with every
