@@ -113,7 +113,8 @@ proc hold_nets {block def route} {
 # The listed nets are held within one session: each becomes special with
 # special wires over its own wires, which it keeps, since the router reads
 # only the special wires of a special net and writes no wire of its own into
-# it. release_wires makes them regular nets again.
+# it. Their guides go, since the router still reads a special net's guides
+# and stops on them (DRT-0218). release_wires makes them regular nets again.
 proc hold_wires {nets def} {
     set patches [read_patches $def]
     set shapes 0
@@ -121,6 +122,7 @@ proc hold_wires {nets def} {
         if {[$net getWire] ne "NULL"} {
             incr shapes [special_copy $net patches]
         }
+        $net clearGuides
         $net setSpecial
     }
     return $shapes
