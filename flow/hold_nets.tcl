@@ -111,16 +111,21 @@ proc hold_nets {block def route} {
 }
 
 # The listed nets are held within one session: each becomes special with
-# special wires over its own wires, which it keeps, since the router reads
-# only the special wires of a special net and writes no wire of its own into
-# it. Their guides go, since the router still reads a special net's guides
-# and stops on them (DRT-0218). release_wires makes them regular nets again.
+# special wires over its own wires, and its own wire is detached and kept
+# aside, since the router rewrites a held net's wire from the special wires.
+# Their guides go, since the router still reads a special net's guides and
+# stops on them (DRT-0218). release_wires makes them regular nets again with
+# their own wires, and returns how many carried a wire of the router's.
+set detached_wires {}
 proc hold_wires {nets def} {
     set patches [read_patches $def]
     set shapes 0
     foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
             incr shapes [special_copy $net patches]
+            $wire detach
+            dict set ::detached_wires [$net getName] $wire
         }
         $net clearGuides
         $net setSpecial
@@ -129,12 +134,25 @@ proc hold_wires {nets def} {
 }
 
 proc release_wires {nets} {
+    set rewritten 0
     foreach net $nets {
         foreach swire [$net getSWires] {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
+        set name [$net getName]
+        if {![dict exists $::detached_wires $name]} {
+            continue
+        }
+        set written [$net getWire]
+        if {$written ne "NULL"} {
+            odb::dbWire_destroy $written
+            incr rewritten
+        }
+        [dict get $::detached_wires $name] attach $net
+        dict unset ::detached_wires $name
     }
+    return $rewritten
 }
 
 # the router's markers in a report, and the held nets that they name

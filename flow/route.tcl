@@ -4,6 +4,16 @@ set ::clock_tree_built 1
 load_checkpoint route_trunks
 
 set block [ord::get_db_block]
+
+# The trunk session left access points on the trunks' pins, and the router
+# crashed writing its own over them (dbITerm::setAccessPoint), so they go.
+foreach iterm [$block getITerms] {
+    $iterm clearPrefAccessPoints
+}
+foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+}
+
 set rule [[[ord::get_db] getTech] findNonDefaultRule CLOCK_TRUNK]
 set trunks {}
 foreach net [$block getNets] {
@@ -66,7 +76,8 @@ antenna_rounds $arguments
 # again. Signal nets named in a marker are routed again, up to three times.
 set supplies {POWER GROUND}
 for {set pass 1} {1} {incr pass} {
-    release_wires $trunks
+    set rewritten [release_wires $trunks]
+    puts "route: the router wrote over $rewritten held trunks, whose own wires are put back"
     set check $flow/reports/route_check_$pass.rpt
     drt::check_drc -output_file $check -marker_name route_check_$pass
     set named {}
