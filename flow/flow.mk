@@ -87,6 +87,8 @@ $(eval $(call stage,global_place,global_place.tcl,$(call checkpoint,pdn)))
 $(eval $(call stage,scan_stitch,scan_stitch.tcl,$(call checkpoint,global_place)))
 $(eval $(call stage,place,place.tcl,$(call checkpoint,scan_stitch)))
 $(eval $(call stage,cts,cts.tcl,$(call checkpoint,place) $(FLOW)/repair.tcl))
+# The route stage routes the clock trunks alone first (route_trunks), then the
+# signals with the trunks held, in a session of its own.
 $(eval $(call stage,route_trunks,route_trunks.tcl,$(call checkpoint,cts)))
 $(eval $(call stage,route,route.tcl,$(call checkpoint,route_trunks) $(FLOW)/hold_nets.tcl))
 $(eval $(call stage,eco_repair,eco.tcl,$(call checkpoint,route) $(FLOW_DIR)/route/$(TOP).slow.spef $(FLOW_DIR)/route/$(TOP).fast.spef $(FLOW)/repair.tcl))
