@@ -28,7 +28,7 @@ define stamp
 endef
 
 .PHONY: kit synth floorplan pdn scan place cts route eco final pictures flow-ci flow-ci-test check-floorplan check-floorplan-test \
-    check-antenna-strict check-antenna-strict-test check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test check-eco-held-test check-route-check-test signoff FORCE
+    check-antenna-strict check-antenna-strict-test check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test check-eco-held-test check-route-check-test check-route-held-test signoff FORCE
 
 timing = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_timing_$(corner).txt)
 
@@ -284,6 +284,11 @@ $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/gds.stamp
 	    -rd kit_lef="$(KIT_LEFS)" -rd pdk_root=$(PDK_ROOT) -r $(FLOW)/stream.py
 	mv -f $(@D)/partial_$(@F) $@
 
+# the route stage's held trunks once with a wire written onto one of them
+# and once with one moved
+check-route-held-test: $(FLOW_DIR)/route_trunks/$(TOP).odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/bad_held_trunks.log tests/cases/route/bad_held_trunks.tcl
+
 # the held-net comparison once on a final DEF with a moved trunk
 check-eco-held-test: $(FLOW_DIR)/eco/$(TOP).odb $(FLOW_DIR)/trunk/$(TOP).odb $(TRUNK_ECO)/eco/$(TOP).odb
 	tests/cases/eco/bad_held.sh $(FLOW_DIR) $(TOP)
@@ -357,7 +362,7 @@ check-final-floorplan: $(FLOW_DIR)/final/$(TOP).odb
 # full sign-off: every stage to GDS, the command, then the checks of our own
 # and each of them once on a bad input
 OWN_CHECKS := check-trunks check-clock-slew check-final-floorplan check-scan check-reset-x check-reset-x-netlist
-OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check-reset-x-test check-reset-x-netlist-test check-eco-held-test check-route-check-test check-antenna-strict-test
+OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check-reset-x-test check-reset-x-netlist-test check-eco-held-test check-route-check-test check-route-held-test check-antenna-strict-test
 
 # The stricter antenna deck runs on one thread beside the command.
 signoff: $(FLOW_DIR)/final/$(TOP).gds

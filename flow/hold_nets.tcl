@@ -155,6 +155,37 @@ proc release_wires {nets} {
     return $rewritten
 }
 
+# shapes of a net's wire, to tell whether it changed
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            lappend shapes [list [shape_layer $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+# names of the listed nets whose shapes differ from the dict before
+proc changed_wires {nets before} {
+    set changed {}
+    foreach net $nets {
+        if {[wire_shapes $net] ne [dict get $before [$net getName]]} {
+            lappend changed [$net getName]
+        }
+    }
+    return $changed
+}
+
 # the router's markers in a report, and the held nets that they name
 proc router_markers {block report held_nets} {
     set blocking {}

@@ -36,26 +36,6 @@ proc antenna_rounds {arguments} {
     }
 }
 
-# shapes of a net's wire, to tell whether it changed
-proc wire_shapes {net} {
-    set shapes {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return $shapes
-    }
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            lappend shapes [list [shape_layer $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-    }
-    return [lsort $shapes]
-}
-
 # signals with the trunks held
 file mkdir $flow/route
 write_def $flow/route/trunks.def
@@ -124,16 +104,13 @@ for {set pass 1} {1} {incr pass} {
 check_antennas -report_file $flow/reports/route_antennas.txt
 
 # the trunks must come out of the signal route as they went in
-set changed 0
-foreach net $trunks {
-    if {[wire_shapes $net] ne [dict get $before [$net getName]]} {
-        incr changed
-        puts "route: trunk [$net getName] changed while held"
-    }
+set changed [changed_wires $trunks $before]
+foreach name $changed {
+    puts "route: trunk $name changed while held"
 }
-puts "route: [expr {[llength $trunks] - $changed}] of [llength $trunks] trunks unchanged by the signal route"
-if {$changed} {
-    error "route: $changed trunks changed while held"
+puts "route: [expr {[llength $trunks] - [llength $changed]}] of [llength $trunks] trunks unchanged by the signal route"
+if {[llength $changed]} {
+    error "route: [llength $changed] trunks changed while held"
 }
 
 # fill
