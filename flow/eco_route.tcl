@@ -218,8 +218,7 @@ set arguments [list -droute_end_iter 16 -output_drc $report -verbose 1]
 detailed_route {*}$arguments
 
 # antenna rounds
-# Diodes go in down to 5% below the kit's ratio, as in the route stage,
-# since the antenna checker leaves the gate's own Metal1 pin out.
+# as in the route stage
 for {set round 0} {$round < 3} {incr round} {
     set before [llength [$block getInsts]]
     repair_antennas sg13g2_antennanp -ratio_margin 5

@@ -23,7 +23,7 @@ foreach net [$block getNets] {
 }
 set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
 
-# antenna rounds on detailed wires, with the margin of route_trunks.tcl
+# antenna rounds on detailed wires, as in route_trunks.tcl
 proc antenna_rounds {arguments} {
     for {set round 0} {$round < 3} {incr round} {
         set before [llength [[ord::get_db_block] getInsts]]

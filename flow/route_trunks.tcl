@@ -225,11 +225,11 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 global_connect
 
 # antenna rounds on detailed wires
-# Diodes go in down to 5% below the kit's ratio. The antenna checker leaves
-# the gate's own Metal1 pin out of the cumulative ratio, which the kit's deck
-# counts. That is up to 5.3 of the ratio for an input pin of the library
-# (0.59 on a buf_4, which let a leaf buffer of release 1.1's tree reach
-# 200.33 in the stricter deck).
+# The antenna checker leaves the gate's own Metal1 pin out of the cumulative
+# ratio, which the kit's deck counts (0.59 of the ratio on a buf_4 input, up
+# to 5.3 in the library). The margin below does not reach the cumulative
+# ratio: a trunk gate that the checker puts at 199.78 gets no diode and reads
+# 200.37 in the stricter deck.
 proc antenna_rounds {arguments} {
     for {set round 0} {$round < 3} {incr round} {
         set before [llength [[ord::get_db_block] getInsts]]

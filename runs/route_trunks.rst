@@ -88,12 +88,49 @@ cumulative sum at Via1 and leaves out the gate's own Metal1 pin, which the
 deck counts. For sg13g2_buf_4 input A that pin is 0.1845 um2 of Metal1 over
 0.3146 um2 of gate, 0.59 of the ratio, which is exactly the gap between
 199.74 and 200.33. The largest such share among the library's input pins is
-5.26 (sg13g2_sdfbbp_1 SET_B, from the cell LEF). Every antenna round on
-detailed wires (route_trunks.tcl, route.tcl, eco_route.tcl) therefore repairs
-with ``-ratio_margin 5``, so that a gate passed by the checker stays under
-200 in the deck. No gate is named by hand, and flow/antenna_gates.txt is
-gone. The same rule covers signal nets, such as ``net17037`` at 200.58 in
-release 1.1's first layout.
+5.26 (sg13g2_sdfbbp_1 SET_B, from the cell LEF). A gate that the checker
+puts within 5.3 of the limit can therefore fail the deck, and on a trunk
+this happens where the Metal4 that reaches a buffer joins its driver only
+through Metal5. flow/antenna_gates.txt is gone, and no gate is named by
+hand.
+
+The rule tried first was antenna repair with ``-ratio_margin 5`` in every
+round on detailed wires. It does not reach the cumulative ratio. The stricter
+deck on the GDS of the route_trunks checkpoint (r12 netlist, signals not yet
+routed; ``scripts/antenna_strict.sh``, 3 minutes) finds one trunk gate:
+
+::
+
+   antenna_strict: 3 gate shapes over the kit's limit of 200, worst cumulative ratio 200.37, allowance 200
+   antenna_strict: FAIL 12 items
+
+The shapes are the input of ``clkbuf_leaf_42_clock_entry_4_net_regs``
+(sg13g2_buf_4) on the trunk ``clknet_5_29_0_clock_entry_4_net_regs``, for
+which the checker gives a cumulative ratio of 199.78 on Metal4 (again 0.59
+below the deck). The trunk session's repair found no violation there, and
+``repair_antennas -ratio_margin 5`` and ``-ratio_margin 10`` on the saved
+checkpoint both found the same 9 signal nets and no trunk.
+``check_antennas -net ... -verbose`` over all 572 trunks on that checkpoint
+gives the cumulative ratio of each of their 1,657 load pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cumulative ratio above
+     - Trunk load pins
+   * - 150
+     - 7
+   * - 180
+     - 3
+   * - 190
+     - 2 (199.78, 194.90)
+   * - 195
+     - 1
+
+A diode beside each trunk load pin whose cumulative ratio exceeds 190 (the
+limit less the largest Metal1 share, rounded) would take these two, where a
+diode at every gate that a trunk reaches through Metal4 and Metal5 would take
+all 1,657. That rule is not yet in the flow.
 
 The deck lists only gates over the limit, so its reader now prints no ratio
 when the report lists none, and says that no gate is over the limit.
@@ -208,6 +245,8 @@ Not yet run
 - The ECO on the new route database, so the number of nets that it changes
   is not known, and no repair was moved ahead of the detailed route beyond
   release 1.1's.
+- The antenna rule for trunk gates above, and the stricter deck on a fully
+  routed layout.
 - check-trunks on a final database without the trunk stage. The trunk
   stage, its second ECO round and flow/trunk_eco.tcl therefore stay in the
   flow, as does the held-net code that flow/eco_route.tcl copies.
