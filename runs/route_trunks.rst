@@ -128,9 +128,25 @@ gives the cumulative ratio of each of their 1,657 load pins:
      - 1
 
 A diode beside each trunk load pin whose cumulative ratio exceeds 190 (the
-limit less the largest Metal1 share, rounded) would take these two, where a
-diode at every gate that a trunk reaches through Metal4 and Metal5 would take
-all 1,657. That rule is not yet in the flow.
+limit less the largest Metal1 share, rounded) takes these two, where a diode
+at every gate that a trunk reaches through Metal4 and Metal5 would take all
+1,657. A trial of that rule in the trunk session (each report read from
+``check_antennas -net ... -verbose -report_file``, the diode placed at the
+gate and legalised with every other cell locked, the trunk routed again)
+gave:
+
+::
+
+   route: diode trunk_diode_0 beside clkbuf_leaf_42_clock_entry_4_net_regs/A, cumulative ratio 199.78
+   route: diode trunk_diode_1 beside clkbuf_leaf_11_clock_entry_4_net/A, cumulative ratio 194.90
+   route: 572 trunks routed first, 0 markers
+
+check-trunks still passed (0 um below Metal4), but the stricter deck read the
+same three gate shapes at 200.37. The router joins the diode with Metal4 as
+its lowest layer, and the deck counts a diode only where it joins the gate
+below the judged layer's island, so the diode must reach the gate's pin
+below Metal4 (a Metal1 or Metal2 strap from the diode to the pin). That was
+not tried, and the trial is not in the flow.
 
 The deck lists only gates over the limit, so its reader now prints no ratio
 when the report lists none, and says that no gate is over the limit.
