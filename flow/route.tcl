@@ -1,213 +1,117 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/hold_nets.tcl
 set ::clock_tree_built 1
-load_checkpoint cts
+load_checkpoint route_trunks
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# antenna diodes at the RAMs
-# The RAMs' LEF gives their pins no antenna area, so check_antennas and
-# repair_antennas see no risk on the nets that reach them. Every logic-driven
-# RAM input gets a diode just off its pin, and every gate that a RAM output
-# drives gets one beside it. Tied inputs have short nets and get none.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {block master net x y} {
-    set name "ram_diode_$::diodes"
-    incr ::diodes
-    set inst [odb::dbInst_create $block $master $name]
-    [$inst findITerm A] connect $net
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $inst setPlacementStatus PLACED
+# The trunk session left access points on the trunks' pins, and the router
+# crashed writing its own over them (dbITerm::setAccessPoint), so they go.
+foreach iterm [$block getITerms] {
+    $iterm clearPrefAccessPoints
 }
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} {
-        continue
-    }
-    set offset [expr {[$macro getOrient] eq "MX" ? 6 * $dbu : -10 * $dbu}]
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            set driver [$net getFirstOutput]
-            if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-                continue
-            }
-            set box [$iterm getBBox]
-            add_diode $block $diode $net [$box xCenter] [expr {[$box yCenter] + $offset}]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [$load getInst] ne $macro} {
-                    set box [[$load getInst] getBBox]
-                    add_diode $block $diode $net [$box xMax] [$box yMin]
-                }
-            }
-        }
-    }
+foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
 }
 
-# clock pins far out on tree nets
-# The tree builder can hang a register on a net that also drives buffers,
-# far from the driver (cic_i[28]_reg, 300 um away, had 351 ps of clock slew at
-# the typical corner against 150 ps). Each such pin gets a buffer beside it.
-# Clock gates are left out: the tree builder balanced their subtrees with the
-# wire to them, and a buffer there put a gated tree 0.19 ns late.
-set far [expr {100 * $dbu}]
-set clock_buffer 0
-set clock_master [[ord::get_db] findMaster sg13g2_buf_4]
-set emptied {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
-        continue
-    }
-    set buffers 0
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-            incr buffers
-        } elseif {![string match sg13g2_*lgcp_* $master]} {
-            lappend sinks $iterm
-        }
-    }
-    if {!$buffers} {
-        continue
-    }
-    set source [[$driver getInst] getBBox]
-    set source_x [expr {([$source xMin] + [$source xMax]) / 2}]
-    set source_y [expr {([$source yMin] + [$source yMax]) / 2}]
-    foreach sink $sinks {
-        set box [[$sink getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {abs($x - $source_x) + abs($y - $source_y) <= $far} {
-            continue
-        }
-        set name "clock_pin_buffer_$clock_buffer"
-        set buffer [odb::dbInst_create $block $clock_master $name]
-        set output [odb::dbNet_create $block ${name}_net]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
-        $sink disconnect
-        $sink connect $output
-        $buffer setLocation [$box xMin] [$box yMin]
-        $buffer setPlacementStatus PLACED
-        incr clock_buffer
-        dict set emptied $net 1
-    }
-}
-puts "route: $clock_buffer clock pins far from their tree buffer get a buffer"
-
-# A tree net left driving buffers only is a trunk and takes the trunk rule.
-set rule [[[ord::get_db] getTech] findNonDefaultRule CLOCK_TRUNK]
-set trunk_nets 0
-foreach net [dict keys $emptied] {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
-            incr loads
-        }
-    }
-    if {!$loads} {
-        $net setNonDefaultRule $rule
-        incr trunk_nets
-    }
-}
-puts "route: $trunk_nets tree nets now drive buffers only and take the trunk rule"
-
-detailed_placement
-global_connect
-puts "route: $diodes antenna diodes at the RAMs"
-
-# global route
-# Metal1 carries the rails and most pins, and Metal2 and Metal3 fill up
-# along the channels first, so they keep the most room free. Clock trunks
-# stay on Metal4 and Metal5.
-set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal1 0.8
-set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4 0.2
-set_global_routing_layer_adjustment Metal5 0.2
-global_route -congestion_iterations 50 -congestion_report_file $flow/reports/congestion.rpt -verbose
-
-# antennas at global route
-# Diodes go in ahead of the electrical repair, so that it sees their load.
-# Four diodes put in after the last slew repair took the MAC units'
-# clock-gate enable net to 1.10 ns. Parasitics are estimated only once every
-# new cell is in, since a cell made after any estimate stops repair_design
-# with EST-0104.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-global_connect
-
-# The trunk rule has widths for Metal4 and Metal5 only, and the parasitic
-# estimate crashes on its pin-access segments below them, so the rule is off
-# the nets while timing is estimated and repaired.
 set rule [[[ord::get_db] getTech] findNonDefaultRule CLOCK_TRUNK]
 set trunks {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq $rule} {
         lappend trunks $net
-        $net setNonDefaultRule NULL
+    }
+}
+set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
+
+# antenna rounds on detailed wires, as in route_trunks.tcl
+proc antenna_rounds {arguments} {
+    for {set round 0} {$round < 3} {incr round} {
+        set before [llength [[ord::get_db_block] getInsts]]
+        repair_antennas sg13g2_antennanp -ratio_margin 5
+        global_connect
+        if {[llength [[ord::get_db_block] getInsts]] == $before} {
+            break
+        }
+        detailed_route {*}$arguments
     }
 }
 
-estimate_parasitics -global_routing
-puts "route: global route"
-report_wns
-report_tns
-report_worst_slack -min
-
-# electrical and hold repair at global route
-# Hold is repaired here, ahead of detailed routing, so that the ECO stage
-# is left with a few nets. Setup is left to the ECO stage: the estimate here
-# reads about 0.5 ns worse than the extracted layout, since the kit's layer
-# resistances for Metal2 and Metal3 are three to five times the sheet
-# resistance of the LEF.
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 0.06
-
-# Hold cells are weak drivers, and on the RAMs' long enable nets they broke
-# the slew limit by a factor of three, so the electrical repair runs again.
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $flow/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
-puts "route: global route after repair"
-report_wns
-report_tns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# signals with the trunks held
+file mkdir $flow/route
+write_def $flow/route/trunks.def
+set before {}
 foreach net $trunks {
-    $net setNonDefaultRule $rule
+    dict set before [$net getName] [wire_shapes $net]
 }
-
-# antennas of the repair's nets
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-global_connect
-
-# detailed route
-set_thread_count 8
-set arguments [list \
-    -droute_end_iter 64 -output_drc $flow/reports/route_drc.rpt -verbose 1]
+set shapes [hold_wires $trunks $flow/route/trunks.def]
+puts "route: [llength $trunks] trunks held with $shapes shapes"
+set report $flow/reports/route_drc.rpt
+set arguments [list -droute_end_iter 64 -output_drc $report -verbose 1]
 detailed_route {*}$arguments
+antenna_rounds $arguments
 
-# antenna rounds on the detailed wires
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp
-    global_connect
+# whole-layout check
+# The router does not mark a fault between its own wires and a held net's
+# special wires, so the layout is checked with the trunks as plain nets
+# again. Signal nets named in a marker are routed again, up to three times.
+set supplies {POWER GROUND}
+for {set pass 1} {1} {incr pass} {
+    set rewritten [release_wires $trunks]
+    puts "route: the router wrote over $rewritten held trunks, whose own wires are put back"
+    set check $flow/reports/route_check_$pass.rpt
+    drt::check_drc -output_file $check -marker_name route_check_$pass
+    set named {}
+    set trunk_only 0
+    set markers 0
+    set stream [open $check]
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        incr markers
+        set signal 0
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {![regexp {^net:(.+)$} $source -> name]} {
+                continue
+            }
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net ne "NULL" && [$net getSigType] ni $supplies && [$net getNonDefaultRule] ne $rule} {
+                dict set named [$net getName] $net
+                set signal 1
+            }
+        }
+        if {!$signal} {
+            incr trunk_only
+        }
+    }
+    close $stream
+    puts "route: check $pass, $markers markers, [dict size $named] signal nets named, $trunk_only markers on trunks or supplies only"
+    if {![dict size $named] || $pass > 3} {
+        break
+    }
+    hold_wires $trunks $flow/route/trunks.def
+    dict for {name net} $named {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     detailed_route {*}$arguments
+    antenna_rounds $arguments
 }
 check_antennas -report_file $flow/reports/route_antennas.txt
+
+# the trunks must come out of the signal route as they went in
+set changed [changed_wires $trunks $before]
+foreach name $changed {
+    puts "route: trunk $name changed while held"
+}
+puts "route: [expr {[llength $trunks] - [llength $changed]}] of [llength $trunks] trunks unchanged by the signal route"
+if {[llength $changed]} {
+    error "route: [llength $changed] trunks changed while held"
+}
 
 # fill
 # Decap cells break Metal1 spacing next to some wires, so only plain fill
