@@ -252,12 +252,40 @@ router's post processing (``make: *** [flow/flow.mk:92:
 build/flow/route/ddc_pool.odb] Terminated``), so no route checkpoint exists
 yet.
 
+Whole route stage on the gated design
+-------------------------------------
+
+``make route THREADS=4`` ran both sessions to the end on the tree stage
+database of d9d822b (branch r12, outline kept, spare cells, taps in three
+passes), with the route stage of this record (c1ee57b, branch r12t). The
+trunk session took 12 minutes and the signal session 86, beside
+two other runs of 4 threads.
+
+::
+
+   route: 395 trunks routed first, 0 markers
+   route: 399047 of 399047 guides of 49691 nets restored
+   route: 395 trunks held with 15327 shapes
+   route: the router wrote over 0 held trunks, whose own wires are put back
+   route: check 1, 0 markers, 0 signal nets named, 0 markers on trunks or supplies only
+   route: 395 of 395 trunks unchanged by the signal route
+
+check_trunks.tcl on that route database (``ODB=build/flow/route/ddc_pool.odb``)
+passed:
+
+::
+
+   pass  395 trunk nets found of 1347 clock nets
+   clock gates: 64 trunk nets drive gate clock pins, 0 leaf nets drive gate clock pins beside registers
+   trunk wire: 113422 um on Metal4 and Metal5, 0 um below them, at most 0.1 um from a pin
+
+The route database's timing, before the ECO rounds, was -0.55 ns of setup
+(TNS -30.85 ns) and -0.01 ns of hold at the slow corner, and -0.03 ns of hold
+at the fast corner (flow/report.tcl).
+
 Not yet run
 -----------
 
-- The signal session to its end: its antenna rounds, the whole-layout check
-  with every signal routed, and the comparison of the held trunks. These ran
-  only on the trial with 300 signal nets.
 - The ECO on the new route database, so the number of nets that it changes
   is not known, and no repair was moved ahead of the detailed route beyond
   release 1.1's.
