@@ -282,6 +282,10 @@ passed:
 The route database's timing, before the ECO rounds, was -0.55 ns of setup
 (TNS -30.85 ns) and -0.01 ns of hold at the slow corner, and -0.03 ns of hold
 at the fast corner (flow/report.tcl).
+``signoff run signoff/ddc_pool.toml --only power,clocks -D stage=route`` on
+it gave 37.111 mW (power passes) and clocks 14 of 16 items: port skew passes,
+and two register clock pins of a CIC integrator's register gate have 176 ps
+of slew at the typical corner against 150 ps.
 
 Not yet run
 -----------
