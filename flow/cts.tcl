@@ -266,12 +266,14 @@ foreach net [clock_nets $block] {
 
 # register gate subtrees
 # The registers of a gate are split at the median of the longer side until
-# each group holds at most 8 within 200 um, and each group gets a buf_4 leaf
+# each group holds at most 8 within 120 um, and each group gets a buf_4 leaf
 # at its centre. Leaves are grouped the same way under buf_8 until at most 8
 # remain, and a gate whose remaining loads span more than 200 um drives them
 # through a buf_16 beside it. The gate sits at the centre of what it drives.
 # It drives registers itself only where they lie within 60 um: eight over
-# 200 um had 188 ps of clock slew at the typical corner, against 150.
+# 200 um had 188 ps of clock slew at the typical corner, against 150, and a
+# buf_4 leaf over two registers 183 um apart, moved off a RAM by legalising,
+# had 176 ps on the trunk-first route database: leaves reach 120 um.
 proc centre_of {loads} {
     set x 0
     set y 0
@@ -321,7 +323,7 @@ proc add_buffer {block master name feed loads} {
     $buffer setPlacementStatus PLACED
     return [load_of [$buffer findITerm A]]
 }
-set levels {{sg13g2_buf_4 200} {sg13g2_buf_8 600} {sg13g2_buf_8 1800}}
+set levels {{sg13g2_buf_4 120} {sg13g2_buf_8 600} {sg13g2_buf_8 1800}}
 set subtree_buffers 0
 foreach entry $register_gates {
     lassign $entry gate parent
