@@ -141,7 +141,7 @@ foreach net $trunks {
 }
 
 # Nets whose pins changed or moved lose their wires. The next stage routes
-# them with every other net held as it is.
+# them with the clock trunks held (eco_route_held.tcl).
 set changed {}
 dict for {name pins} [connections $block] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -171,7 +171,7 @@ set stream [open $flow/eco_repair/changed_nets.txt.partial w]
 puts $stream [join $changed \n]
 close $stream
 
-# new, resized and moved cells, whose pins may now lie under held wires
+# new, resized and moved cells, listed for the record
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

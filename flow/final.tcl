@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-load_checkpoint trunk_eco/eco
+load_checkpoint eco
 
 file mkdir $flow/final
 write_def $flow/final/$top.def

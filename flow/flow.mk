@@ -28,7 +28,7 @@ define stamp
 endef
 
 .PHONY: kit synth r11-synth equiv-r11 floorplan pdn scan place cts route eco final pictures spare-table flow-ci flow-ci-test check-floorplan check-floorplan-test \
-    check-antenna-strict check-antenna-strict-test check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test check-eco-held-test check-route-check-test check-route-held-test signoff FORCE
+    check-antenna-strict check-antenna-strict-test check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test check-eco-held-test check-route-held-test signoff FORCE
 
 timing = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_timing_$(corner).txt)
 
@@ -114,165 +114,16 @@ $(eval $(call stage,route_trunks,route_trunks.tcl,$(call checkpoint,cts)))
 $(eval $(call stage,route,route.tcl,$(call checkpoint,route_trunks) $(FLOW)/hold_nets.tcl))
 $(eval $(call stage,eco_repair,eco.tcl,$(call checkpoint,route) $(FLOW_DIR)/route/$(TOP).slow.spef $(FLOW_DIR)/route/$(TOP).fast.spef $(FLOW)/repair.tcl))
 
-# The ECO's changed nets are routed in a session of their own, with every
-# other net held, and spliced back; the held nets are then compared with the
-# repaired layout.
-ECO_LISTS := $(FLOW_DIR)/eco_repair/changed_nets.txt $(FLOW_DIR)/eco_repair/touched_cells.txt
-$(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LISTS): $(FLOW_DIR)/eco_repair/$(TOP).odb ;
+# The ECO's changed nets are routed on the repaired database with the clock
+# trunks held, as the route stage routes the signals (eco_route_held.tcl).
+$(eval $(call stage,eco,eco_route_held.tcl,$(call checkpoint,eco_repair) $(FLOW)/hold_nets.tcl))
 
-$(FLOW_DIR)/eco_route/inputs.stamp: $(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LISTS) $(KIT_DIR)/kit.done FORCE
-	$(call stamp,$(FLOW)/eco_route.tcl $(FLOW)/route_check.tcl $(FLOW)/eco_merge.tcl $(FLOW)/eco_splice.py $(FLOW)/setup.tcl $(FLOW_DIR)/eco_repair/$(TOP).def $(ECO_LISTS) $(KIT_DIR)/kit.stamp)
-
-# The changed nets are routed in passes. Each pass after the first also
-# releases the held nets that the router's markers named in the pass before.
-# The router's own markers leave out faults between a routed net and a held
-# one: sign-off found five Metal2 spacings and a Metal1 short against held
-# wires in the first layout of release 1.1's second ECO round (clean clone
-# of e5f1a74). Once a pass leaves no marker, its wires are therefore spliced
-# and merged in the folder eco_check and checked whole (route_check.tcl);
-# the nets named in the check's markers are released for the next pass, and
-# the stage ends once the check names none. A pass that leaves no fewer
-# markers than the one before, markers that name no held net, a check that
-# names only nets released before, or markers after the eighth pass fail the
-# stage.
-# eco_route passes in the flow folder $(1), with the openroad command $(2)
-define eco_route_passes
-$(1)/eco_route/$(TOP).def: $(1)/eco_route/inputs.stamp
-	@mkdir -p $(1)/logs $(1)/eco_route $(1)/eco_check
-	rm -f $$@ $(1)/eco_route/release.txt $(1)/eco_route/markers.txt $(1)/eco_check/markers.txt
-	touch $(1)/eco_route/release.txt
-	@previous=; for pass in 1 2 3 4 5 6 7 8; do \
-	    echo "eco_route: pass $$$$pass"; \
-	    $(2) -log $(1)/logs/eco_route_$$$$pass.log $(FLOW)/eco_route.tcl || exit 1; \
-	    markers=$$$$(cat $(1)/eco_route/markers.txt); \
-	    if [ "$$$$markers" != 0 ]; then \
-	        if [ -n "$$$$previous" ] && [ "$$$$markers" -ge "$$$$previous" ]; then \
-	            echo "eco_route: $$$$markers markers after $$$$previous in the pass before"; rm -f $$@; exit 1; fi; \
-	        if [ ! -s $(1)/eco_route/blocking.txt ]; then echo "eco_route: $$$$markers markers name no held net"; rm -f $$@; exit 1; fi; \
-	        cat $(1)/eco_route/blocking.txt >> $(1)/eco_route/release.txt; echo >> $(1)/eco_route/release.txt; \
-	        previous=$$$$markers; continue; fi; \
-	    previous=; \
-	    $(PYTHON) $(FLOW)/eco_splice.py $(1)/eco_repair/$(TOP).def $$@ $(1)/eco_check/$(TOP).spliced.def || exit 1; \
-	    MERGE_STAGE=eco_check $(2) -log $(1)/logs/eco_check_$$$$pass.log $(FLOW)/eco_merge.tcl || exit 1; \
-	    CHECK_DEF=$(1)/eco_check/$(TOP).def CHECK_DIR=$(1)/eco_check/pass_$$$$pass \
-	        $(2) -log $(1)/logs/route_check_$$$$pass.log $(FLOW)/route_check.tcl || exit 1; \
-	    checked=$$$$(cat $(1)/eco_check/pass_$$$$pass/markers.txt); \
-	    echo "eco_route: pass $$$$pass, $$$$checked markers of the whole check name nets that may be routed again"; \
-	    if [ "$$$$checked" = 0 ]; then exit 0; fi; \
-	    if ! grep -qvxF -f $(1)/eco_route/release.txt $(1)/eco_check/pass_$$$$pass/nets.txt; then \
-	        echo "eco_route: the check names only nets released before"; rm -f $$@; exit 1; fi; \
-	    cat $(1)/eco_check/pass_$$$$pass/nets.txt >> $(1)/eco_route/release.txt; echo >> $(1)/eco_route/release.txt; \
-	done; \
-	echo "eco_route: markers left after eight passes"; rm -f $$@; exit 1
-endef
-
-$(eval $(call eco_route_passes,$(FLOW_DIR),$(OPENROAD)))
-
-$(FLOW_DIR)/eco/inputs.stamp: $(FLOW_DIR)/eco_route/$(TOP).def $(call checkpoint,eco_repair) FORCE
-	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/eco_merge.tcl $(FLOW)/eco_splice.py $(FLOW_DIR)/eco_route/$(TOP).def $(FLOW_DIR)/eco_repair/$(TOP).def $(FLOW_DIR)/eco_repair/$(TOP).sdc $(KIT_DIR)/kit.stamp)
-
-$(FLOW_DIR)/eco/$(TOP).odb: $(FLOW_DIR)/eco/inputs.stamp
-	@mkdir -p $(FLOW_DIR)/eco
-	$(PYTHON) $(FLOW)/eco_splice.py $(FLOW_DIR)/eco_repair/$(TOP).def $(FLOW_DIR)/eco_route/$(TOP).def $(FLOW_DIR)/eco/$(TOP).spliced.def
-	$(OPENROAD) -log $(FLOW_DIR)/logs/eco.log $(FLOW)/eco_merge.tcl
-	set -o pipefail; $(PYTHON) $(FLOW)/eco_splice.py --compare $(FLOW_DIR)/eco_repair/$(TOP).def $(FLOW_DIR)/eco/$(TOP).def \
-	    $(FLOW_DIR)/eco_route/$(TOP).def | tee $(FLOW_DIR)/reports/eco_held_nets.txt || { rm -f $@; exit 1; }
-
-# Clock trunks that the router took below Metal4 away from their pins are
-# routed again on Metal4 and Metal5 in a session of their own, and the nets
-# over their pins after them in another, every other net held each time; both
-# are spliced in, and the held nets compared with the ECO's layout.
+# The clock trunks are routed first at the route stage and held through the
+# signal route and the ECO's routing, so the final stage reads the ECO's
+# database.
 $(FLOW_DIR)/eco/$(TOP).def: $(FLOW_DIR)/eco/$(TOP).odb ;
 
-$(FLOW_DIR)/trunk_route/inputs.stamp: $(FLOW_DIR)/eco/$(TOP).def $(KIT_DIR)/kit.done FORCE
-	$(call stamp,$(FLOW)/trunk_route.tcl $(FLOW)/hold_nets.tcl $(FLOW_DIR)/eco/$(TOP).def $(KIT_DIR)/kit.stamp)
-
-$(FLOW_DIR)/trunk_route/$(TOP).def: $(FLOW_DIR)/trunk_route/inputs.stamp
-	@mkdir -p $(FLOW_DIR)/logs $(@D)
-	rm -f $@ $(@D)/markers.txt
-	$(OPENROAD) -log $(FLOW_DIR)/logs/trunk_route.log $(FLOW)/trunk_route.tcl
-	@test "$$(cat $(@D)/markers.txt)" = 0 || { echo "trunk_route: $$(cat $(@D)/markers.txt) router markers left"; rm -f $@; exit 1; }
-
-# The nets over the trunks' pins are routed in passes as the ECO's are: each
-# pass after the first also routes the held nets that the markers of the
-# passes before named, and every net near those markers. The loop stops with
-# an error once a pass leaves markers but names no net that it did not route,
-# since the next pass would repeat it.
-$(FLOW_DIR)/trunk_blockers/inputs.stamp: $(FLOW_DIR)/trunk_route/$(TOP).def $(FLOW_DIR)/eco/$(TOP).def FORCE
-	$(call stamp,$(FLOW)/trunk_blockers.tcl $(FLOW)/hold_nets.tcl $(FLOW)/eco_splice.py $(FLOW_DIR)/eco/$(TOP).def $(FLOW_DIR)/trunk_route/$(TOP).def $(FLOW_DIR)/trunk_route/nets.txt $(FLOW_DIR)/trunk_route/blockers.txt $(KIT_DIR)/kit.stamp)
-
-$(FLOW_DIR)/trunk_blockers/$(TOP).def: $(FLOW_DIR)/trunk_blockers/inputs.stamp
-	@mkdir -p $(FLOW_DIR)/logs $(@D) $(FLOW_DIR)/trunk
-	$(PYTHON) $(FLOW)/eco_splice.py $(FLOW_DIR)/eco/$(TOP).def $(FLOW_DIR)/trunk_route/$(TOP).def $(FLOW_DIR)/trunk/$(TOP).trunks.def
-	rm -f $@ $(@D)/release.txt $(@D)/markers.txt $(@D)/new.txt
-	touch $(@D)/release.txt
-	@previous=; for pass in 1 2 3 4 5 6 7 8; do \
-	    echo "trunk_blockers: pass $$pass"; \
-	    $(OPENROAD) -log $(FLOW_DIR)/logs/trunk_blockers_$$pass.log $(FLOW)/trunk_blockers.tcl || exit 1; \
-	    markers=$$(cat $(@D)/markers.txt); \
-	    if [ "$$markers" = 0 ]; then exit 0; fi; \
-	    new=$$(cat $(@D)/new.txt); \
-	    if [ "$$new" = 0 ]; then \
-	        echo "trunk_blockers: $$markers markers after $${previous:-none} in the pass before, and no net left to release"; rm -f $@; exit 1; fi; \
-	    cat $(@D)/blocking.txt >> $(@D)/release.txt; echo >> $(@D)/release.txt; \
-	    cat $(@D)/neighbours.txt >> $(@D)/release.txt; echo >> $(@D)/release.txt; \
-	    previous=$$markers; \
-	done; \
-	echo "trunk_blockers: $$markers markers left after eight passes"; rm -f $@; exit 1
-
-$(FLOW_DIR)/trunk/inputs.stamp: $(FLOW_DIR)/trunk_blockers/$(TOP).def $(call checkpoint,eco) FORCE
-	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/eco_merge.tcl $(FLOW)/eco_splice.py $(FLOW_DIR)/eco/$(TOP).def $(FLOW_DIR)/trunk_route/$(TOP).def $(FLOW_DIR)/trunk_blockers/$(TOP).def $(FLOW_DIR)/eco_repair/$(TOP).sdc $(KIT_DIR)/kit.stamp)
-
-$(FLOW_DIR)/trunk/$(TOP).odb: $(FLOW_DIR)/trunk/inputs.stamp
-	@mkdir -p $(FLOW_DIR)/trunk
-	$(PYTHON) $(FLOW)/eco_splice.py $(FLOW_DIR)/trunk/$(TOP).trunks.def $(FLOW_DIR)/trunk_blockers/$(TOP).def $(FLOW_DIR)/trunk/$(TOP).spliced.def
-	MERGE_STAGE=trunk $(OPENROAD) -log $(FLOW_DIR)/logs/trunk.log $(FLOW)/eco_merge.tcl
-	set -o pipefail; $(PYTHON) $(FLOW)/eco_splice.py --compare $(FLOW_DIR)/eco/$(TOP).def $(FLOW_DIR)/trunk/$(TOP).def \
-	    $(FLOW_DIR)/trunk_route/$(TOP).def $(FLOW_DIR)/trunk_blockers/$(TOP).def | tee $(FLOW_DIR)/reports/trunk_held_nets.txt || { rm -f $@; exit 1; }
-
-# A second ECO round on the trunk stage's database
-# Routing some 1,300 nets again moves their parasitics, so the trunk stage's
-# database is timed and repaired as the route stage's was: the same scripts
-# (report.tcl, eco_route.tcl, eco_merge.tcl, and trunk_eco.tcl, a copy of
-# eco.tcl) run in the flow folder trunk_eco, whose "route" checkpoint is a
-# copy of the trunk stage's. Every net that the repair leaves alone, the
-# trunks included, is held and compared.
-TRUNK_ECO := $(FLOW_DIR)/trunk_eco
-OPENROAD_TRUNK_ECO = FLOW_DIR=$(TRUNK_ECO) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) SDC=constraints/func.sdc \
-    openroad -no_init -no_splash -threads $(THREADS) -exit
-TRUNK_ECO_LISTS := $(TRUNK_ECO)/eco_repair/changed_nets.txt $(TRUNK_ECO)/eco_repair/touched_cells.txt
-
-$(TRUNK_ECO)/eco_repair/inputs.stamp: $(call checkpoint,trunk) $(KIT_DIR)/kit.done FORCE
-	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/report.tcl $(FLOW)/trunk_eco.tcl $(FLOW)/repair.tcl $(call checkpoint,trunk) $(KIT_DIR)/kit.stamp)
-
-$(TRUNK_ECO)/eco_repair/$(TOP).odb: $(TRUNK_ECO)/eco_repair/inputs.stamp
-	@mkdir -p $(TRUNK_ECO)/route $(TRUNK_ECO)/logs $(TRUNK_ECO)/reports
-	cp $(FLOW_DIR)/trunk/$(TOP).odb $(FLOW_DIR)/trunk/$(TOP).sdc $(TRUNK_ECO)/route/
-	for corner in $(CORNERS); do \
-	    STAGE=route CORNER=$$corner $(OPENROAD_TRUNK_ECO) -log $(TRUNK_ECO)/logs/route_timing_$$corner.log $(FLOW)/report.tcl || exit 1; \
-	done
-	$(OPENROAD) -log $(TRUNK_ECO)/logs/eco_repair.log $(FLOW)/trunk_eco.tcl
-
-$(TRUNK_ECO)/eco_repair/$(TOP).def $(TRUNK_ECO_LISTS): $(TRUNK_ECO)/eco_repair/$(TOP).odb ;
-
-$(TRUNK_ECO)/eco_route/inputs.stamp: $(TRUNK_ECO)/eco_repair/$(TOP).def $(TRUNK_ECO_LISTS) $(KIT_DIR)/kit.done FORCE
-	$(call stamp,$(FLOW)/eco_route.tcl $(FLOW)/route_check.tcl $(FLOW)/eco_merge.tcl $(FLOW)/eco_splice.py $(FLOW)/setup.tcl $(TRUNK_ECO)/eco_repair/$(TOP).def $(TRUNK_ECO_LISTS) $(KIT_DIR)/kit.stamp)
-
-$(eval $(call eco_route_passes,$(TRUNK_ECO),$(OPENROAD_TRUNK_ECO)))
-
-$(TRUNK_ECO)/eco/inputs.stamp: $(TRUNK_ECO)/eco_route/$(TOP).def $(TRUNK_ECO)/eco_repair/$(TOP).odb FORCE
-	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/eco_merge.tcl $(FLOW)/eco_splice.py $(TRUNK_ECO)/eco_route/$(TOP).def $(TRUNK_ECO)/eco_repair/$(TOP).def $(TRUNK_ECO)/eco_repair/$(TOP).sdc $(KIT_DIR)/kit.stamp)
-
-$(TRUNK_ECO)/eco/$(TOP).odb: $(TRUNK_ECO)/eco/inputs.stamp
-	@mkdir -p $(TRUNK_ECO)/eco $(FLOW_DIR)/reports
-	$(PYTHON) $(FLOW)/eco_splice.py $(TRUNK_ECO)/eco_repair/$(TOP).def $(TRUNK_ECO)/eco_route/$(TOP).def $(TRUNK_ECO)/eco/$(TOP).spliced.def
-	$(OPENROAD_TRUNK_ECO) -log $(TRUNK_ECO)/logs/eco.log $(FLOW)/eco_merge.tcl
-	set -o pipefail; $(PYTHON) $(FLOW)/eco_splice.py --compare $(TRUNK_ECO)/eco_repair/$(TOP).def $(TRUNK_ECO)/eco/$(TOP).def \
-	    $(TRUNK_ECO)/eco_route/$(TOP).def | tee $(FLOW_DIR)/reports/trunk_eco_held_nets.txt || { rm -f $@; exit 1; }
-
-$(TRUNK_ECO)/eco/$(TOP).sdc: $(TRUNK_ECO)/eco/$(TOP).odb ;
-
-$(eval $(call stage,final,final.tcl,$(call checkpoint,trunk_eco/eco)))
+$(eval $(call stage,final,final.tcl,$(call checkpoint,eco)))
 
 # the constraints travel with each database
 $(FLOW_DIR)/%/$(TOP).sdc: $(FLOW_DIR)/%/$(TOP).odb ;
@@ -310,14 +161,9 @@ $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/gds.stamp
 check-route-held-test: $(FLOW_DIR)/route_trunks/$(TOP).odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/bad_held_trunks.log tests/cases/route/bad_held_trunks.tcl
 
-# the held-net comparison once on a final DEF with a moved trunk
-check-eco-held-test: $(FLOW_DIR)/eco/$(TOP).odb $(FLOW_DIR)/trunk/$(TOP).odb $(TRUNK_ECO)/eco/$(TOP).odb
-	tests/cases/eco/bad_held.sh $(FLOW_DIR) $(TOP)
-
-# the whole-layout routing check of the second ECO round once on its final
-# layout with a wire copied onto another net, which it must mark
-check-route-check-test: $(TRUNK_ECO)/eco/$(TOP).odb
-	KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) tests/cases/eco/bad_route_check.sh $(FLOW_DIR) $(TOP)
+# the ECO's held trunks, the same on the repaired database
+check-eco-held-test: $(FLOW_DIR)/eco_repair/$(TOP).odb
+	HELD_STAGE=eco_repair $(OPENROAD) -log $(FLOW_DIR)/logs/bad_held_trunks_eco.log tests/cases/route/bad_held_trunks.tcl
 
 # the table of spare cells in doc/integration.rst, from the placed database
 spare-table: $(FLOW_DIR)/place/$(TOP).odb
@@ -393,7 +239,7 @@ equiv-r11: $(FLOW_DIR)/final/$(TOP).odb $(R11_SYNTH)
 	signoff run $(SIGNOFF_CONFIG) --only equiv -D synth=$(R11_SYNTH) --out build/signoff/equiv_r11
 
 OWN_CHECKS := equiv-r11 check-trunks check-clock-slew check-final-floorplan check-scan check-reset-x check-reset-x-netlist
-OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check-reset-x-test check-reset-x-netlist-test check-eco-held-test check-route-check-test check-route-held-test check-antenna-strict-test
+OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check-reset-x-test check-reset-x-netlist-test check-eco-held-test check-route-held-test check-antenna-strict-test
 
 # The stricter antenna deck runs on one thread beside the command.
 signoff: $(FLOW_DIR)/final/$(TOP).gds

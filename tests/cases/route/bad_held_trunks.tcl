@@ -1,7 +1,9 @@
 source flow/hold_nets.tcl
 set flow $::env(FLOW_DIR)
 set top $::env(TOP)
-read_db $flow/route_trunks/$top.odb
+# the route stage's trunks, or those of the stage named by HELD_STAGE
+set stage [expr {[info exists ::env(HELD_STAGE)] ? $::env(HELD_STAGE) : "route_trunks"}]
+read_db $flow/$stage/$top.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set rule [$tech findNonDefaultRule CLOCK_TRUNK]
@@ -12,10 +14,10 @@ foreach net [$block getNets] {
     }
 }
 if {[llength $trunks] < 2} {
-    error "bad_held_trunks: fewer than two routed trunks in the route_trunks checkpoint"
+    error "bad_held_trunks: fewer than two routed trunks in the $stage checkpoint"
 }
-file mkdir $flow/bad_held_trunks
-set def $flow/bad_held_trunks/trunks.def
+file mkdir $flow/bad_held_trunks_$stage
+set def $flow/bad_held_trunks_$stage/trunks.def
 write_def $def
 set before {}
 foreach net $trunks {
