@@ -9,6 +9,21 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
     read_spef -corner $corner $flow/route/$top.$corner.spef
 }
+# Nets over the slew limit on the extracted parasitics. The repair below
+# estimates changed wires by wire-load model (EST-0027): in release 1.1's
+# second ECO round it left g_engine[0].u_mixer.product_slot at 0.611 ns on
+# two pins (936 um of wire), and in the first gated run's ECO five pins at
+# up to 0.713 ns, which sign-off failed. Such nets are listed here and
+# buffered after the repair.
+with_output_to_variable report {
+    report_check_types -max_slew -violators
+}
+set slew_loads {}
+foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        dict set slew_loads $name 1
+    }
+}
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slews [sta::max_slew_violation_count]
@@ -97,8 +112,50 @@ foreach name [dict keys $ram_outputs] {
     incr count
 }
 puts "eco: $count RAM outputs over their capacitance limit buffered at the pin"
+# Each listed net's loads beyond 100 um of its driver get a buffer at the
+# driver (sg13g2_buf_8), which drives the long wire in place of the
+# register's output. Clock nets are left alone, since the trunks are held.
+set slew_nets {}
+foreach name [dict keys $slew_loads] {
+    dict set slew_nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+}
+set count 0
+set trunk_names [lmap net $trunks {$net getName}]
+foreach name [dict keys $slew_nets] {
+    set net [get_nets $name]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || [[sta::sta_to_db_net $net] getName] in $trunk_names} {
+        puts "eco: $name over the slew limit is a clock net and is left alone"
+        continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        puts "eco: $name has no single driving pin and is left to repair"
+        continue
+    }
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set far {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set load [[sta::sta_to_db_pin $pin] getBBox]
+        if {abs([$load xCenter] - $x) + abs([$load yCenter] - $y) > 100 * $dbu} {
+            lappend far [get_full_name $pin]
+        }
+    }
+    if {![llength $far]} {
+        puts "eco: $name over the slew limit has no load beyond 100 um"
+        continue
+    }
+    incr count
+    insert_buffer -load_pins [get_pins $far] -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name slew_buffer_$count -net_name slew_net_$count
+    puts "eco: $name, [llength $far] loads beyond 100 um buffered at its driver [get_full_name $driver]"
+}
+puts "eco: $count nets over the slew limit buffered"
+
 # timing repair would take such a buffer out again
-set ram_buffers [get_cells -quiet ram_output_*]
+set ram_buffers [get_cells -quiet {ram_output_* slew_buffer_*}]
 if {[llength $ram_buffers]} {
     set_dont_touch $ram_buffers
 }
