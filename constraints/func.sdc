@@ -75,6 +75,15 @@ if {[info exists ::leave_test_inputs_free]} {
     set controls [get_ports {scan_en test_mode}]
     set_input_delay {*}$dsp -max [expr {0.2 * $dsp_period}] $controls
     set_input_delay {*}$dsp -min 0.0 $controls
+    # scan_out is timed in the shift mode, with scan_en's budgets there
+    # (constraints/shift.sdc), where its paths pass at sign-off. Timed here,
+    # scan_en's two-gate path into scan_out[7] is held to apb_clk's output
+    # budget from an input delay counted from dsp_clk's mean arrival: -1.35
+    # to -2.14 ns in the gated runs, with no logic that a repair could change,
+    # and with that path the worst the flow's setup repairs stalled (the ECO
+    # of the clean clone of c9965c7 left -0.274 ns at sign-off; without the
+    # path the same repair reached +0.051 ns in the flow's own timing).
+    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
 
 # resets

@@ -353,8 +353,12 @@ foreach entry $register_gates {
     if {[llength $loads] > 8} {
         error "cts: [$gate getName] still drives [llength $loads] loads"
     }
-    if {[span_of $loads] > 200 * $dbu} {
-        set loads [list [add_buffer $block [[ord::get_db] findMaster sg13g2_buf_16] "clkbuf_gate_root_[$gate getName]" $net $loads]]
+    # The gate's one weak size drove six buf_4 leaves within 200 um at
+    # 0.356 ns of slew at the slow corner (register_gate_1, clean clone of
+    # c9965c7), so a gate that drives buffers drives them through a root.
+    if {$level > 0 || [span_of $loads] > 200 * $dbu} {
+        set root [expr {[span_of $loads] > 200 * $dbu ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+        set loads [list [add_buffer $block [[ord::get_db] findMaster $root] "clkbuf_gate_root_[$gate getName]" $net $loads]]
         incr subtree_buffers
     }
     lassign [centre_of $loads] x y
@@ -416,6 +420,21 @@ proc mean_late {pins} {
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set tap_delay 0.2
 set parents {}
+
+# A tap hangs only on a tree net within 300 um that feeds no clock gate:
+# taps that the passes below had moved to nets 490 to 745 um away, some of
+# them nets that also fed the MAC units' gates, had up to 0.385 ns of clock
+# slew at the slow corner on the final database of c9965c7, and so had
+# those gates' clock pins.
+set tap_reach 300
+proc drives_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 foreach entry $register_gates {
     lassign $entry gate parent
     if {![dict exists $parents $parent]} {
@@ -436,11 +455,14 @@ foreach entry $register_gates {
     set best ""
     foreach candidate $candidates {
         lassign $candidate buffer arrival
-        if {[llength [[[$buffer findITerm X] getNet] getITerms]] > 8} {
+        if {[llength [[[$buffer findITerm X] getNet] getITerms]] > 8 || [drives_gate [[$buffer findITerm X] getNet]]} {
             continue
         }
         set box [$buffer getBBox]
         set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+        if {$distance > $tap_reach} {
+            continue
+        }
         set score [expr {abs($arrival - $wanted) + 0.0005 * $distance}]
         if {$best eq "" || $score < [lindex $best 0]} {
             set best [list $score $buffer $arrival $distance]
@@ -481,11 +503,14 @@ foreach pass {1 2 3} {
         foreach candidate $candidates {
             lassign $candidate buffer arrival
             set net [[$buffer findITerm X] getNet]
-            if {$net ne $feed && [llength [$net getITerms]] > 8} {
+            if {$net ne $feed && ([llength [$net getITerms]] > 8 || [drives_gate $net])} {
                 continue
             }
             set box [$buffer getBBox]
             set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+            if {$net ne $feed && $distance > $tap_reach} {
+                continue
+            }
             set score [expr {abs($arrival - $wanted) + 0.0002 * $distance}]
             if {$best eq "" || $score < [lindex $best 0]} {
                 set best [list $score $buffer $arrival $distance]

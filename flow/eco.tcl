@@ -164,12 +164,19 @@ if {[llength $ram_buffers]} {
 # the route database of e26e44f this session read -0.019 ns where sign-off
 # passed every corner (+0.016 ns), and a margin of 0.06 ns added 43 hold
 # cells that sign-off did not need.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+#
+# Setup is repaired by sizing and pin swaps only: buffering and cloning
+# build a net's tree from its global route, and on a database whose ECO nets
+# were routed again that stopped the repair (RSZ-0074, "found route to 1
+# pins, expected 3", on the ECO database of c9965c7), while on the route
+# database every buffering move had failed (RSZ-0075) and none was made.
+set sizing {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$sizing
 remove_rebuffer_chains $block
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$sizing
 remove_rebuffer_chains $block
 repair_timing -hold -hold_margin 0.0
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$sizing
 remove_rebuffer_chains $block
 
 if {[llength $ram_buffers]} {
