@@ -151,7 +151,7 @@ Only SIGNOFF PASS from `signoff` is signed off.
 | `make vectors` | expected outputs of every scenario from the reference model |
 | `make tables` | the scheduling tables in doc/scheduling_tables.rst |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement, stitching |
-| `make final` | clock tree, routing, ECO, the trunk stage (clock trunks routed again on Metal4 and Metal5) and a second ECO round, fill and GDS (`build/flow/final/`) |
+| `make final` | clock tree, routing (the clock trunks first, on Metal4 and Metal5, then the signals with the trunks held), one ECO round whose routing holds the trunks, fill and GDS (`build/flow/final/`) |
 | `make signoff` | every stage to GDS, `signoff run` on the result, then the project's own checks and each of them on a bad input |
 | `make views` | hand-off views from the final database into `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist with supplies, SPEF per corner, SDC of each mode, and doc/pin_order.rst |
 | `make r11-synth` | release 1.1's synthesized netlist, byte for byte, from the same script without register gates (`build/r11/synth/`) |
@@ -173,7 +173,7 @@ The project's own checks cover what `signoff` does not measure:
 | abstract LEF against the final database (outline, pins, obstructions, TopMetal2 free) | `check-abstract` | `check-abstract-test` (a moved pin, a missing pin, a TopMetal2 obstruction) |
 | timing models against the block's own port paths, 20 ps, slow and fast | `check-timing-model` | `check-timing-model-test` (one arc 50 ps longer) |
 | add and drop: outputs bit-exact across each switch, latency 28 on every output, RTL and netlist | `add-drop` | `add-drop-test` (a late output, an unparsed line, a missing log) |
-| ECO: every held net of the final DEF equal to the repaired layout | part of `make final` | `check-eco-held-test` (a moved trunk) |
+| clock trunks held: every trunk's shapes after the signal route and after the ECO's routing equal to those before | part of `make final` | `check-route-held-test`, `check-eco-held-test` (a wire written onto a held trunk, a moved trunk) |
 
 `build/` holds every result. It can be a link to a folder outside the
 checkout; `make` rebuilds every stage from committed files, and a stage runs
@@ -195,16 +195,10 @@ again only when the content of its inputs changes.
 
 ## Open items
 
-- The held-net routing relies on the whole-layout routing check
-  (flow/route_check.tcl) to find faults against held wires, since the
-  router does not mark them. The check runs only in the second ECO round,
-  which mended the five spacings that the trunk stage left. Two Metal4
-  markers of the router's checker, each naming one trunk net, are left to
-  sign-off, whose routing and DRC checks pass them (runs/clock_trunks.rst).
-- flow/eco_route.tcl still has its own copy of the held-net code of
-  flow/hold_nets.tcl, and flow/trunk_eco.tcl is a copy of flow/eco.tcl with
-  five differences, since changing eco.tcl or eco_route.tcl reruns the first
-  ECO and every stage after it.
+- flow/eco_route_held.tcl repeats the route stage's antenna rounds and
+  whole-layout check loop (about 60 lines of flow/route.tcl), since moving
+  them into a shared file would change route.tcl and run the route stage
+  again for no change of result.
 - Since ff0bf41 the route and clock tree reports, the GDS stream and the
   timing and abstract views run again only when the content of their
   inputs changes, like the stages. Before, a fresh checkout beside an old
