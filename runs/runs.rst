@@ -298,6 +298,26 @@ cell area without macros (macros add 615,149 um2).
      - not run
      - not read
      - macro_channels.rst
+   * - ECO routing with the trunks held (trial, release 1.2)
+     - 3f3aab0 (branch r12) on the trunk-first route database of r12t
+     - ECO; trial sign-off (slack, electrical, clocks, power, routing, antenna) on its database: setup -0.172 ns, five data pins and two clock pins over their slew limits; power 37.136 mW
+     - -0.172
+     - not read (16 endpoints miss by 0.65 ns in all)
+     - +0.028
+     - not read
+     - ECO routing 0 markers, whole-layout check 0; routing 7 of 7
+     - not read
+     - gated_signoff.rst
+   * - gated flow, first sign-off run (release 1.2)
+     - clean clone of 1dfbb84 to the route stage, then c9965c7 (branch r12)
+     - make signoff: SIGNOFF FAIL, 27 checks pass, slack fails; own checks pass but check-clock-slew (0.385 ns at taps); power 37.18 mW
+     - -0.274
+     - not read (16 endpoints miss by 1.47 ns in all)
+     - +0.004
+     - 0 at global route
+     - routing 7 of 7, drc 3 of 3, lvs 11 of 11
+     - 815,710
+     - gated_signoff.rst
 
 First clock tree
 ----------------

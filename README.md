@@ -59,7 +59,7 @@ yet met.
 | Routing, DRC, LVS | no violation | routing 7 of 7 (0 router violations), drc 3 of 3 (2352 s), lvs 11 of 11, parasitics 3 of 3 | sign-off run | closed |
 | Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 24 of 24 runs: 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | add-drop in the sign-off run, runs/add_drop.rst | closed |
 | Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by `make views` from the signed-off database; the abstract matches its 174 signal ports; 298 model arcs per corner within 14 ps (slow) and 7 ps (fast) of the block's paths | check-abstract and check-timing-model in the sign-off run, doc/integration.rst | built |
-| Power, workload at 7.234 ns, typical corner | at most 41.0 mW from release 1.2 on | 51.268 mW, signed off in release 1.1; 37.079 mW on the first routed database with register gates, before its ECO rounds | sign-off run; branch r12, runs/register_gates.rst | open (release 1.2) |
+| Power, workload at 7.234 ns, typical corner | at most 41.0 mW from release 1.2 on | 51.268 mW, signed off in release 1.1; 37.18 mW on the gated flow's final database, where the command's power goal passed but setup failed (-0.274 ns) | sign-off run; branch r12, `make signoff` on a clean clone of 1dfbb84 and c9965c7 (runs/gated_signoff.rst) | open (release 1.2: not signed off) |
 | Antennas | no violation | antenna 1 of 1; stricter deck (check-antenna-strict): 0 gates over 200, where the trunk flow had one at 200.33 | sign-off run, stricter deck in the same run (runs/antenna_strict.rst) | closed |
 
 The logic cell count sets `MAC_UNITS`. Each MAC unit adds about 2,325 logic
@@ -124,16 +124,32 @@ against a history RAM.
 
 Also on r12, each with its record: spare cell groups on a 150 um grid in the
 place stage (doc/integration.rst on r12), hand-off SDCs that name resolved
-reference pins and read in plain OpenSTA, with the timing models within 1 ps
-of the block at both corners (release 1.1 database), the third attempt at
-the upper macro channel (runs/macro_channels.rst, not kept), and the clock
-trunks routed by the route stage itself, before the signals and held while
-they route: on the gated design all 395 trunks came out unchanged, the
-whole-layout check found no marker and check-trunks passed on the route
-database (runs/route_trunks.rst). The trunk stage stays in the flow until
-check-trunks passes on a final database without it. Left before release:
-the ECO rounds and trunks on the gated design, then `make signoff` from a
-clean clone, the release run and the views.
+reference pins and read in plain OpenSTA, the third attempt at the upper
+macro channel (runs/macro_channels.rst, not kept), and the clock trunks
+routed by the route stage itself, before the signals and held while they
+route (runs/route_trunks.rst).
+
+The ECO now routes its changed nets with only the trunks held, as the route
+stage routes the signals, and the trunk stage, its second ECO round and the
+held-net ECO scripts are out of the flow (runs/gated_signoff.rst). A clean
+clone of r12 (1dfbb84, then c9965c7 from the ECO on, in the same build
+folder) ran to GDS and through `make signoff THREADS=4
+SIGNOFF_ARGS=--record`: the post-route work took 20 minutes, against 148 in
+release 1.1. The sign-off command passed 27 checks and failed slack alone,
+setup -0.274 ns on 16 paths from engine 1's mix_slot register into its CIC
+integrators; power was 37.18 mW, under the goal of 41.0 mW, which the
+command passed. Every own check passed except check-clock-slew (23 clock
+pins over 0.3 ns at the slow corner, worst 0.385 ns at tap buffers hung on
+tree nets up to 745 um away); check-trunks passed on that final database
+without the trunk stage, the stricter antenna deck found no gate over 200,
+and the timing models and hand-off SDCs were within 0.001 ns of the block
+at both corners. The setup repair had stalled on an unrepairable path that
+only the flow times (scan_en to scan_out[7] in the functional mode); trials
+without it reached +0.051 ns in the flow's timing. r12 now sets that path
+false in the flow's branch of the functional SDC, repairs setup in the ECO
+by sizing alone, and keeps taps within 300 um on nets that feed no clock
+gate. Left before release: a clean-clone run with those fixes, judged at
+the route stage, then `make signoff`, the release run and the views.
 
 ## Tools
 
