@@ -66,7 +66,7 @@ the final stage, the GDS, the sign-off command and every own check.
 ================================ ========== ==================================
 Step                             Minutes    Result
 ================================ ========== ==================================
-synthesis to placement, spares   12         61 register gates, 616 spare cells
+synthesis to placement, spares   12         61 register gates; 85 spare groups, 680 cells (0.39% of the core)
 clock tree                       12         845 subtree buffers
 route stage, trunks              16         428 trunks, 0 markers
 route stage, signals             86         428 of 428 trunks unchanged, whole-layout check 0 markers
@@ -271,6 +271,10 @@ Left
 
 - A run from a clean clone with the fixes above, judged at the route stage
   before the ECO, then ``make signoff``, the release run and ``make views``.
+- The spare table in the integration notes on r12 (77 groups, 616 cells)
+  was generated from release 1.1's placement with spares; the gated
+  placement of this run has 85 groups and 680 cells. ``make spare-table``
+  writes it again from the released placement.
 - Hold at sign-off was +0.004 ns. The ECO repairs hold without margin,
   since a margin of 0.06 ns had added hold cells that sign-off did not need
   in release 1.1.
