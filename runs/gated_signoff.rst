@@ -261,6 +261,33 @@ the unrepairable path still in, raised the tree stage's hold buffers by
 half; with the path set false the stage's setup repair ended near its goal
 and added 164 hold buffers.
 
+Route stage and ECO repair of the fixes
+---------------------------------------
+
+The clock tree database of the last column above was taken through the route
+stage (flow/route_trunks.tcl and flow/route.tcl of dc0592e, 4 threads) in a
+scratch folder, its timing read by flow/report.tcl at each corner and its
+clock slew by scripts/check_clock_slew.tcl, then repaired by flow/eco.tcl of
+dc0592e (8 threads). This is not a run of make, and the ECO's routing, the
+final stage and sign-off did not run on it.
+
+- Route stage: global route without overflow; 446 trunks, 64 into clock
+  gates, routed first with 0 markers; 446 of 446 unchanged by the signal
+  route; whole-layout check 0 markers.
+- check_clock_slew on the route database: every clock pin within 0.3 ns,
+  worst 0.284 ns at the slow corner (a RAM clock buffer's input) and
+  0.163 ns at the fast corner, where the run above had 0.385 ns at taps on
+  its final database.
+- Route timing: slow -1.15 / -19.39 ns, hold +0.02 ns; fast hold -0.04 ns.
+  The worst path is again g_engine[1].mix_slot_reg into
+  integrator3[24]_reg, with the capture clock where it was (2.21 ns against
+  2.14 ns with the early derate), but with buf_1 and buf_2 stages in
+  mix_slot's fan-out tree where the run had buf_16 and buf_8.
+- ECO repair: the flow's worst setup went from -1.151 ns to +0.050 ns, with
+  115 resizes and 139 pin swaps, 8 hold buffers (hold +0.010 ns in the
+  flow's timing), 9 nets over the slew limit buffered at their drivers, and
+  615 nets left to route.
+
 An attempt to line each gate's registers up with the latest register that
 launches into them, from the fan-in of their data pins (get_fanin
 -startpoints_only in the clock tree session), stopped OpenROAD with a
@@ -269,8 +296,11 @@ segmentation fault and is not in the flow.
 Left
 ----
 
-- A run from a clean clone with the fixes above, judged at the route stage
-  before the ECO, then ``make signoff``, the release run and ``make views``.
+- A run from a clean clone with the fixes above in one make invocation,
+  then ``make signoff``, the release run and ``make views``. The scratch
+  trial above shows clock slew within the limit at the route stage and the
+  ECO's repair at its margin in the flow's timing; sign-off slack after the
+  ECO's routing is not yet measured.
 - The spare table in the integration notes on r12 (77 groups, 616 cells)
   was generated from release 1.1's placement with spares; the gated
   placement of this run has 85 groups and 680 cells. ``make spare-table``

@@ -148,8 +148,11 @@ only the flow times (scan_en to scan_out[7] in the functional mode); trials
 without it reached +0.051 ns in the flow's timing. r12 now sets that path
 false in the flow's branch of the functional SDC, repairs setup in the ECO
 by sizing alone, and keeps taps within 300 um on nets that feed no clock
-gate. Left before release: a clean-clone run with those fixes, judged at
-the route stage, then `make signoff`, the release run and the views.
+gate. On the run's placement, in a scratch folder, those fixes kept every
+clock pin within 0.3 ns at the route stage (worst 0.284 ns) and took the
+ECO's repair from -1.151 to +0.050 ns in the flow's timing; the ECO's
+routing and sign-off did not run there. Left before release: a clean-clone
+run with those fixes, `make signoff`, the release run and the views.
 
 ## Tools
 
