@@ -531,6 +531,78 @@ foreach pass {1 2 3} {
         break
     }
 }
+
+# Delay chains in front of early taps
+# Within the reach of 300 um, some gates find only early tree nets: on the
+# ECO database of dc0592e register_gate_60's registers (port registers among
+# them) stayed 1.48 ns before the mean at the slow corner, and sign-off's
+# port skew failed (32 of 79 port registers over 0.5 ns). Such a tap is fed
+# through a chain of buffers beside it, each a small delay on a short net,
+# lengthened or shortened over up to four passes by the offset that its
+# registers show, and with the stage delay that each pass measured.
+set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+set stage_delay 0.12
+set chains {}
+foreach pass {1 2 3 4} {
+    set changed 0
+    set measured {}
+    foreach entry $register_gates {
+        lassign $entry gate parent
+        set name [$gate getName]
+        set tap [$block findInst "clkbuf_tap_$name"]
+        if {$tap eq "NULL"} {
+            continue
+        }
+        lassign [dict get $parents $parent] candidates target
+        lassign [tree_of [[$gate findITerm GCLK] getNet]] buffers registers
+        set offset [expr {[mean_late $registers] - $target}]
+        set length [expr {[dict exists $chains $name] ? [dict get $chains $name] : 0}]
+        if {[dict exists $chains $name,offset] && [dict get $chains $name,added] != 0} {
+            set step [expr {([dict get $chains $name,offset] - $offset) / -double([dict get $chains $name,added])}]
+            if {$step > 0.02} {
+                lappend measured $step
+            }
+        }
+        dict set chains $name,offset $offset
+        dict set chains $name,added 0
+        if {$offset < -0.08} {
+            set count [expr {max(1, int(round(-$offset / $stage_delay)))}]
+            for {set i 0} {$i < $count} {incr i} {
+                incr length
+                add_buffer $block $delay_master "clkbuf_delay_${name}_$length" \
+                    [[$tap findITerm A] getNet] [list [load_of [$tap findITerm A]]]
+            }
+            dict set chains $name,added $count
+        } elseif {$offset > 0.08 && $length > 0} {
+            set count [expr {min($length, max(1, int(round($offset / $stage_delay))))}]
+            for {set i 0} {$i < $count} {incr i} {
+                set last [$block findInst "clkbuf_delay_${name}_$length"]
+                set input [[$last findITerm A] getNet]
+                set output [[$last findITerm X] getNet]
+                [$tap findITerm A] disconnect
+                [$tap findITerm A] connect $input
+                odb::dbInst_destroy $last
+                odb::dbNet_destroy $output
+                incr length -1
+            }
+            dict set chains $name,added [expr {-$count}]
+        } else {
+            continue
+        }
+        dict set chains $name $length
+        incr changed
+        puts [format "cts: %s %+.3f ns off, delay chain of %d buffers" $name $offset $length]
+    }
+    if {[llength $measured]} {
+        set stage_delay [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
+        puts [format "cts: delay chain stage measured at %.3f ns" $stage_delay]
+    }
+    puts "cts: $changed delay chains changed in pass $pass"
+    estimate_parasitics -placement
+    if {!$changed} {
+        break
+    }
+}
 detailed_placement
 foreach net [clock_nets $block] {
     $net setSigType CLOCK
@@ -547,7 +619,7 @@ foreach net [clock_nets $block dsp_clk {buf|inv}] {
 }
 set clock_buffers {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clkbuf_delay_* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm X] getNet]

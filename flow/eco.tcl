@@ -154,6 +154,41 @@ foreach name [dict keys $slew_nets] {
 }
 puts "eco: $count nets over the slew limit buffered"
 
+# Buffers that repair_design adds here drive new nets, which it judges by
+# wire-load model. On the ECO database of dc0592e it split a RAM enable net
+# whose antenna diodes it counted as fanout, and left an sg13g2_buf_1 on
+# 480 um of wire to two coefficient RAM pins (1.425 ns at sign-off's slow
+# corner). Every buffer new in this session whose net reaches a load more
+# than 100 um away is therefore given the drive of an sg13g2_buf_8.
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set count 0
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {[dict exists $masters [$inst getName]] || ![regexp {^sg13g2_buf_(1|2|4)$} $cell]} {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set reach 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [[$iterm getInst] getBBox]
+            set reach [expr {max($reach, abs([$load xCenter] - $x) + abs([$load yCenter] - $y))}]
+        }
+    }
+    if {$reach > 100 * $dbu} {
+        $inst swapMaster $strong
+        incr count
+        puts [format "eco: new buffer %s (%s) drives %.0f um, now sg13g2_buf_8" [$inst getName] $cell [expr {double($reach) / $dbu}]]
+    }
+}
+puts "eco: $count new buffers on long nets given the drive of sg13g2_buf_8"
+
 # timing repair would take such a buffer out again
 set ram_buffers [get_cells -quiet {ram_output_* slew_buffer_*}]
 if {[llength $ram_buffers]} {
@@ -171,12 +206,17 @@ if {[llength $ram_buffers]} {
 # pins, expected 3", on the ECO database of c9965c7), while on the route
 # database every buffering move had failed (RSZ-0075) and none was made.
 set sizing {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$sizing
+# The margin is 0.2 ns: on the ECO database of dc0592e this session ended at
+# +0.050 ns with a margin of 0.05 ns, and sign-off read -0.156 ns on the
+# same path (g_engine[1].mix_slot_reg into engine 1's CIC integrators) once
+# the changed nets were routed and extracted, a gap of 0.206 ns.
+set setup_margin 0.2
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$sizing
 remove_rebuffer_chains $block
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$sizing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$sizing
 remove_rebuffer_chains $block
 repair_timing -hold -hold_margin 0.0
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$sizing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$sizing
 remove_rebuffer_chains $block
 
 if {[llength $ram_buffers]} {
