@@ -540,9 +540,20 @@ foreach pass {1 2 3} {
 # through a chain of buffers beside it, each a small delay on a short net,
 # lengthened or shortened over up to four passes by the offset that its
 # registers show, and with the stage delay that each pass measured.
+#
+# Only gates hung from the free-running trees more than 0.5 ns early get a
+# chain. Read here, the gates under the engine gates showed -1.0 to
+# -1.57 ns, which the route stage of dc0592e did not show (-0.02 to
+# +0.51 ns against the mean), and the gates 0.1 to 0.4 ns early here read
+# within 0.2 ns of the mean there; chains on them would have moved the mean
+# of every register 0.37 ns later.
 set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
 set stage_delay 0.12
 set chains {}
+set free_trees {}
+foreach net [clock_nets $block {dsp_clk apb_clk} {buf|inv}] {
+    dict set free_trees [$net getName] 1
+}
 foreach pass {1 2 3 4} {
     set changed 0
     set measured {}
@@ -553,10 +564,16 @@ foreach pass {1 2 3 4} {
         if {$tap eq "NULL"} {
             continue
         }
+        if {![dict exists $free_trees $parent]} {
+            continue
+        }
         lassign [dict get $parents $parent] candidates target
         lassign [tree_of [[$gate findITerm GCLK] getNet]] buffers registers
         set offset [expr {[mean_late $registers] - $target}]
         set length [expr {[dict exists $chains $name] ? [dict get $chains $name] : 0}]
+        if {!$length && $offset > -0.5} {
+            continue
+        }
         if {[dict exists $chains $name,offset] && [dict get $chains $name,added] != 0} {
             set step [expr {([dict get $chains $name,offset] - $offset) / -double([dict get $chains $name,added])}]
             if {$step > 0.02} {

@@ -171,14 +171,12 @@ foreach inst [$block getInsts] {
     if {$output eq "NULL"} {
         continue
     }
-    set box [$inst getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
+    lassign [$inst getLocation] x y
     set reach 0
     foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal]} {
-            set load [[$iterm getInst] getBBox]
-            set reach [expr {max($reach, abs([$load xCenter] - $x) + abs([$load yCenter] - $y))}]
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
         }
     }
     if {$reach > 100 * $dbu} {
