@@ -139,12 +139,39 @@ def budget(rows, group_of, counts, powers, parents_path, duty_path):
     return "\n".join(lines) + "\n"
 
 
+def group_split(rows, group_of):
+    counts, powers = collections.Counter(), collections.Counter()
+    for name, cell, power in rows:
+        if kind(name, cell) == "Flip-flops":
+            group = group_of.get(name, "ungated")
+            counts[group] += 1
+            powers[group] += power
+    return counts, powers
+
+
+def compare(title, heading, before, after):
+    (before_counts, before_powers), (after_counts, after_powers) = before, after
+    keys = set(before_powers) | set(after_powers)
+    width = max([len(heading)] + [len(k) for k in keys]) + 2
+    rule = "=" * width + " ======= ========= ======= ========= =========="
+    lines = [title, "", rule, f"{heading:<{width}} Before  Before mW After   After mW  Change mW", rule]
+    for key in sorted(keys, key=lambda k: -before_powers[k] - after_powers[k]):
+        lines.append(f"{key:<{width}} {before_counts[key]:>7} {before_powers[key] * 1e3:>9.3f} {after_counts[key]:>7} "
+                     f"{after_powers[key] * 1e3:>9.3f} {(after_powers[key] - before_powers[key]) * 1e3:>+10.3f}")
+    before_total, after_total = sum(before_powers.values()), sum(after_powers.values())
+    lines.append(f"{'Total':<{width}} {sum(before_counts.values()):>7} {before_total * 1e3:>9.3f} {sum(after_counts.values()):>7} "
+                 f"{after_total * 1e3:>9.3f} {(after_total - before_total) * 1e3:>+10.3f}")
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("instances", help="instances.tsv of the power check")
     parser.add_argument("--groups", help="tab-separated register and group name, one register a line")
     parser.add_argument("--parents", help="tab-separated gate and the clock or gate that feeds it")
     parser.add_argument("--duty", help="tab-separated gate, edges passed, dsp_clk and apb_clk cycles")
+    parser.add_argument("--before", help="instances.tsv of an earlier run, printed beside this one by cell kind and by gate group")
     arguments = parser.parse_args()
 
     rows = read(arguments.instances)
@@ -159,6 +186,12 @@ def main():
         unit_counts[key] += 1
         unit_powers[key] += power
     print(table("By cell kind", "Cells", kind_counts, kind_powers, total))
+    if arguments.before:
+        before_counts, before_powers = collections.Counter(), collections.Counter()
+        for name, cell, power in read(arguments.before):
+            before_counts[kind(name, cell)] += 1
+            before_powers[kind(name, cell)] += power
+        print(compare("By cell kind, before and after", "Cells", (before_counts, before_powers), (kind_counts, kind_powers)))
     print(table("By unit", "Unit", unit_counts, unit_powers, total))
 
     if arguments.groups:
@@ -182,6 +215,9 @@ def main():
         if missing:
             sys.exit(f"power_split: {len(missing)} registers of the groups are not in the table, such as {sorted(missing)[0]}")
         flops = sum(powers.values())
+        if arguments.before:
+            print(compare("Flip-flops by clock gate group, before and after", "Group",
+                          group_split(read(arguments.before), group_of), (counts, powers)))
         if arguments.parents and arguments.duty:
             print(budget(rows, group_of, counts, powers, arguments.parents, arguments.duty))
         else:
