@@ -198,24 +198,93 @@ if {[llength $ram_buffers]} {
 # passed every corner (+0.016 ns), and a margin of 0.06 ns added 43 hold
 # cells that sign-off did not need.
 #
-# Setup is repaired by sizing and pin swaps only: buffering and cloning
-# build a net's tree from its global route, and on a database whose ECO nets
-# were routed again that stopped the repair (RSZ-0074, "found route to 1
-# pins, expected 3", on the ECO database of c9965c7), while on the route
-# database every buffering move had failed (RSZ-0075) and none was made.
+# Setup is repaired by sizing and pin swaps: buffering and cloning build a
+# net's tree from its global route, and on a database whose ECO nets were
+# routed again that stopped the repair (RSZ-0074, "found route to 1 pins,
+# expected 3", on the ECO database of c9965c7), while on the route database
+# every buffering move had failed (RSZ-0075) and none was made.
+#
+# A net whose driver is resized or whose pins are swapped loses its routed
+# parasitics in this session and is timed by wire-load model (EST-0027),
+# which is optimistic: on the route database of dc0592e the repair read
+# +0.2 ns on g_engine[1].mix_slot_reg into engine 1's CIC integrators, where
+# the ECO database read -0.31 ns once routed and extracted (sign-off
+# -0.078 ns). Sizing alone, with the routed parasitics read again after
+# each pass, stopped at -0.385 ns on that path: its cells have no larger
+# size, and its capture registers, behind register_gate_37, are clocked
+# 0.44 ns before its launching register. So the repair is read on the
+# routed parasitics after sizing, and each capture register still short of
+# the margin there is clocked later by a buffer or delay cell in front of
+# its clock pin, on its leaf net (useful skew: each such register had more than
+# 2 ns on the paths it launches on the first route database of the gated
+# flow). Hold is repaired after that.
 set sizing {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
-# The margin is 0.2 ns: on the ECO database of dc0592e this session ended at
-# +0.050 ns with a margin of 0.05 ns, and sign-off read -0.156 ns on the
-# same path (g_engine[1].mix_slot_reg into engine 1's CIC integrators) once
-# the changed nets were routed and extracted, a gap of 0.206 ns.
 set setup_margin 0.2
+proc read_routed_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::flow/route/$::top.$corner.spef
+    }
+    return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$sizing
 remove_rebuffer_chains $block
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$sizing
 remove_rebuffer_chains $block
+set worst [read_routed_parasitics]
+puts [format "eco: setup after sizing, worst %.3f ns on the routed parasitics" $worst]
+
+set skew_margin 0.05
+set skewed 0
+set seen {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $skew_margin] {
+    set pin [get_property $path_end endpoint]
+    set slack [get_property $path_end slack]
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    if {[dict exists $seen $name]} {
+        continue
+    }
+    dict set seen $name 1
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {![llength $clock_pin] || ![regexp {^sg13g2_s?dfrbp} [get_property $inst ref_name]]} {
+        puts "eco: $name short by [format %.3f $slack] ns is no register, left"
+        continue
+    }
+    set leaf [[sta::sta_to_db_pin $clock_pin] getNet]
+    set registers 0
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_s?dfrbp} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || $registers < 2 || [$leaf getName] in $trunk_names} {
+        puts "eco: $name short by [format %.3f $slack] ns has no leaf net to share, left"
+        continue
+    }
+    # One cell, so that no clock net drives only buffers (a trunk by the
+    # trunk rule): at the slow corner and a small load an sg13g2_buf_2 takes
+    # 0.13 ns, sg13g2_dlygate4sd1_1 0.22 ns and sg13g2_dlygate4sd2_1 0.30 ns,
+    # each with the output slew of an sg13g2_buf_1.
+    set need [expr {$skew_margin - $slack}]
+    set cell [expr {$need <= 0.13 ? "sg13g2_buf_2" : ($need <= 0.22 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd2_1")}]
+    lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
+    incr skewed
+    insert_buffer -load_pins $clock_pin -buffer_cell $cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_skew_$skewed -net_name clkbuf_skew_net_$skewed
+    puts [format "eco: %s short by %.3f ns, clocked later through %s" $name $slack $cell]
+}
+puts "eco: $skewed capture registers clocked later"
+set worst [read_routed_parasitics]
+puts [format "eco: setup after the useful skew, worst %.3f ns on the routed parasitics" $worst]
+
 repair_timing -hold -hold_margin 0.0
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$sizing
 remove_rebuffer_chains $block
+set worst [read_routed_parasitics]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: after the hold repair, setup %.3f ns and hold %.3f ns on the routed parasitics" $worst $hold]
 
 if {[llength $ram_buffers]} {
     unset_dont_touch $ram_buffers
