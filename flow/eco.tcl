@@ -215,9 +215,9 @@ if {[llength $ram_buffers]} {
 # 0.44 ns before its launching register. So the repair is read on the
 # routed parasitics after sizing, and each capture register still short of
 # the margin there is clocked later by a buffer or delay cell in front of
-# its clock pin, on its leaf net (useful skew: each such register had more than
-# 2 ns on the paths it launches on the first route database of the gated
-# flow). Hold is repaired after that.
+# its clock pin, on its leaf net (useful skew). The worst setup is read
+# again after that, over the paths that those registers launch too, and hold
+# is repaired after it.
 set sizing {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 set setup_margin 0.2
 proc read_routed_parasitics {} {
@@ -233,7 +233,10 @@ remove_rebuffer_chains $block
 set worst [read_routed_parasitics]
 puts [format "eco: setup after sizing, worst %.3f ns on the routed parasitics" $worst]
 
-set skew_margin 0.05
+# The trial of 4038601 with a margin of 0.05 ns on the routed parasitics
+# (read at 1.11 times the extracted values) ended at -0.068 ns there and
+# +0.002 ns at sign-off; the margin is 0.15 ns.
+set skew_margin 0.15
 set skewed 0
 set seen {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $skew_margin] {
@@ -258,16 +261,21 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpo
         }
     }
     set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL" || $registers < 2 || [$leaf getName] in $trunk_names} {
-        puts "eco: $name short by [format %.3f $slack] ns has no leaf net to share, left"
+    if {$driver eq "NULL" || [$leaf getName] in $trunk_names} {
+        puts "eco: $name short by [format %.3f $slack] ns has no leaf net, left"
         continue
     }
     # One cell, so that no clock net drives only buffers (a trunk by the
     # trunk rule): at the slow corner and a small load an sg13g2_buf_2 takes
     # 0.13 ns, sg13g2_dlygate4sd1_1 0.22 ns and sg13g2_dlygate4sd2_1 0.30 ns,
-    # each with the output slew of an sg13g2_buf_1.
+    # each with the output slew of an sg13g2_buf_1. A register that is the
+    # last one on its leaf net takes at least the first delay cell, so that
+    # the leaf keeps a load that is no buffer.
     set need [expr {$skew_margin - $slack}]
     set cell [expr {$need <= 0.13 ? "sg13g2_buf_2" : ($need <= 0.22 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd2_1")}]
+    if {$registers < 2 && $cell eq "sg13g2_buf_2"} {
+        set cell sg13g2_dlygate4sd1_1
+    }
     lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
     incr skewed
     insert_buffer -load_pins $clock_pin -buffer_cell $cell \
