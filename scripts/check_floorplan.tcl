@@ -202,7 +202,7 @@ proc clock_of {inst} {
         set cell [[[$driver getInst] getMaster] getName]
         if {[string match sg13g2_*lgcp_* $cell]} {
             set net [[[$driver getInst] findITerm CLK] getNet]
-        } elseif {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $cell]} {
             set net [[[$driver getInst] findITerm A] getNet]
         } else {
             break

@@ -37,7 +37,7 @@ proc clock_of {iterm} {
         set cell [[$inst getMaster] getName]
         if {[regexp {^sg13g2_s?lgcp_} $cell]} {
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^sg13g2_(buf|inv)_} $cell -> kind]} {
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $cell -> kind]} {
             if {$kind eq "inv"} {
                 set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
             }
