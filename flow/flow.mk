@@ -139,9 +139,14 @@ $(FLOW_DIR)/reports/%_timing_$(1).txt: $(FLOW_DIR)/reports/%_timing_$(1).inputs
 	STAGE=$$* CORNER=$(1) $$(OPENROAD) -log $(FLOW_DIR)/logs/$$*_timing_$(1).log $(FLOW)/report.tcl
 
 $(FLOW_DIR)/route/$(TOP).$(1).spef: $(FLOW_DIR)/reports/route_timing_$(1).txt ;
+
+# make keeps an intermediate file only under the target pattern of its own
+# rule: with %.inputs alone it removed the route reports' stamps at the end
+# of the second gated run, and a later make of one own check then started
+# the route reports again, whose parasitics carry the date, and so the ECO.
+.PRECIOUS: $(FLOW_DIR)/reports/%_timing_$(1).inputs
 endef
 $(foreach corner,$(CORNERS),$(eval $(call report,$(corner))))
-.PRECIOUS: $(FLOW_DIR)/reports/%.inputs
 
 # stream out
 KIT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
