@@ -318,6 +318,66 @@ cell area without macros (macros add 615,149 um2).
      - routing 7 of 7, drc 3 of 3, lvs 11 of 11
      - 815,710
      - gated_signoff.rst
+   * - fixes of dc0592e through the ECO's routing (trial, release 1.2)
+     - dc0592e (branch r12) on the route database of the first gated run's scratch trial
+     - ECO; trial sign-off (slack, electrical, clocks, power): 7 pins over the slew limit (1.425 ns at a coefficient RAM enable), port skew 1.48 ns; power 36.977 mW
+     - -0.156
+     - not read (7 endpoints miss by 0.37 ns in all)
+     - +0.044
+     - not read
+     - ECO routing 0 markers
+     - not read
+     - gated_signoff_2.rst
+   * - ECO with long-net drive and a 0.2 ns margin (trial)
+     - de248b8 (branch r12) on the same route database
+     - ECO; trial sign-off as above: electrical 19 of 19, port skew 1.48 ns; power 36.995 mW
+     - -0.078
+     - not read (4 endpoints miss by 0.17 ns in all)
+     - +0.044
+     - not read
+     - ECO routing 0 markers
+     - not read
+     - gated_signoff_2.rst
+   * - ECO with useful skew, margin 0.05 ns (trial)
+     - 4038601 (branch r12) on the same route database
+     - ECO; trial sign-off as above: slack and electrical pass, port skew 1.48 ns; power 37.038 mW
+     - +0.002
+     - 0
+     - +0.043
+     - not read
+     - ECO routing 0 markers
+     - not read
+     - gated_signoff_2.rst
+   * - ECO with useful skew, margin 0.15 ns (trial)
+     - 2ced06a (branch r12) on the same route database
+     - ECO; trial sign-off as above: slack and electrical pass, port skew 1.49 ns; power 37.078 mW
+     - +0.234
+     - 0
+     - +0.031
+     - not read
+     - ECO routing 0 markers
+     - not read
+     - gated_signoff_2.rst
+   * - gated flow, second sign-off run (release 1.2)
+     - clean clone of de248b8 to the route stage, then 2ced06a (branch r12)
+     - make signoff: SIGNOFF FAIL, 27 checks pass, clocks fails (port skew 0.566 ns at the slow corner); power 37.215 mW
+     - +0.149
+     - 0
+     - +0.036
+     - 0 at global route
+     - routing 7 of 7, drc 3 of 3, lvs 11 of 11
+     - 819,920
+     - gated_signoff_2.rst
+   * - far taps through repeaters (trial, release 1.2)
+     - 9bf6a40 (branch r12-far-taps) on the second gated run's placed database
+     - route stage: gate offsets -0.59 to +0.43 ns; clock slew 0.321 ns at the slow corner, 3 pins over 0.3 ns; 749 hold buffers at the tree stage
+     - -0.55
+     - -27.36
+     - -0.02
+     - not read
+     - route 0 markers, 482 of 482 trunks unchanged
+     - not read
+     - gated_signoff_2.rst
 
 First clock tree
 ----------------

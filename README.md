@@ -59,7 +59,7 @@ yet met.
 | Routing, DRC, LVS | no violation | routing 7 of 7 (0 router violations), drc 3 of 3 (2352 s), lvs 11 of 11, parasitics 3 of 3 | sign-off run | closed |
 | Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 24 of 24 runs: 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | add-drop in the sign-off run, runs/add_drop.rst | closed |
 | Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by `make views` from the signed-off database; the abstract matches its 174 signal ports; 298 model arcs per corner within 14 ps (slow) and 7 ps (fast) of the block's paths | check-abstract and check-timing-model in the sign-off run, doc/integration.rst | built |
-| Power, workload at 7.234 ns, typical corner | at most 41.0 mW from release 1.2 on | 51.268 mW, signed off in release 1.1; 37.18 mW on the gated flow's final database, where the command's power goal passed but setup failed (-0.274 ns) | sign-off run; branch r12, `make signoff` on a clean clone of 1dfbb84 and c9965c7 (runs/gated_signoff.rst) | open (release 1.2: not signed off) |
+| Power, workload at 7.234 ns, typical corner | at most 41.0 mW from release 1.2 on | 51.268 mW, signed off in release 1.1; 37.215 mW on the gated flow's final database, where the command's power goal passed and clocks alone failed (port skew 0.566 ns) | sign-off run; branch r12, `make signoff` on a clean clone of de248b8 and 2ced06a (runs/gated_signoff_2.rst) | open (release 1.2: not signed off) |
 | Antennas | no violation | antenna 1 of 1; stricter deck (check-antenna-strict): 0 gates over 200, where the trunk flow had one at 200.33 | sign-off run, stricter deck in the same run (runs/antenna_strict.rst) | closed |
 
 The logic cell count sets `MAC_UNITS`. Each MAC unit adds about 2,325 logic
@@ -144,15 +144,38 @@ tree nets up to 745 um away); check-trunks passed on that final database
 without the trunk stage, the stricter antenna deck found no gate over 200,
 and the timing models and hand-off SDCs were within 0.001 ns of the block
 at both corners. The setup repair had stalled on an unrepairable path that
-only the flow times (scan_en to scan_out[7] in the functional mode); trials
-without it reached +0.051 ns in the flow's timing. r12 now sets that path
-false in the flow's branch of the functional SDC, repairs setup in the ECO
-by sizing alone, and keeps taps within 300 um on nets that feed no clock
-gate. On the run's placement, in a scratch folder, those fixes kept every
-clock pin within 0.3 ns at the route stage (worst 0.284 ns) and took the
-ECO's repair from -1.151 to +0.050 ns in the flow's timing; the ECO's
-routing and sign-off did not run there. Left before release: a clean-clone
-run with those fixes, `make signoff`, the release run and the views.
+only the flow times (scan_en to scan_out[7] in the functional mode); r12
+sets that path false in the flow's branch of the functional SDC and keeps
+taps within 300 um on nets that feed no clock gate.
+
+A second clean-clone run (runs/gated_signoff_2.rst; r12 at de248b8 to the
+route stage, then 2ced06a from the ECO on, in the same build folder) passed
+27 checks of the sign-off command and failed clocks alone: port skew at the
+slow corner was 0.566 ns against 0.5 ns, on three registers behind
+register_gate_2. Setup was +0.149 ns, hold +0.036 ns, power 37.215 mW
+(27.4% below release 1.1, under the goal of 41.0 mW, which the command
+passed), and DRC, LVS, electrical, gatesim, equivalence and the rest
+passed. Trials of the earlier fixes on the first run's route database had
+found three more faults, each fixed on r12 before this run: a gate left
+1.5 ns early by the tap reach (delay chains at the tree stage), a RAM
+enable at 1.425 ns of slew behind a buffer that the ECO's repair had judged
+by wire-load model (new ECO buffers on long nets get the drive of
+sg13g2_buf_8), and a setup repair that read +0.2 ns on wire-load estimates
+where the routed database read -0.31 ns (the ECO now reads the routed
+parasitics again after sizing, and clocks each capture register still short
+of its margin later through one cell on its leaf net). The port skew is the
+other side of the tap reach: gates whose arrival lies on the tree's upper
+levels, 500 to 900 um away, stayed up to 0.77 ns late. Taps on far tree
+nets through repeaters of their own, tried on the run's placement through
+the route stage (branch r12-far-taps), brought those gates within 0.2 ns
+but left register_gate_60 0.59 ns early and three clock pins over 0.3 ns of
+slew, so that change is not on r12. In the same run check-final-floorplan,
+check-scan and check-scan-test failed on their own clock trace, which did
+not pass through the ECO's delay cells; with the trace fixed (2a93b2d) all
+three passed on the same database. Left before release: a tree stage that
+keeps every gate within the port skew limit at the route stage, then a
+clean-clone run of one commit, `make signoff`, the release run and the
+views.
 
 ## Tools
 
@@ -250,6 +273,17 @@ again only when the content of its inputs changes.
   moves far leaves behind their own buffers ends at 0.254 ns at the route
   stage, but 0.28 ns worse in setup before the ECO; it is on the branch
   cts-far-leaves and not yet run through the ECO (runs/clock_tree_slew.rst).
+- Release 1.2's plan keeps registers joined by short paths under one gate.
+  The gated flow does not: synthesis gives one gate to each load enable,
+  and the clock tree stage lines each gate's registers up with its parent
+  tree instead, with skew read per gate at the tree stage and after
+  extraction. Hold passed at sign-off in the second gated run (+0.036 ns),
+  but the grouping itself is not built.
+- The gated flow's ECO clocks capture registers that sizing leaves short
+  later through a buffer or delay cell on their leaf net (82 registers in
+  the second gated run), which takes hold margin from the paths into
+  them; the ECO repairs hold after it, and sign-off's worst hold in that
+  run was +0.036 ns.
 - The specification's cell limit of 68,000 is a ceiling on synthesis. The
   planned size is given against the requirements' estimate in the
   specification (Planned size) and in the table above.
