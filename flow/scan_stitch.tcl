@@ -31,6 +31,24 @@ proc clock_of {inst} {
     error "scan_stitch: no clock port found for [$inst getName]"
 }
 
+# whether a register's clock passes a clock gate (a coarse idle gate or a
+# register-level gate) on its way from the clock port
+proc gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        if {[regexp {^sg13g2_s?lgcp_} $cell]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 # scan elements: a register, or the stages of one synchronizer in order, so
 # that a chain never leaves a synchronizer between its stages and never ends
 # on a first stage. Synthesis may name a last stage after the net it drives,
@@ -131,25 +149,87 @@ dict for {clock elements} $domains {
     }
 }
 
+# The head of a chain captures from scan_in and its tail launches into
+# scan_out, so both are port registers, which sign-off holds within 0.5 ns of
+# the mean register clock arrival. A register behind a clock gate arrives with
+# its gate's offset (up to +0.77 ns at the route stage of the second gated
+# run, where three chain ends behind register_gate_2 and register_gate_50
+# failed port skew), while the registers behind no gate are balanced by the
+# tree itself. So each chain's head and tail are registers behind no gate, of
+# the chain's first and last clock edge and outside a synchronizer, taken in
+# turn nearest the chain's scan ports. The scan ports sit together on the
+# south edge, so the ends add little wire.
+proc port_center {name} {
+    set box [[$::block findBTerm $name] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc nearest {pool port edge} {
+    lassign [port_center $port] x y
+    set best -1
+    set nearest 0
+    for {set at 0} {$at < [llength $pool]} {incr at} {
+        set element [lindex $pool $at]
+        if {[lindex $element 2] ne $edge} {
+            continue
+        }
+        set distance [expr {abs([lindex $element 0] - $x) + abs([lindex $element 1] - $y)}]
+        if {$best < 0 || $distance < $nearest} {
+            set best $at
+            set nearest $distance
+        }
+    }
+    return $best
+}
+
 # Each chain takes a strip of the core, ordered west to east; it runs north
 # along the west half of its strip and comes back south along the east half,
 # so that it starts and ends near the scan ports on the south edge.
 set chains {}
+set ends {}
 dict for {clock indexes} $plan {
     if {![dict exists $domains $clock]} {
         error "scan_stitch: no registers on $clock"
     }
     set elements [lsort -integer -index 0 [dict get $domains $clock]]
+    set head_edge [expr {[llength [lsearch -all -exact -index 2 $elements fall]] ? "fall" : "rise"}]
+    set tail_edge [expr {[llength [lsearch -all -exact -index 2 $elements rise]] ? "rise" : "fall"}]
+    set pool {}
+    foreach element $elements {
+        if {[llength [lindex $element 3]] == 1 && ![gated [lindex $element 3 0]]} {
+            lappend pool $element
+        }
+    }
+    set taken {}
+    foreach index $indexes {
+        foreach {end port edge} [list head "scan_in\[$index\]" $head_edge tail "scan_out\[$index\]" $tail_edge] {
+            set at [nearest $pool $port $edge]
+            if {$at < 0} {
+                error "scan_stitch: no $edge-edge register behind no clock gate is left for the $end of chain $index"
+            }
+            dict set ends $index $end [lindex $pool $at]
+            lappend taken [lindex $pool $at 3 0]
+            set pool [lreplace $pool $at $at]
+        }
+    }
+    set rest {}
+    foreach element $elements {
+        if {[lsearch -exact $taken [lindex $element 3 0]] < 0} {
+            lappend rest $element
+        }
+    }
+    set elements $rest
     set count [llength $elements]
     set strips [llength $indexes]
     for {set strip 0} {$strip < $strips} {incr strip} {
+        set index [lindex $indexes $strip]
         set first [expr {$strip * $count / $strips}]
         set last [expr {($strip + 1) * $count / $strips - 1}]
         set members [lrange $elements $first $last]
         set middle [expr {[llength $members] / 2}]
         set north [lsort -integer -index 1 [lrange $members 0 [expr {$middle - 1}]]]
         set south [lsort -integer -decreasing -index 1 [lrange $members $middle end]]
-        set ordered {}
+        set ordered [lindex [dict get $ends $index head] 3]
         foreach edge {fall rise} {
             foreach element [concat $north $south] {
                 if {[lindex $element 2] eq $edge} {
@@ -157,7 +237,8 @@ dict for {clock indexes} $plan {
                 }
             }
         }
-        dict set chains [lindex $indexes $strip] $ordered
+        lappend ordered {*}[lindex [dict get $ends $index tail] 3]
+        dict set chains $index $ordered
     }
 }
 
