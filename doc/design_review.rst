@@ -166,4 +166,5 @@ tables are those printed by the reference model (model/tables.py).
      - Savings budgeted by gate group before layout (runs/power_baseline.rst),
        and the tree and repair buffers counted in the recovery.
      - The power check's table split by cell kind and gate group on the
-       first routed database, against the budget.
+       first routed database, against the budget, and on the release 1.2
+       sign-off run's database (37.133 mW against 41.0 mW).

@@ -9,14 +9,14 @@ asynchronous, and uses Metal1 to Metal5 for signals and TopMetal1 for its supply
 pins. TopMetal2 belongs to the chip.
 
 Every figure below comes from the final database ``build/flow/final/ddc_pool.odb``
-of the trunk flow with the antenna diode (trunk stage and second ECO round on
-the ECO of 0b6b979), which the sign-off command signed off (SIGNOFF PASS, 29
-checks, ``make signoff`` from a clean clone of b0d8922; run record "Sign-off
-with the antenna diode"). Every target of the specification is met on it,
-the clock trunk rule included.
-Figures taken from a run record or from a flow report say so. The others were
-measured on the views built by ``make views`` from this database in the same
-run.
+of release 1.2, the flow with register clock gates, which the sign-off
+command signed off (SIGNOFF PASS with 29 checks, ``make signoff`` from a
+clean clone of b66b72d, run record "Release 1.2 sign-off"). Every target of the
+specification is met on it, the clock trunk rule included.
+Figures taken from a run record, a flow report or the sign-off report say so,
+and figures of release 1.1 or of a trial are marked as such. The others were
+measured on the views that the same run built for its view checks, which are
+the files of ``make views``.
 
 Hand-off views
 --------------
@@ -109,21 +109,22 @@ Clocks and resets
    * - ``dsp_clk``
      - 7.234 ns
      - 50 ns
-     - 1.27 to 2.59
-     - 0.58 to 1.21
-     - 0.020
+     - 1.76 to 3.43
+     - 0.79 to 1.54
+     - 0.019
    * - ``apb_clk``
      - 20 ns
      - 50 ns
-     - 0.35 to 0.45
-     - 0.16 to 0.22
-     - 0.031
+     - 0.25 to 1.01
+     - 0.11 to 0.44
+     - 0.037
 
 The insertion delays are the minimum and maximum clock tree path arcs of the
-timing models, with the derates applied. After the clock tree stage the SRAMs
-were clocked 0.3 to 0.5 ns ahead of their registers (run table, first
-clock tree); that was not measured again on this database. The clocks are asynchronous to each other. Clock uncertainty is 0.22 ns for
-setup and 0.05 ns for hold.
+timing models, with the derates applied, and the port capacitance is the
+model's at the slow corner. In the first clock tree run (run table) the SRAMs
+were clocked 0.3 to 0.5 ns ahead of their registers. This was not measured on
+this database. The clocks are asynchronous to each other. Clock uncertainty
+is 0.22 ns for setup and 0.05 ns for hold.
 
 Each domain has an active-low reset, ``dsp_rst_n`` and ``apb_rst_n``, asserted
 asynchronously and released through a two-flop synchronizer of its own domain.
@@ -144,8 +145,12 @@ The slack columns are the worst setup slack of the group in the block
 session of ``make check-timing-model``, which reads the functional SDC as
 sign-off does but times the cells with the kit's Liberty. Sign-off reads the
 ORFS platform's standard cell Liberty, an earlier revision. Sign-off's own
-slack records from its run on this database list 48 of these port slacks, at
-each corner, and give them 13 to 183 ps more.
+slack records from its run on this database hold a setup path from or to
+each of the 149 ports that have one, at each corner. Port by port, against
+the block session, they give the outputs 2 ps less to 29 ps more and the
+inputs 35 to 63 ps more at slow (1 ps less to 15 ps more, and 20 to 43 ps
+more, at fast). An input's record is the worst path of the register that it
+reaches, which need not be the worst path of the input.
 
 .. list-table:: Port budgets, functional mode
    :header-rows: 1
@@ -162,106 +167,106 @@ each corner, and give them 13 to 183 ps more.
      - 3.3 (input)
      - 0.0
      -
-     - 0.668
-     - 2.480
+     - 1.235
+     - 2.669
    * - ``rx_frame``
      - ``dsp_clk``
      - 3.3 (input)
      - 0.0
      -
-     - 1.467
-     - 2.783
+     - 1.488
+     - 2.793
    * - ``rx_i``
      - ``dsp_clk``
      - 3.3 (input)
      - 0.0
      -
-     - 1.267
-     - 2.715
+     - 1.532
+     - 2.748
    * - ``rx_q``
      - ``dsp_clk``
      - 3.3 (input)
      - 0.0
      -
-     - 1.169
-     - 2.682
+     - 1.485
+     - 2.733
    * - ``cx_valid``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 2.585
-     - 3.108
+     - 2.718
+     - 3.125
    * - ``cx_tag``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 2.538
-     - 3.093
+     - 2.717
+     - 3.125
    * - ``cx_i``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 2.427
-     - 3.057
+     - 2.595
+     - 3.089
    * - ``cx_q``
      - ``dsp_clk``
      - 3.6 (output)
      - 0.0
      - 0.050
-     - 2.525
-     - 3.088
+     - 2.654
+     - 3.106
    * - ``apb_psel``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 8.012
-     - 10.310
+     - 9.576
+     - 10.919
    * - ``apb_paddr[11:2]``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 10.944
-     - 11.448
+     - 10.381
+     - 11.201
    * - ``apb_pwrite``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 10.991
-     - 11.466
+     - 10.444
+     - 11.223
    * - ``apb_pwdata``
      - ``apb_clk``
      - 8.0 (input)
      - 0.0
      -
-     - 10.925
-     - 11.444
+     - 10.281
+     - 11.166
    * - ``apb_prdata``
      - ``apb_clk``
      - 8.0 (output)
      - 0.0
      - 0.020
-     - 9.832
-     - 11.017
+     - 10.282
+     - 11.230
    * - ``apb_pready``
      - ``apb_clk``
      - 8.0 (output)
      - 0.0
      - 0.020
-     - 11.057
-     - 11.482
+     - 10.878
+     - 11.432
    * - ``apb_pslverr``
      - ``apb_clk``
      - 8.0 (output)
      - 0.0
      - 0.020
-     - 10.087
-     - 11.117
+     - 10.258
+     - 11.219
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``dsp_clk``
      - 1.447 (20% of the period)
@@ -320,24 +325,25 @@ propagated by the file itself.
      - Arrival, late and early (ns)
    * - slow
      - ``dsp_clk``
-     - ``g_engine[1].u_mixer.g_product[1].product_carry[28]_reg/CLK``
-     - 2.320, 1.938
+     - ``u_sched.u_queue.count[2]_reg/CLK``
+     - 2.731, 2.293
    * - slow
      - ``apb_clk``
-     - ``reg_wdata[18]_reg/CLK``
-     - 0.430, 0.354
+     - ``reg_wdata[15]_reg/CLK``
+     - 0.948, 0.784
    * - fast
      - ``dsp_clk``
-     - ``g_engine[1].u_mixer.digits_q[16]_reg/CLK``
-     - 1.072, 0.888
+     - ``u_sched.live_plan[1]_reg/CLK``
+     - 1.235, 1.027
    * - fast
      - ``apb_clk``
-     - ``u_apb_regs.prdata_q[13]_reg/CLK``
-     - 0.201, 0.164
+     - ``reg_wdata[15]_reg/CLK``
+     - 0.418, 0.343
 
-All eight pins are those of the effective SDCs that sign-off wrote in its
-run on this database. The arrival is the pin's clock arrival with the clock
-ports undriven, as in the timing models.
+The pins are those of the effective SDCs that sign-off wrote in its run on
+this database, the same in the functional and the shift mode, and both
+hand-off SDCs name exactly these pins. The arrival is the pin's clock arrival
+with the clock ports undriven, as in the timing models.
 
 The netlist is read with the SPEF of the same corner::
 
@@ -384,7 +390,8 @@ that it gives the block's delay at the port capacitance plus the SDC load. An
 early copy of the model, read with ``read_liberty -min``, holds the minimum
 clock-to-output delays for hold, with the load-dependent part of each table
 scaled by 0.95/1.113. Without the early copy the model's output hold slacks
-were up to 1.17 ns higher than the block's at slow (``apb_prdata[6]``). The
+were up to 1.17 ns higher than the block's at slow (``apb_prdata[6]``), on an
+earlier database, which was not measured again on this one. The
 recovery arcs of ``dsp_rst_n`` and ``apb_rst_n``, which the block bounds with
 ``set_max_delay``, keep the values of ``write_timing_model``. The models
 describe the functional mode only.
@@ -412,10 +419,8 @@ within the tolerance given under Checks of the views. Its bad input, in
 ``dsp_clk`` reference pin replaced by the ``dsp_clk`` port, which is a budget
 counted from the clock port.
 
-The figures below are from ``make views``, ``make check-timing-model`` and
-``make check-timing-model-test`` on the final database named at the top, with
-the view scripts of commit a00103b, and for the model rows with the block
-timed from the views' SDC (commit d397845).
+The figures below are from ``make check-timing-model`` in the sign-off run
+named at the top, which built the views from its final database first.
 
 .. list-table:: Timing view checks, from the named database
    :header-rows: 1
@@ -466,13 +471,13 @@ timed from the views' SDC (commit d397845).
      - func
      - model
      - 298
-     - -0.000
+     - +0.000
      - pass
    * - fast
      - shift
      - netlist
      - 298
-     - -0.000
+     - +0.000
      - pass
 
 Six of the 304 slacks of each session have no path (``apb_paddr[1:0]`` and
@@ -482,16 +487,20 @@ The model is held to the block timed from the views' SDC, whose clock ports
 are undriven as the model's are, because the chip times its own clock driver.
 The netlist is held to the block as sign-off times it, with ``sg13g2_buf_4`` on
 the clock ports. Against that block the model's input slacks, setup and hold
-alike, are 12 ps higher for ``dsp_clk`` and 15 ps higher for ``apb_clk`` at
-slow (4 and 5 ps at fast), which is the driver's delay at the reference pin
-(60 ps on late paths and 49 ps on early ones at slow). A port path gets no
-common path credit, so sign-off counts that difference against every input
-check, and a chip that drives the clock ports with that cell sees it too.
+alike, are about 11.6 ps higher for ``dsp_clk`` and 15.7 ps higher for
+``apb_clk`` at slow (4.5 and 5.5 ps at fast), and its output slacks are the
+same. The difference is that between the driver's late and early delay at the
+reference pin, 59 and 48 ps for ``dsp_clk`` and 95 and 79 ps for ``apb_clk``
+at slow. A port path gets no common path credit, so sign-off counts that
+difference against every input check, and a chip that drives the clock ports
+with that cell sees it too. The driver's delays were measured once on this
+database, from the reference pins' arrival with and without the driver.
 
 With the ORFS platform's Liberty in place of the kit's, plain OpenSTA with
-the hand-off netlist, SPEF and SDC gave exactly the port slacks of
-sign-off's own records (48 at each corner, none apart by 0.1 ps or more), in
-a session run once for this comparison.
+the hand-off netlist, SPEF and SDC gave exactly the setup slacks of
+sign-off's own records for every path from or to a data port (154 paths of
+149 ports at each corner, none apart by 0.01 ps), in a session run once on
+this database for this comparison. Hold slacks were not compared there.
 
 Power grid
 ----------
@@ -526,19 +535,25 @@ TopMetal1. The TopMetal1 straps are the block's supply pins.
 The straps run upright over the full height of the die. The chip connects to
 them from TopMetal2 straps that cross them, through TopVia2, as a macro grid
 with ``add_pdn_connect`` to the block's pins. The abstract obstructs TopMetal1
-over the whole block, so the chip reaches the supply pins from above only. The
-block's own static drop was 0.40% (4.8 mV) at sign-off. The drops of the two
-levels add, so the chip's grid down to these pins can take at most the rest of
-the 3% rail budget, 2.6%.
+over the whole block, so the chip reaches the supply pins from above only.
+
+The block's own static drop at sign-off was 0.45% (5.44 mV) on ``VDD`` and
+0.34% (4.13 mV) on ``VSS``. The drops of the two levels add, so the chip's
+grid down to these pins can take at most the rest of the 3% rail budget,
+2.54% on ``VDD`` and 2.65% on ``VSS``.
 
 Scan and clock gates
 --------------------
 
-Every flip-flop is a scan flip-flop (5074 in all, from the final floorplan
-check of that run), stitched by placement into eight chains. Chains 0 to 6 hold ``dsp_clk`` flip-flops and chain 7 the
+Every flip-flop outside the spare cells is a scan flip-flop (5074 in all,
+from the final floorplan check of this run), stitched by placement into eight
+chains. Chains 0 to 6 hold ``dsp_clk`` flip-flops and chain 7 the
 ``apb_clk`` flip-flops. No chain ends on the first stage of a synchronizer, and
-no chain needs a lockup latch. Each ``scan_out`` passes through an AND with
-``scan_en``, so it is 0 outside shift.
+no chain needs a lockup latch. The head and the tail of each chain are
+flip-flops behind no clock gate, taken nearest the chain's scan ports, so
+that the registers timed from ``scan_in`` and into ``scan_out`` arrive with
+the tree's own balance rather than a gate's offset. Each ``scan_out`` passes
+through an AND with ``scan_en``, so it is 0 outside shift.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -557,10 +572,10 @@ no chain needs a lockup latch. Each ``scan_out`` passes through an AND with
      - 712
    * - 3
      - ``dsp_clk``
-     - 713
+     - 714
    * - 4
      - ``dsp_clk``
-     - 714
+     - 713
    * - 5
      - ``dsp_clk``
      - 713
@@ -570,6 +585,9 @@ no chain needs a lockup latch. Each ``scan_out`` passes through an AND with
    * - 7
      - ``apb_clk``
      - 84
+
+The lengths are those of the flow's scan report of this run, and the scan
+shift check of the same run passed on every chain.
 
 Shift runs at 20 MHz on both clocks with ``test_mode`` and ``scan_en`` high.
 With ``test_mode`` high each reset synchronizer passes its port straight
@@ -589,6 +607,15 @@ open and every memory enable is held low. ``test_mode`` and ``scan_en`` must be
    * - ``g_mac[0..3].u_gate.u_clock_gate``
      - the MAC logic of a unit, while no position is live or armed and no
        output is queued or in its pipeline
+   * - ``register_gate_0`` to ``register_gate_60``
+     - a group of registers, while none of them loads a new value
+
+Besides the six coarse gates, synthesis puts in 61 register gates from the
+unchanged RTL. The enable of each is the load condition of its own registers
+as synthesis extracts it, so a gated register holds exactly the value that it
+would hold ungated. Their test enable is on ``scan_en``, as for the coarse
+gates. On the final netlist 2,958 flip-flops are behind a register gate,
+1,531 behind a coarse gate alone and 585 behind no gate.
 
 The SRAMs and their write paths run on the ungated ``dsp_clk``.
 
@@ -636,11 +663,11 @@ its group's grid point in um, for example ``spare_x0675_y0225_nand2``.
 Every output is left open. Each tie net has seven loads, under the kit's
 fanout limit of 8. The spare flip-flop is held in reset with its clock
 stopped, so it never toggles, and it is on no scan chain. No spare net
-switches, and the leakage of all 616 spare cells at the typical corner is
-0.1 uW.
+switches, and the leakage of all 680 spare cells at the typical corner is
+0.12 uW in the power report of sign-off.
 
 The spares are added at the end of the place stage by ``flow/spares.tcl``,
-after placement has shared out its own tie cells and stitched the chains, so
+after placement has put in its own tie cells and stitched the chains, so
 they keep their own ties and stay off the chains. Each group is set where it
 covers the least cell area within five rows and 40 um of its grid point, and
 is fixed there. The cells that it covers move to the nearest free sites.
@@ -648,19 +675,21 @@ Placement's mirroring is run again afterwards, because legalizing resets
 every cell to its row's orientation. The later stages move only cells that
 are not fixed.
 
-On the release 1.2 netlist with register clock gates, the place stage gives
-77 groups of 616 cells and 9,500 um2, which is 0.36% of the core. The step
-fails if the spares take one percent of the core or more. The spares moved
-139 cells aside by at most 11.3 um, and the wire length estimate rose by
-0.14%. The clock tree stage, run with two threads on the same netlist with and
-without the spares, left the spares where they were placed and gave the
-results below. No path passes through a spare, whose outputs are open. The
-worst paths end at the same engine 1 integrator registers in both runs,
-through a select net that repair buffered differently, so the loss comes
-from repair's response to the moved cells. Routing was not run with the
-spares.
+On this database the place stage made 85 groups of 680 cells and
+10,487 um2, which is 0.39% of the core (spares log of the run). The step fails
+if the spares take one percent of the core or more. The spares moved 145
+cells aside by at most 9.0 um, and the wire length estimate went from
+1,741,364 um at the end of placement to 1,744,309 um, 0.17% more.
 
-.. list-table:: Timing at the slow corner with and without spares
+A trial on an earlier release 1.2 netlist, which got 77 groups of 616 cells,
+ran the clock tree stage with two threads with and without the spares. The
+spares stayed where they were placed, and the results are below. No path
+passes through a spare, whose outputs are open. The worst paths end at the
+same engine 1 integrator registers in both runs, through a select net that
+repair buffered differently, so the loss comes from repair's response to the
+moved cells. Routing was not run in that trial.
+
+.. list-table:: Timing at the slow corner with and without spares (trial, 77 groups)
    :header-rows: 1
 
    * - Stage
@@ -680,15 +709,13 @@ The sign-off configuration needs no entry for the spares. Their inputs are
 driven and their outputs drive nothing, so the structure check finds no
 undriven pin, unread input or constant output among them, and the
 equivalence checks compare only registers that an output or a macro can see.
-With the configuration unchanged, structure, equivalence and the RTL
-comparison passed on the clock tree database of the release 1.2 netlist with
-its 77 groups (equivalence 5074 of 5074 registers against that netlist's
-synthesis). The same three, crossings and the gate-level bench passed on
-the release 1.1 final database with 85 groups added, and so did the scan
-shift check. The structure
-check failed that database with one spare input left open. The floorplan check and the scan trace fail a
-``spare_*`` flip-flop whose clock, reset or scan enable is not tied, or
-that is on a chain.
+With the configuration unchanged, sign-off passed structure, equivalence
+(5074 of 5074 registers), the RTL comparison, crossings and the gate-level
+bench on this database with its 85 groups, and the scan shift check passed
+too. On release 1.1's final database with 85 groups added, the structure
+check failed when one spare input was left open. The floorplan check and the
+scan trace fail a ``spare_*`` flip-flop whose clock, reset or scan enable is
+not tied, or that is on a chain.
 
 A change that takes a spare moves the inputs that it needs from the tie net
 to their new nets and connects the output. A spare flip-flop that is taken
@@ -700,7 +727,7 @@ left corner of its ``_tie_0`` cell, and the row's orientation.
 
 .. spare table, generated by scripts/spare_table.py (make spare-table)
 
-77 groups, 616 cells, from ``build/flow/place/ddc_pool.def``.
+85 groups, 680 cells, from ``build/flow/place/ddc_pool.def``.
 
 =================  ===============  ==========  ===========
 Group              West end x (um)  Row y (um)  Orientation
@@ -710,73 +737,81 @@ spare_x0225_y0075  208.80           71.82       N
 spare_x0375_y0075  359.04           71.82       N
 spare_x0525_y0075  508.80           71.82       N
 spare_x0675_y0075  659.04           71.82       N
-spare_x0825_y0075  780.96           71.82       N
-spare_x0975_y0075  994.56           86.94       N
-spare_x1125_y0075  1129.92          64.26       N
-spare_x1275_y0075  1263.84          68.04       FS
-spare_x1425_y0075  1396.32          60.48       FS
+spare_x0825_y0075  808.80           71.82       N
+spare_x0975_y0075  948.48           71.82       N
+spare_x1125_y0075  1084.80          71.82       N
+spare_x1275_y0075  1259.04          75.60       FS
+spare_x1425_y0075  1446.24          75.60       FS
 spare_x1575_y0075  1559.04          71.82       N
 spare_x1725_y0075  1708.80          71.82       N
 spare_x1875_y0075  1859.04          71.82       N
-spare_x0075_y0225  73.44            215.46      N
-spare_x0225_y0225  248.16           234.36      FS
-spare_x0375_y0225  398.40           207.90      N
-spare_x0525_y0225  494.40           238.14      N
-spare_x0675_y0225  659.04           226.80      FS
-spare_x0825_y0225  780.00           234.36      FS
-spare_x0975_y0225  984.96           226.80      FS
-spare_x1125_y0225  1104.00          230.58      N
-spare_x1275_y0225  1224.48          226.80      FS
-spare_x1425_y0225  1432.80          238.14      N
-spare_x1575_y0225  1584.00          207.90      N
-spare_x1725_y0225  1695.36          219.24      FS
+spare_x0075_y0225  59.04            223.02      N
+spare_x0225_y0225  204.96           211.68      FS
+spare_x0375_y0225  355.20           211.68      FS
+spare_x0525_y0225  482.88           223.02      N
+spare_x0675_y0225  697.44           226.80      FS
+spare_x0825_y0225  777.12           238.14      N
+spare_x0975_y0225  932.16           223.02      N
+spare_x1125_y0225  1107.84          207.90      N
+spare_x1275_y0225  1236.00          204.12      FS
+spare_x1425_y0225  1390.56          234.36      FS
+spare_x1575_y0225  1559.04          223.02      N
+spare_x1725_y0225  1679.04          234.36      FS
 spare_x1875_y0225  1859.04          223.02      N
-spare_x0075_y0375  37.92            374.22      N
-spare_x0225_y0375  208.80           355.32      FS
-spare_x0375_y0375  322.56           374.22      N
-spare_x0525_y0375  522.24           374.22      N
-spare_x1875_y0375  1890.72          374.22      N
-spare_x0075_y0525  90.72            521.64      FS
-spare_x0225_y0525  226.08           532.98      N
-spare_x0375_y0525  359.04           521.64      FS
-spare_x0525_y0525  482.88           532.98      N
-spare_x1875_y0525  1882.08          532.98      N
-spare_x0075_y0675  43.68            672.84      FS
-spare_x0225_y0675  238.56           657.72      FS
-spare_x0375_y0675  394.56           684.18      N
-spare_x0525_y0675  494.40           687.96      FS
-spare_x0675_y0675  633.12           653.94      N
-spare_x0825_y0675  806.88           684.18      N
-spare_x0975_y0675  920.64           676.62      N
-spare_x1125_y0675  1102.08          676.62      N
-spare_x1275_y0675  1291.68          676.62      N
-spare_x1425_y0675  1368.48          684.18      N
-spare_x1575_y0675  1559.04          661.50      N
-spare_x1725_y0675  1744.32          684.18      N
-spare_x1875_y0675  1877.28          676.62      N
-spare_x0075_y0825  46.56            835.38      N
-spare_x0225_y0825  246.24           831.60      FS
-spare_x0375_y0825  380.16           824.04      FS
-spare_x0525_y0825  478.08           835.38      N
-spare_x1875_y0825  1859.04          824.04      FS
-spare_x0075_y0975  18.72            975.24      FS
-spare_x0225_y0975  248.16           963.90      N
-spare_x0375_y0975  381.12           967.68      FS
-spare_x0525_y0975  520.32           986.58      N
+spare_x0075_y0375  64.80            362.88      FS
+spare_x0225_y0375  190.56           381.78      N
+spare_x0375_y0375  371.52           393.12      FS
+spare_x0525_y0375  517.44           362.88      FS
+spare_x0675_y0375  659.04           359.10      N
+spare_x0825_y0375  796.32           355.32      FS
+spare_x0975_y0375  918.72           389.34      N
+spare_x1125_y0375  1091.52          359.10      N
+spare_x1275_y0375  1296.48          378.00      FS
+spare_x1425_y0375  1408.80          393.12      FS
+spare_x1575_y0375  1559.04          374.22      N
+spare_x1725_y0375  1708.80          374.22      N
+spare_x1875_y0375  1859.04          374.22      N
+spare_x0075_y0525  61.92            525.42      N
+spare_x0225_y0525  212.64           536.76      FS
+spare_x0375_y0525  358.08           506.52      FS
+spare_x0525_y0525  534.72           525.42      N
+spare_x1875_y0525  1892.64          540.54      N
+spare_x0075_y0675  56.16            672.84      FS
+spare_x0225_y0675  231.84           680.40      FS
+spare_x0375_y0675  385.92           691.74      N
+spare_x0525_y0675  545.28           672.84      FS
+spare_x0675_y0675  631.20           665.28      FS
+spare_x0825_y0675  793.44           672.84      FS
+spare_x0975_y0675  987.84           680.40      FS
+spare_x1125_y0675  1108.80          684.18      N
+spare_x1275_y0675  1280.16          661.50      N
+spare_x1425_y0675  1380.96          665.28      FS
+spare_x1575_y0675  1584.00          684.18      N
+spare_x1725_y0675  1733.76          680.40      FS
+spare_x1875_y0675  1868.64          653.94      N
+spare_x0075_y0825  59.04            824.04      FS
+spare_x0225_y0825  208.80           835.38      N
+spare_x0375_y0825  354.24           839.16      FS
+spare_x0525_y0825  476.16           831.60      FS
+spare_x1875_y0825  1859.04          827.82      N
+spare_x0075_y0975  58.08            979.02      N
+spare_x0225_y0975  197.28           963.90      N
+spare_x0375_y0975  357.12           986.58      N
+spare_x0525_y0975  480.96           975.24      FS
 spare_x1875_y0975  1859.04          971.46      N
 spare_x0075_y1125  59.04            1122.66     N
 spare_x0225_y1125  208.80           1122.66     N
-spare_x0375_y1125  359.04           1122.66     N
+spare_x0375_y1125  359.04           1130.22     N
 spare_x0525_y1125  508.80           1122.66     N
 spare_x0675_y1125  659.04           1122.66     N
 spare_x0825_y1125  808.80           1122.66     N
 spare_x0975_y1125  959.04           1122.66     N
 spare_x1125_y1125  1108.80          1122.66     N
-spare_x1275_y1125  1247.52          1141.56     FS
-spare_x1425_y1125  1386.72          1118.88     FS
-spare_x1575_y1125  1533.12          1111.32     FS
-spare_x1725_y1125  1704.00          1141.56     FS
-spare_x1875_y1125  1874.40          1103.76     FS
+spare_x1275_y1125  1235.04          1107.54     N
+spare_x1425_y1125  1399.20          1115.10     N
+spare_x1575_y1125  1589.76          1130.22     N
+spare_x1725_y1125  1704.00          1111.32     FS
+spare_x1875_y1125  1858.08          1137.78     N
 spare_x0075_y1275  59.04            1273.86     N
 spare_x0225_y1275  208.80           1273.86     N
 spare_x0375_y1275  359.04           1273.86     N
@@ -841,15 +876,17 @@ The SRAMs' LEF gives their pins no antenna area, so the router's antenna check
 sees no risk on the nets that reach them. Each logic-driven RAM input therefore
 has an ``sg13g2_antennanp`` diode placed just off its pin, and each gate that a
 RAM output drives has one beside it. Tied inputs have short nets and have none.
-The final database holds 497 such diodes (route stage log), beside those of the
-router's own antenna repair.
+The final database holds 497 such diodes (route stage log), beside the 23 of
+the router's own antenna repair.
 
-One more diode stands beside the input of the leaf clock buffer
-``clkbuf_leaf_48_g_engine[0].engine_clk``, whose clock trunk reaches it on
-Metal4 and joins its driver only through Metal5. The kit's antenna deck counts
-a diode joined at any layer, while the block's stricter check counts one only
-where it joins at or below the layer being judged, and found that gate at a
-ratio of 200.33 against 200 without it.
+The kit's antenna deck counts a diode joined at any layer, while the block's
+stricter check counts one only where it joins at or below the layer being
+judged. On release 1.1's database this needed one more diode beside the input
+of the leaf clock buffer ``clkbuf_leaf_48_g_engine[0].engine_clk``, whose
+clock trunk reached it on Metal4 and joined its driver only through Metal5.
+Without it the stricter check found that gate at a ratio of 200.33 against
+200. On this database four of the router's diodes stand on clock tree nets,
+and the stricter check of the sign-off run found no gate over 200.
 
 What the chip provides
 ----------------------
@@ -898,6 +935,7 @@ Checks of the views
    * - Port slacks of the hand-off views
      - 10 ps
 
-On the named database every check passed, except the timing model's port
-slacks at the slow corner described above, and every bad input failed for the
-expected reason.
+In the sign-off run named at the top, every check passed on this database and
+every bad input failed for the expected reason and no other.
+The altered ``rx_i[7]`` arc was found 50 ps off, and the budgets counted from
+the ``dsp_clk`` port moved the port slacks by up to 2.79 ns.

@@ -378,6 +378,16 @@ cell area without macros (macros add 615,149 um2).
      - route 0 markers, 482 of 482 trunks unchanged
      - not read
      - gated_signoff_2.rst
+   * - release 1.2 sign-off run, chain ends behind no gate
+     - clean clone of b66b72d (branch r12), one make invocation; release run at 460bdc0
+     - make signoff: SIGNOFF PASS, 29 checks (release run 30); port skew 0.308 ns; power 37.133 mW
+     - +0.220
+     - 0
+     - +0.030
+     - 0 at global route
+     - routing 7 of 7, drc 3 of 3, lvs 11 of 11
+     - 817,500
+     - release_1_2.rst
 
 First clock tree
 ----------------
