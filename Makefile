@@ -42,6 +42,7 @@ check-clock-gates-test:
 
 include flow/flow.mk
 include scripts/add_drop.mk
+include eco/rev2.mk
 
 OWN_CHECKS += check-clock-gates
 OWN_CHECK_TESTS += check-clock-gates-test

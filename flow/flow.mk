@@ -246,11 +246,15 @@ equiv-r11: $(FLOW_DIR)/final/$(TOP).odb $(R11_SYNTH)
 OWN_CHECKS := equiv-r11 check-trunks check-clock-slew check-final-floorplan check-scan check-reset-x check-reset-x-netlist
 OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check-reset-x-test check-reset-x-netlist-test check-eco-held-test check-route-held-test check-antenna-strict-test
 
-# The stricter antenna deck runs on one thread beside the command.
+# The stricter antenna deck runs on one thread beside the command, and
+# revision 2's ECO and sign-off beside release 1.2's, once release 1.2's
+# final database stands.
+SIGNOFF_JOBS ?= 7
 signoff: $(FLOW_DIR)/final/$(TOP).gds
 	@status=0; mkdir -p $(FLOW_DIR)/logs; \
+	$(MAKE) -s rev2-signoff THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(FLOW_DIR)/logs/rev2_signoff.out 2>&1 & rev2=$$!; \
 	$(MAKE) -s check-antenna-strict > $(FLOW_DIR)/logs/check_antenna_strict.out 2>&1 & antenna=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS) $(OWN_CHECK_TESTS); do \
 	    echo "own check: $$check"; \
 	    $(MAKE) -s $$check THREADS=$(THREADS) || { echo "own check: $$check FAILED"; status=1; }; \
@@ -258,6 +262,9 @@ signoff: $(FLOW_DIR)/final/$(TOP).gds
 	echo "own check: check-antenna-strict"; \
 	wait $$antenna || { echo "own check: check-antenna-strict FAILED"; status=1; }; \
 	cat $(FLOW_DIR)/logs/check_antenna_strict.out; \
+	echo "revision 2:"; \
+	wait $$rev2 || { echo "revision 2: sign-off or own checks FAILED"; status=1; }; \
+	cat $(FLOW_DIR)/logs/rev2_signoff.out; \
 	exit $$status
 
 # continuous integration: through global placement, then the checks that

@@ -3,6 +3,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 WORK=${WORK:-build/add_drop}
+DESIGN_JSON=${DESIGN_JSON:-design.json}
+BENCH_TB=${BENCH_TB:-tb/ddc_pool_tb.sv}
 NETLIST=${NETLIST:-build/flow/final/ddc_pool.v}
 VIEWS=${VIEWS:-rtl netlist}
 JOBS=${JOBS:-3}
@@ -40,11 +42,11 @@ mkdir -p "$WORK"
 python3 scripts/liberty_cells.py "$liberty" "$WORK/cells.sv" || fail "cannot derive the cell models"
 
 # bench runs and period, from design.json
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$DESIGN_JSON")
 ((${#runs[@]} > 0)) || fail "no bench runs in design.json"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') ||
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$DESIGN_JSON") ||
     fail "no clock period in design.json"
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN_JSON")
 
 # builds, with the options of the sign-off bench
 options=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP
@@ -60,7 +62,7 @@ for view in $VIEWS; do
     mkdir -p "$WORK/$view"
     start=$SECONDS
     verilator "${options[@]}" --Mdir "$WORK/$view/obj" "$WORK/cells.sv" "${memories[@]}" "${design[@]}" \
-        tb/ddc_pool_tb.sv >"$WORK/$view/build.log" 2>&1 || fail "the $view bench does not build, see $WORK/$view/build.log"
+        "$BENCH_TB" >"$WORK/$view/build.log" 2>&1 || fail "the $view bench does not build, see $WORK/$view/build.log"
     echo "add_drop: $view built in $((SECONDS - start)) s"
 done
 

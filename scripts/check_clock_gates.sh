@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 WORK=${WORK:-build/clock_gates}
+DESIGN_JSON=${DESIGN_JSON:-design.json}
+BENCH_TB=${BENCH_TB:-tb/ddc_pool_tb.sv}
 SOURCE=${SOURCE:-.}
 JOBS=${JOBS:-4}
 SIM_TIMEOUT=${SIM_TIMEOUT:-120}
@@ -30,7 +32,7 @@ memories=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 monitor=tests/cases/clock_gates/clock_gates_tb.sv
-for file in "$liberty" "${memories[@]}" tb/ddc_pool_tb.sv "$monitor" tests/cases/clock_gates.scn tests/cases/clock_gates.exp; do
+for file in "$liberty" "${memories[@]}" "$BENCH_TB" "$monitor" tests/cases/clock_gates.scn tests/cases/clock_gates.exp; do
     [[ -f $file ]] || fail "missing file $file"
 done
 rm -rf "$WORK"
@@ -40,15 +42,15 @@ sources=()
 while read -r file; do
     [[ -f $SOURCE/$file ]] || fail "missing source $SOURCE/$file"
     sources+=("$SOURCE/$file")
-done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+done < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN_JSON")
 ((${#sources[@]} > 0)) || fail "no sources in design.json"
 
 # The idle-drop scenario first, with scan_en raised once every position has
 # drained, then every bench run.
 runs=("+scenario=tests/cases/clock_gates +scan_hold=7500")
-mapfile -t -O 1 runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t -O 1 runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$DESIGN_JSON")
 ((${#runs[@]} > 1)) || fail "no bench runs in design.json"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') ||
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$DESIGN_JSON") ||
     fail "no clock period in design.json"
 
 # cells from the kit's Liberty functions, as in the add and drop runs
@@ -61,7 +63,7 @@ echo "check_clock_gates: ${#sources[@]} files from $SOURCE, ${#runs[@]} runs"
 options=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --output-groups 4
     --output-split-cfuncs 1000 --top-module clock_gates_tb -o bench -j "$JOBS")
-verilator "${options[@]}" --Mdir "$WORK/obj" "$WORK/cells.sv" "${memories[@]}" "${sources[@]}" tb/ddc_pool_tb.sv \
+verilator "${options[@]}" --Mdir "$WORK/obj" "$WORK/cells.sv" "${memories[@]}" "${sources[@]}" "$BENCH_TB" \
     "$monitor" >"$WORK/build.log" 2>&1 || fail "the monitor does not build, see $WORK/build.log"
 echo "check_clock_gates: built in $((SECONDS - start)) s"
 

@@ -6,12 +6,14 @@ patience = 3
 # Revision 2 is release 1.2's database changed in metal only: the patched
 # sources in build/rev2/src, their synthesis by the unchanged script, and the
 # ECO on spare cells of release 1.2's final database
+# -D stage=patch judges the patched database before its routing
 [vars]
 synth = "build/rev2/flow/synth/ddc_pool.v"
+stage = "final"
 
 [files]
 synth = "$synth"
-odb = "build/rev2/eco/final/ddc_pool.odb"
+odb = "build/rev2/eco/$stage/ddc_pool.odb"
 gds = "build/rev2/eco/final/ddc_pool.gds"
 
 [platform]

@@ -1,0 +1,185 @@
+# Revision 2: release 1.2's final database changed in metal only.
+# Release 1.2's files are hashed rather than named as prerequisites, so that
+# no rule here reruns a stage of release 1.2's flow, and its sign-off can run
+# beside this one.
+REV2 := build/rev2
+REV2_SRC := $(REV2)/src
+REV2_ECO := $(REV2)/eco
+REV2_CONFIG := signoff/ddc_pool_rev2.toml
+REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
+REV2_SOURCES := $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' | sort) design.json
+REV2_FINAL := $(addprefix $(REV2_ECO)/final/$(TOP).,odb def v sdc)
+REV2_VIEWS := $(REV2)/views
+REV2_MAKE = $(MAKE) -s FLOW_DIR=$(REV2_ECO) VIEWS_DIR=$(REV2_VIEWS) VIEWS_TEST_DIR=$(REV2)/views_test THREADS=$(THREADS)
+RELEASE_FINAL := $(addprefix $(FLOW_DIR)/final/$(TOP).,odb def sdc)
+
+.PHONY: rev2-copy rev2-model-test rev2-vectors rev2-bench rev2-synth rev2-ungated rev2-patch rev2-eco rev2-final rev2-timing \
+    rev2-views rev2-equiv-ungated rev2-check-trunks rev2-check-clock-slew rev2-check-reset-x rev2-check-reset-x-netlist \
+    rev2-check-abstract rev2-check-timing-model rev2-add-drop rev2-check-clock-gates rev2-check-antenna-strict \
+    rev2-check-trunks-test rev2-check-clock-slew-test rev2-check-reset-x-netlist-test rev2-check-abstract-test \
+    rev2-check-timing-model-test rev2-signoff
+
+# patched copy of the sources
+$(REV2)/copy.stamp: FORCE
+	$(call stamp,eco/rev2_copy.py $(REV2_PATCHES) $(REV2_SOURCES))
+
+$(REV2)/design.json: $(REV2)/copy.stamp
+	$(PYTHON) eco/rev2_copy.py --out $(REV2)
+	cd $(REV2_SRC) && $(PYTHON) model/gen_vectors.py --cases tests/cases
+
+rev2-copy: $(REV2)/design.json
+
+rev2-model-test: $(REV2)/design.json
+	cd $(REV2_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+
+# the locked scenarios' expected outputs from the patched model equal the
+# committed ones
+rev2-vectors: $(REV2)/design.json
+	@status=0; for expected in tests/cases/*.exp; do \
+	    cmp -s $$expected $(REV2_SRC)/$$expected || { echo "rev2: $$expected differs in the patched copy"; status=1; }; \
+	done; exit $$status
+
+rev2-bench: $(REV2)/design.json
+	signoff run $(REV2_CONFIG) --only lock,design,bench --out build/signoff/rev2_bench
+
+# synthesis of the patched copy by the unchanged script, with register gates
+# (files.synth of revision 2) and without (the own proof of the ECO)
+$(REV2)/flow/synth/inputs.stamp: $(REV2)/design.json FORCE
+	$(call stamp,$(REV2)/design.json $(REV2_SRC)/rtl/* $(FLOW)/synth.tcl $(FLOW)/cell_report.py $(KIT_DIR)/kit.stamp)
+
+$(REV2)/flow/synth/$(TOP).v: $(REV2)/flow/synth/inputs.stamp
+	@mkdir -p $(REV2)/flow/logs
+	FLOW_DIR=$(REV2)/flow KIT_DIR=$(KIT_DIR) DESIGN_JSON=$(REV2)/design.json \
+	    yosys -q -l $(REV2)/flow/logs/synth.log -c $(FLOW)/synth.tcl
+	$(PYTHON) $(FLOW)/cell_report.py $(REV2)/flow/synth/$(TOP).json $(REV2)/flow/reports/synth_cells.txt
+
+$(REV2)/ungated/synth/$(TOP).v: $(REV2)/flow/synth/inputs.stamp
+	@mkdir -p $(REV2)/ungated/logs
+	REGISTER_GATES=0 FLOW_DIR=$(REV2)/ungated KIT_DIR=$(KIT_DIR) DESIGN_JSON=$(REV2)/design.json \
+	    yosys -q -l $(REV2)/ungated/logs/synth.log -c $(FLOW)/synth.tcl
+
+rev2-synth: $(REV2)/flow/synth/$(TOP).v
+rev2-ungated: $(REV2)/ungated/synth/$(TOP).v
+
+# the patch on spare cells, then the route of its nets
+ECO_OPENROAD = ECO_PATCH=eco/rev2/patch.tcl ECO_BASE=$(FLOW_DIR)/final ECO_DIR=$(REV2_ECO) $(OPENROAD)
+
+$(REV2_ECO)/patch/inputs.stamp: FORCE
+	@for file in $(RELEASE_FINAL) $(KIT_DIR)/kit.stamp; do test -s $$file || { echo "rev2: $$file is missing, run make final"; exit 1; }; done
+	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/eco_spares.tcl eco/rev2/patch.tcl $(RELEASE_FINAL) $(KIT_DIR)/kit.stamp)
+
+$(REV2_ECO)/patch/$(TOP).odb: $(REV2_ECO)/patch/inputs.stamp
+	@mkdir -p $(REV2_ECO)/logs
+	$(ECO_OPENROAD) -log $(REV2_ECO)/logs/patch.log $(FLOW)/eco_spares.tcl
+
+$(REV2_ECO)/final/inputs.stamp: $(REV2_ECO)/patch/$(TOP).odb FORCE
+	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/eco_spares_route.tcl $(FLOW)/hold_nets.tcl $(REV2_ECO)/patch/$(TOP).odb \
+	    $(REV2_ECO)/patch/changed_nets.txt $(RELEASE_FINAL) $(KIT_DIR)/kit.stamp)
+
+$(REV2_ECO)/final/$(TOP).odb: $(REV2_ECO)/final/inputs.stamp
+	@mkdir -p $(REV2_ECO)/logs
+	$(ECO_OPENROAD) -log $(REV2_ECO)/logs/route.log $(FLOW)/eco_spares_route.tcl
+
+$(REV2_ECO)/final/$(TOP).def $(REV2_ECO)/final/$(TOP).v $(REV2_ECO)/final/$(TOP).sdc: $(REV2_ECO)/final/$(TOP).odb ;
+
+$(REV2_ECO)/final/gds.stamp: $(REV2_ECO)/final/$(TOP).odb FORCE
+	$(call stamp,$(FLOW)/stream.py $(REV2_ECO)/final/$(TOP).def $(KIT_DIR)/kit.stamp)
+
+$(REV2_ECO)/final/$(TOP).gds: $(REV2_ECO)/final/gds.stamp
+	klayout -zz -rd def_file=$(REV2_ECO)/final/$(TOP).def -rd gds_file=$(@D)/partial_$(@F) -rd top=$(TOP) \
+	    -rd kit_lef="$(KIT_LEFS)" -rd pdk_root=$(PDK_ROOT) -r $(FLOW)/stream.py
+	mv -f $(@D)/partial_$(@F) $@
+
+rev2-patch: $(REV2_ECO)/patch/$(TOP).odb
+rev2-eco: $(REV2_ECO)/final/$(TOP).odb
+rev2-final: $(REV2_ECO)/final/$(TOP).gds
+
+# timing of the ECO database, one session for each corner
+define rev2_report
+$(REV2_ECO)/reports/final_timing_$(1).txt: $(REV2_ECO)/final/$(TOP).odb
+	STAGE=final CORNER=$(1) FLOW_DIR=$(REV2_ECO) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit -log $(REV2_ECO)/logs/final_timing_$(1).log $(FLOW)/report.tcl
+endef
+$(foreach corner,$(CORNERS),$(eval $(call rev2_report,$(corner))))
+rev2-timing: $(foreach corner,$(CORNERS),$(REV2_ECO)/reports/final_timing_$(corner).txt)
+
+# release 1.2's own checks on the ECO database and netlist
+rev2-equiv-ungated: $(REV2_ECO)/final/$(TOP).odb $(REV2)/ungated/synth/$(TOP).v
+	signoff run $(REV2_CONFIG) --only equiv -D synth=$(REV2)/ungated/synth/$(TOP).v --out build/signoff/rev2_equiv_ungated
+
+rev2-check-trunks: $(REV2_ECO)/final/$(TOP).odb
+	ODB=$< $(OPENROAD) -log $(REV2_ECO)/logs/check_trunks.log scripts/check_trunks.tcl
+
+rev2-check-trunks-test: $(REV2_ECO)/final/$(TOP).odb
+	FLOW_DIR=$(REV2_ECO) $(OPENROAD) -log $(REV2_ECO)/logs/bad_trunks.log tests/cases/trunks/bad_trunks.tcl
+
+rev2-check-clock-slew: $(REV2_ECO)/final/$(TOP).odb
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+	    ODB=$< MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(REV2_ECO)/logs/clock_slew_$${mode}_$$corner.log \
+	        scripts/check_clock_slew.tcl || status=1; \
+	done; done; exit $$status
+
+rev2-check-clock-slew-test: $(REV2_ECO)/final/$(TOP).odb
+	FLOW_DIR=$(REV2_ECO) $(OPENROAD) -log $(REV2_ECO)/logs/bad_clock_slew.log tests/cases/clock_slew/bad_clock_slew.tcl
+
+rev2-check-reset-x: $(REV2)/design.json
+	WORK=$(REV2)/reset_x SOURCE=$(REV2_SRC) RESET_TB=$(REV2_SRC)/tb/reset_x_tb.sv scripts/check_reset_x.sh
+
+rev2-check-reset-x-netlist: $(REV2_ECO)/final/$(TOP).odb
+	WORK=$(REV2_ECO)/reset_x NETLIST=$(REV2_ECO)/final/$(TOP).v SOURCE=$(REV2_SRC) RESET_TB=$(REV2_SRC)/tb/reset_x_tb.sv \
+	    scripts/check_reset_x.sh
+
+rev2-check-reset-x-netlist-test: $(REV2_ECO)/final/$(TOP).odb
+	WORK=$(REV2_ECO)/reset_x_bad NETLIST=$(REV2_ECO)/final/$(TOP).v SOURCE=$(REV2_SRC) RESET_TB=$(REV2_SRC)/tb/reset_x_tb.sv \
+	    tests/cases/reset_x/run_bad_netlist.sh
+
+rev2-add-drop: $(REV2)/design.json $(REV2_ECO)/final/$(TOP).odb
+	WORK=$(REV2)/add_drop NETLIST=$(REV2_ECO)/final/$(TOP).v DESIGN_JSON=$(REV2)/design.json \
+	    BENCH_TB=$(REV2_SRC)/tb/ddc_pool_tb.sv scripts/add_drop.sh
+
+rev2-check-clock-gates: $(REV2)/design.json
+	WORK=$(REV2)/clock_gates DESIGN_JSON=$(REV2)/design.json BENCH_TB=$(REV2_SRC)/tb/ddc_pool_tb.sv \
+	    scripts/check_clock_gates.sh
+
+rev2-check-antenna-strict: $(REV2_ECO)/final/$(TOP).gds
+	GDS=$< TOP=$(TOP) WORK=$(REV2_ECO)/antenna_strict scripts/antenna_strict.sh
+
+# the views of the ECO database, which are release 1.3's hand-off
+REV2_VIEW_FILES := $(addprefix $(REV2_VIEWS)/$(TOP),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner)_early.lib .$(corner).spef) \
+    $(foreach mode,$(MODES),.$(mode).sdc))
+
+rev2-views: $(REV2_FINAL) $(REV2_ECO)/final/$(TOP).gds
+	$(REV2_MAKE) $(REV2_VIEW_FILES)
+
+rev2-check-abstract: rev2-views
+	$(REV2_MAKE) check-abstract
+
+rev2-check-abstract-test: rev2-views
+	$(REV2_MAKE) check-abstract-test
+
+rev2-check-timing-model: rev2-views
+	$(REV2_MAKE) check-timing-model
+
+rev2-check-timing-model-test: rev2-views
+	$(REV2_MAKE) check-timing-model-test
+
+REV2_OWN_CHECKS := rev2-equiv-ungated rev2-check-trunks rev2-check-clock-slew rev2-check-final-floorplan rev2-check-scan \
+    rev2-check-reset-x rev2-check-reset-x-netlist rev2-check-abstract rev2-check-timing-model rev2-add-drop rev2-check-clock-gates
+REV2_OWN_CHECK_TESTS := rev2-check-trunks-test rev2-check-clock-slew-test rev2-check-scan-taken-test \
+    rev2-check-final-floorplan-taken-test rev2-check-reset-x-netlist-test rev2-check-abstract-test rev2-check-timing-model-test
+
+# the ECO's sign-off, then its own checks; the stricter antenna deck runs on
+# one thread beside the command
+REV2_JOBS ?= 6
+rev2-signoff: $(REV2)/design.json $(REV2)/flow/synth/$(TOP).v $(REV2_ECO)/final/$(TOP).gds
+	@status=0; mkdir -p $(REV2_ECO)/logs; \
+	$(MAKE) -s rev2-check-antenna-strict > $(REV2_ECO)/logs/check_antenna_strict.out 2>&1 & antenna=$$!; \
+	signoff run $(REV2_CONFIG) --out build/signoff/rev2_full -j $(REV2_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(REV2_OWN_CHECKS) $(REV2_OWN_CHECK_TESTS); do \
+	    echo "own check: $$check"; \
+	    $(MAKE) -s $$check THREADS=$(THREADS) || { echo "own check: $$check FAILED"; status=1; }; \
+	done; \
+	echo "own check: rev2-check-antenna-strict"; \
+	wait $$antenna || { echo "own check: rev2-check-antenna-strict FAILED"; status=1; }; \
+	cat $(REV2_ECO)/logs/check_antenna_strict.out; \
+	exit $$status
