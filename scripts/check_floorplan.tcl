@@ -221,13 +221,30 @@ proc tied {iterm} {
 }
 
 # Spare flip-flops (spare_*) are on no chain, and must have their clock,
-# reset and scan enable tied so that they never toggle.
+# reset and scan enable tied so that they never toggle. A spare on the list
+# of taken spares is held to the rules of a working register instead.
+source [file dirname [info script]]/taken_spares.tcl
+lassign [read_taken_spares $block] taken list_faults
+foreach message $list_faults {
+    judge 0 $message
+}
 set scan_flops 0
 set spares {}
 set live_spares {}
+set taken_flops {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $cell] && [string match spare_* [$inst getName]]} {
+    if {[string match sg13g2_sdf* $cell] && [dict exists $taken $inst]} {
+        lappend taken_flops $inst
+        incr scan_flops
+        set faults [taken_flop_faults $block $inst]
+        foreach message $faults {
+            judge 0 $message
+        }
+        if {![llength $faults]} {
+            judge 1 "taken spare flip-flop [$inst getName] on dsp_clk, the synchronized dsp_clk reset and scan_en"
+        }
+    } elseif {[string match sg13g2_sdf* $cell] && [string match spare_* [$inst getName]]} {
         lappend spares $inst
         if {![tied [$inst findITerm CLK]] || ![tied [$inst findITerm RESET_B]] || ![tied [$inst findITerm SCE]]} {
             lappend live_spares [$inst getName]
@@ -239,6 +256,38 @@ foreach inst [$block getInsts] {
     }
 }
 judge [expr {![llength $live_spares]}] "[llength $spares] spare flip-flops with clock, reset and scan enable tied [lrange $live_spares 0 4]"
+if {[info exists ::env(TAKEN)]} {
+    set open_spares {}
+    set untaken 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [dict exists $taken $inst]} {
+            continue
+        }
+        incr untaken
+        regexp {^(spare_x\d+_y\d+)_} [$inst getName] -> group
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                if {![tied $iterm]} {
+                    lappend open_spares "[$inst getName]/[[$iterm getMTerm] getName] not tied"
+                }
+            } elseif {[$iterm getNet] eq "NULL"} {
+                continue
+            } elseif {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {$load ne $iterm && ![string match ${group}_* [[$load getInst] getName]]} {
+                        lappend open_spares "[$inst getName] drives [[$load getInst] getName]"
+                    }
+                }
+            } elseif {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+                lappend open_spares "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
+            }
+        }
+    }
+    judge [expr {![llength $open_spares]}] "$untaken untaken spare cells with inputs tied and outputs open [lrange $open_spares 0 4]"
+}
 
 # a net that the scan_en port drives, through buffers
 proc from_scan_enable {net} {
@@ -335,6 +384,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set chained_spares [lmap inst $spares {expr {[dict exists $visited $inst] ? [$inst getName] : [continue]}}]
 judge [expr {![llength $chained_spares]}] "no spare flip-flop in a chain [lrange $chained_spares 0 4]"
+foreach inst $taken_flops {
+    set chain [expr {[dict exists $visited $inst] ? [dict get $visited $inst] : "none"}]
+    judge [expr {$chain ne "none" && $chain < 7}] "taken spare flip-flop [$inst getName] on a dsp_clk chain 0 to 6 (chain $chain)"
+}
 judge [expr {[dict size $visited] - [llength $chained_spares] == $scan_flops}] \
     "[expr {[dict size $visited] - [llength $chained_spares]}] of $scan_flops scan flip-flops are in a chain"
 if {[llength $lengths]} {

@@ -2,6 +2,8 @@ set database $::env(ODB)
 set work $::env(WORK)
 read_db $database
 set block [ord::get_db_block]
+source [file dirname [info script]]/taken_spares.tcl
+lassign [read_taken_spares $block] taken list_faults
 
 # Verilog has one namespace for nets and instances, so an instance that shares
 # its name with a net is renamed, in this session only, before writing
@@ -214,13 +216,16 @@ proc tied {iterm} {
 }
 
 # every register on exactly one chain, and no register without scan; spare
-# flip-flops (spare_*) on none, with clock, reset and scan enable tied
+# flip-flops (spare_*) on none, with clock, reset and scan enable tied, unless
+# the list has taken them
 set unreached {}
 set plain {}
 set spares 0
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $cell] && [string match spare_* [$inst getName]]} {
+    if {[string match sg13g2_sdf* $cell] && [dict exists $taken $inst]} {
+        continue
+    } elseif {[string match sg13g2_sdf* $cell] && [string match spare_* [$inst getName]]} {
         incr spares
         if {[dict exists $chain_of $inst]} {
             fault "spare flip-flop [$inst getName] is on chain [dict get $chain_of $inst]"
@@ -241,6 +246,26 @@ if {[llength $plain]} {
     fault "[llength $plain] flip-flops have no scan input, such as [join [lrange $plain 0 2] {, }]"
 }
 
+# taken spare flip-flops as registers of chains 0 to 6
+foreach message $list_faults {
+    fault $message
+}
+set taken_flops 0
+dict for {inst use} $taken {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr taken_flops
+    if {![dict exists $chain_of $inst]} {
+        fault "taken spare flip-flop [$inst getName] ($use) is on no chain"
+    } elseif {[dict get $chain_of $inst] > 6} {
+        fault "taken spare flip-flop [$inst getName] is on chain [dict get $chain_of $inst], not on a dsp_clk chain 0 to 6"
+    }
+    foreach message [taken_flop_faults $block $inst] {
+        fault $message
+    }
+}
+
 set table [open $work/chains.txt w]
 puts $table "# chain clock length latches cycles inverted, written by scripts/scan_chains.tcl from $database"
 foreach chain $chains {
@@ -249,6 +274,9 @@ foreach chain $chains {
 close $table
 
 puts "scan_chains: [llength $chains] complete chains, [dict size $chain_of] stages, $spares spare flip-flops left out"
+if {[info exists ::env(TAKEN)]} {
+    puts "scan_chains: [dict size $taken] spares taken in $::env(TAKEN), $taken_flops of them flip-flops"
+}
 foreach message $errors {
     puts "scan_chains: FAIL $message"
 }
