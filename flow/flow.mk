@@ -28,7 +28,7 @@ define stamp
 endef
 
 .PHONY: kit synth r11-synth equiv-r11 floorplan pdn scan place cts route eco final pictures spare-table flow-ci flow-ci-test check-floorplan check-floorplan-test \
-    check-antenna-strict check-antenna-strict-test check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-final-floorplan check-reset-x-netlist check-reset-x-netlist-test check-eco-held-test check-route-held-test signoff FORCE
+    check-antenna-strict check-antenna-strict-test check-trunks check-trunks-test check-clock-slew check-clock-slew-test check-scan check-scan-test check-scan-taken-test check-final-floorplan check-final-floorplan-taken-test check-reset-x-netlist check-reset-x-netlist-test check-eco-held-test check-route-held-test signoff FORCE
 
 timing = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(1)_timing_$(corner).txt)
 
@@ -213,6 +213,15 @@ check-scan: $(FLOW_DIR)/final/$(TOP).odb
 check-scan-test: $(FLOW_DIR)/final/$(TOP).odb
 	ODB=$< WORK=$(FLOW_DIR)/scan_shift_bad tests/cases/scan_shift/run_bad.sh
 
+# both checks with a list of taken spares (TAKEN=file): a spare flip-flop
+# taken properly on the final database, then with each fault, and lists that
+# are missing or name no spare
+check-scan-taken-test: $(FLOW_DIR)/final/$(TOP).odb
+	ODB=$< WORK=$(FLOW_DIR)/taken_scan tests/cases/spares/run_taken.sh scan
+
+check-final-floorplan-taken-test: $(FLOW_DIR)/final/$(TOP).odb
+	ODB=$< WORK=$(FLOW_DIR)/taken_floorplan tests/cases/spares/run_taken.sh floorplan
+
 # four-state reset simulation of the final netlist, and of a copy without
 # the reset of the output aligner's ready count
 $(FLOW_DIR)/final/$(TOP).v: $(FLOW_DIR)/final/$(TOP).odb ;
@@ -244,7 +253,7 @@ equiv-r11: $(FLOW_DIR)/final/$(TOP).odb $(R11_SYNTH)
 	signoff run $(SIGNOFF_CONFIG) --only equiv -D synth=$(R11_SYNTH) --out build/signoff/equiv_r11
 
 OWN_CHECKS := equiv-r11 check-trunks check-clock-slew check-final-floorplan check-scan check-reset-x check-reset-x-netlist
-OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check-reset-x-test check-reset-x-netlist-test check-eco-held-test check-route-held-test check-antenna-strict-test
+OWN_CHECK_TESTS := check-trunks-test check-clock-slew-test check-scan-test check-scan-taken-test check-final-floorplan-taken-test check-reset-x-test check-reset-x-netlist-test check-eco-held-test check-route-held-test check-antenna-strict-test
 
 # The stricter antenna deck runs on one thread beside the command.
 signoff: $(FLOW_DIR)/final/$(TOP).gds
