@@ -42,6 +42,7 @@ check-clock-gates-test:
 
 include flow/flow.mk
 include scripts/add_drop.mk
+include flow/rev2_checks.mk
 
 OWN_CHECKS += check-clock-gates
 OWN_CHECK_TESTS += check-clock-gates-test
