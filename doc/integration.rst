@@ -718,9 +718,37 @@ scan trace fail a ``spare_*`` flip-flop whose clock, reset or scan enable is
 not tied, or that is on a chain.
 
 A change that takes a spare moves the inputs that it needs from the tie net
-to their new nets and connects the output. A spare flip-flop that is taken
-into use also needs its clock, reset and scan enable, and so must be renamed
-and stitched into a chain, or the scan checks fail it.
+to their new nets and connects the output. Spares keep their names, and the
+change writes a list of the spares that it took, one cell a line as
+``INSTANCE MASTER USE`` with ``#`` starting a comment, for example::
+
+   spare_x0375_y0525_flop sg13g2_sdfrbpq_1 refusal_seen
+
+Given that list (``TAKEN=file``), the scan trace and the floorplan check hold
+each spare flip-flop on it to the rules of a working register, as below, and
+every other spare to the spare rules. With a list, every untaken spare cell
+must also have each input on a tie cell and each output open, and an untaken
+tie cell may drive only cells of its own group. A list that cannot be read,
+a line with fewer than three fields, and a name that is no cell, no spare,
+under another master or listed twice fail both checks.
+
+.. list-table:: Rules for a taken spare flip-flop
+   :header-rows: 1
+
+   * - Pin or property
+     - Rule
+   * - CLK
+     - from ``dsp_clk`` through buffers, inverters and delay cells only, so
+       behind no clock gate
+   * - RESET_B
+     - through buffers on the output of the test mode multiplexer of
+       ``u_dsp_reset`` (``dsp_reset_n``)
+   * - SCE
+     - from ``scan_en`` through buffers
+   * - SCD and Q
+     - on one of chains 0 to 6, never on chain 7 (``apb_clk``), and the
+       scan shift simulation passes through it, so its chain is one stage
+       longer
 
 The table below gives the west end of each group's row, that is the lower
 left corner of its ``_tie_0`` cell, and the row's orientation.

@@ -174,6 +174,7 @@ The project's own checks cover what `signoff` does not measure:
 | clock trunks on Metal4 and Metal5 at double width | `check-trunks` | `check-trunks-test` |
 | antenna ratios of the GDS with a stricter copy of the kit's deck, which counts a diode only where it joins the net at or below the layer judged | `check-antenna-strict` | `check-antenna-strict-test` (a ratio over 200, a rule that is not a metal ratio, an item without its ratio, a report cut short) |
 | floorplan, outline, utilization, pins, chains | `check-floorplan`, `check-final-floorplan` | `check-floorplan-test` |
+| the same two checks with a list of taken spares (`TAKEN=file`), and on revision 2's ECO database with its list | `make check-scan TAKEN=file`, `make check-final-floorplan TAKEN=file`, `rev2-check-scan`, `rev2-check-final-floorplan` | `check-scan-taken-test`, `check-final-floorplan-taken-test` (a spare flip-flop taken properly, which must pass, one left off its chain, an untaken one clocked, one on a gated clock, a tie-high reset and a tied scan enable, one on chain 7, and lists that are missing, malformed or name no spare) |
 | abstract LEF against the final database (outline, pins, obstructions, TopMetal2 free) | `check-abstract` | `check-abstract-test` (a moved pin, a missing pin, a TopMetal2 obstruction) |
 | timing models against the block's own port paths, 20 ps, slow and fast | `check-timing-model` | `check-timing-model-test` (one arc 50 ps longer) |
 | add and drop: outputs bit-exact across each switch, latency 28 on every output, RTL and netlist | `add-drop` | `add-drop-test` (a late output, an unparsed line, a missing log) |
