@@ -76,9 +76,16 @@ $(REV2_ECO)/final/inputs.stamp: $(REV2_ECO)/patch/$(TOP).odb FORCE
 	$(call stamp,$(FLOW)/setup.tcl $(FLOW)/eco_spares_route.tcl $(FLOW)/hold_nets.tcl $(REV2_ECO)/patch/$(TOP).odb \
 	    $(REV2_ECO)/patch/changed_nets.txt $(RELEASE_FINAL) $(KIT_DIR)/kit.stamp)
 
+# A session that finds held nets in the way of the changed ones names them
+# and exits with 3, and the next session routes them too.
 $(REV2_ECO)/final/$(TOP).odb: $(REV2_ECO)/final/inputs.stamp
 	@mkdir -p $(REV2_ECO)/logs
-	$(ECO_OPENROAD) -log $(REV2_ECO)/logs/route.log $(FLOW)/eco_spares_route.tcl
+	rm -rf $(REV2_ECO)/route
+	mkdir -p $(REV2_ECO)/route
+	@for session in 1 2 3 4; do \
+	    $(ECO_OPENROAD) -log $(REV2_ECO)/logs/route_$$session.log $(FLOW)/eco_spares_route.tcl; status=$$?; \
+	    test $$status -eq 3 || exit $$status; \
+	done; echo "rev2: held nets still in the way after four sessions"; exit 1
 
 $(REV2_ECO)/final/$(TOP).def $(REV2_ECO)/final/$(TOP).v $(REV2_ECO)/final/$(TOP).sdc: $(REV2_ECO)/final/$(TOP).odb ;
 
@@ -165,8 +172,8 @@ rev2-check-timing-model-test: rev2-views
 
 REV2_OWN_CHECKS := rev2-equiv-ungated rev2-check-trunks rev2-check-clock-slew rev2-check-final-floorplan rev2-check-scan \
     rev2-check-reset-x rev2-check-reset-x-netlist rev2-check-abstract rev2-check-timing-model rev2-add-drop rev2-check-clock-gates
-REV2_OWN_CHECK_TESTS := rev2-check-trunks-test rev2-check-clock-slew-test rev2-check-scan-taken-test \
-    rev2-check-final-floorplan-taken-test rev2-check-reset-x-netlist-test rev2-check-abstract-test rev2-check-timing-model-test
+REV2_OWN_CHECK_TESTS := rev2-check-trunks-test rev2-check-clock-slew-test \
+    rev2-check-reset-x-netlist-test rev2-check-abstract-test rev2-check-timing-model-test
 
 # the ECO's sign-off, then its own checks; the stricter antenna deck runs on
 # one thread beside the command

@@ -28,6 +28,21 @@ while {[gets $stream name] >= 0} {
 }
 close $stream
 
+# held nets that an earlier session found in the way are routed too
+set released {}
+if {[file exists $out/route/released_nets.txt]} {
+    set stream [open $out/route/released_nets.txt]
+    while {[gets $stream name] >= 0} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco route: no net $name"
+        }
+        dict set released [$net getName] $net
+        dict set changed [$net getName] $net
+    }
+    close $stream
+}
+
 # access points of the earlier routes, which the router would write over
 foreach iterm [$block getITerms] {
     $iterm clearPrefAccessPoints
@@ -68,45 +83,34 @@ set_global_routing_layer_adjustment Metal4 0.2
 set_global_routing_layer_adjustment Metal5 0.2
 file mkdir $out/reports
 global_route -congestion_report_file $out/reports/eco_congestion.rpt -verbose
-set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 16}]
 set report $out/reports/eco_drc.rpt
 detailed_route -droute_end_iter $iterations -output_drc $report -verbose 1
 
 # A held wire can pass over a pin that the patch now joins, where the route
-# stage left room for the tie's short wire only. A held net that a marker
-# names is released and routed again, and counts as rerouted.
+# stage left room for the tie's short wire only. Held nets that a marker
+# names are written out, and the next session routes them as well, since
+# the global router of this session does not take back a held net.
 set held_names {}
 foreach net $held {
     dict set held_names [$net getName] 1
 }
-set released {}
-for {set pass 1} {$pass <= 3} {incr pass} {
-    lassign [router_markers $block $report $held_names] markers blocking
-    puts "eco route: pass $pass, $markers markers, [dict size $blocking] held nets named"
-    if {!$markers} {
-        break
-    }
-    if {![dict size $blocking]} {
-        error "eco route: $markers markers between changed nets alone, see $report"
-    }
+lassign [router_markers $block $report $held_names] markers blocking
+puts "eco route: $markers markers, [dict size $blocking] held nets named"
+if {[dict size $blocking]} {
+    set stream [open $out/route/released_nets.txt a]
     foreach name [dict keys $blocking] {
-        set net [$block findNet $name]
-        release_wires [list $net]
-        odb::dbWire_destroy [$net getWire]
-        dict unset held_names $name
-        set held [lsearch -all -inline -not -exact $held $net]
-        dict unset before $name
-        dict set released $name $net
-        puts "eco route: held net $name released"
+        puts $stream $name
+        puts "eco route: held net $name goes to the next session"
     }
-    global_route -congestion_report_file $out/reports/eco_congestion_$pass.rpt
-    detailed_route -droute_end_iter $iterations -output_drc $report -verbose 1
+    close $stream
+    exit 3
 }
 if {$markers} {
-    error "eco route: $markers markers after three passes, see $report"
+    error "eco route: $markers markers between changed nets, see $report"
 }
 set stream [open $out/reports/rerouted_nets.txt w]
-foreach name [lsort [concat [dict keys $changed] [dict keys $released]]] {
+foreach name [lsort [dict keys $changed]] {
     puts $stream $name
 }
 close $stream
@@ -121,7 +125,7 @@ if {[llength $moved]} {
 
 # every changed net is routed, nothing else was added
 set unrouted {}
-dict for {name net} [dict merge $changed $released] {
+dict for {name net} $changed {
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
         lappend unrouted $name
     }
@@ -162,4 +166,4 @@ write_db $out/final/$top.odb.partial
 file rename -force $out/final/$top.odb.partial $out/final/$top.odb
 file copy -force $::sdc $out/final/$top.sdc
 file copy -force $out/patch/spares_taken.txt $out/final/spares_taken.txt
-puts "eco route: [dict size $changed] changed nets and [dict size $released] released nets routed, [llength $held] held nets unchanged, $cells_before cells"
+puts "eco route: [dict size $changed] nets routed, [dict size $released] of them released held nets, [llength $held] held nets unchanged, $cells_before cells"
