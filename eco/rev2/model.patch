@@ -1,0 +1,249 @@
+--- a/model/ddc_model.py
++++ b/model/ddc_model.py
+@@ -9,7 +9,7 @@
+ PROFILE_WORDS = 64
+ REGION_WORDS = 32
+ TAPS = 6
+-ID_VALUE = 0x0DDC0104
++ID_VALUE = 0x0DDC0204
+ CONFIG_WRITABLE = 0x0000F331
+ CHECK_CLOCKS = 2000
+ 
+@@ -142,6 +142,7 @@
+         self.last_accept = None
+         self.late = False
+         self.cadence = False
++        self.refused = False
+         self.result = 0
+         self.result_position = 0
+         self.check = None
+@@ -369,6 +370,12 @@
+         return word
+ 
+     def access(self, time, write, address, data=0):
++        error, value = self._execute(time, write, address, data)
++        if error:
++            self.refused = True
++        return error, value
++
++    def _execute(self, time, write, address, data):
+         address &= 0xFFC
+         if address >= ADDR_COEF and address < ADDR_COEF + 4 * PROFILES * PROFILE_WORDS:
+             word = (address - ADDR_COEF) >> 2
+@@ -408,8 +415,10 @@
+                     self.late = False
+                 if data & 2:
+                     self.cadence = False
++                if data & 4:
++                    self.refused = False
+                 return False, 0
+-            return False, int(self.late) | int(self.cadence) << 1
++            return False, int(self.late) | int(self.cadence) << 1 | int(self.refused) << 2
+         if address == ADDR_ARM:
+             if not write or self.busy:
+                 return True, 0
+--- a/model/tests/test_refused.py
++++ b/model/tests/test_refused.py
+@@ -0,0 +1,191 @@
++import pytest
++
++from admission import ACCEPTED
++from ddc_model import ADDR_ERROR, ADDR_ID, Driver, Pool
++from scenario import parse, Runner
++
++REFUSED = 4
++
++
++def error_word(run):
++    error, word = run.access(False, ADDR_ERROR)
++    assert not error
++    return word
++
++
++def refuse(run, write, address, data=0):
++    error, _ = run.access(write, address, data)
++    assert error, f"{'write' if write else 'read'} {address:#05x} went ahead"
++
++
++def unmapped_read(run):
++    refuse(run, False, 0x010)
++
++
++def unmapped_write(run):
++    refuse(run, True, 0x140, 1)
++
++
++def write_id(run):
++    refuse(run, True, ADDR_ID, 0x0DDC0204)
++
++
++def write_status(run):
++    refuse(run, True, 0x004, 0)
++
++
++def write_live(run):
++    refuse(run, True, 0x10C, 1)
++
++
++def read_arm(run):
++    refuse(run, False, 0x00C)
++
++
++def arm_while_busy(run):
++    run.write(0x00C, 1)
++    assert run.pool.busy
++    refuse(run, True, 0x00C, 2)
++    refuse(run, True, 0x00C, 0x100)
++    while run.pool.busy:
++        run.step()
++
++
++def bank_under_check(run):
++    run.write(0x108, 0x0001)
++    run.write(0x00C, 0)
++    refuse(run, True, 0x100, 0x10000000)
++    while run.pool.busy:
++        run.step()
++
++
++def armed_bank(run):
++    assert run.arm(2, 3) == ACCEPTED
++    refuse(run, True, 0x128, 0x0031)
++
++
++def profile_in_use(run):
++    assert run.arm(1, 0, profile=2) == ACCEPTED
++    refuse(run, True, 0x400 + 4 * 2 * 64, 0x1234)
++
++
++KINDS = [unmapped_read, unmapped_write, write_id, write_status, write_live, read_arm, arm_while_busy,
++         bank_under_check, armed_bank, profile_in_use]
++
++
++def driver():
++    return Driver(Pool(check_clocks=8))
++
++
++def test_id_reads_revision_2():
++    assert driver().access(False, ADDR_ID) == (False, 0x0DDC0204)
++
++
++@pytest.mark.parametrize("kind", KINDS, ids=[kind.__name__ for kind in KINDS])
++def test_each_refusal_sets_refused(kind):
++    run = driver()
++    assert error_word(run) == 0
++    kind(run)
++    assert error_word(run) == REFUSED
++    assert error_word(run) == REFUSED
++    run.write(ADDR_ERROR, REFUSED)
++    assert error_word(run) == 0
++
++
++def test_refusal_after_a_clear_sets_it_again():
++    run = driver()
++    for kind in KINDS:
++        kind(run)
++        assert error_word(run) == REFUSED
++        run.write(ADDR_ERROR, REFUSED)
++        assert error_word(run) == 0
++        run.write(0x00C, 0x100)
++        run.step()
++    assert error_word(run) == 0
++
++
++def test_accepted_transfers_leave_it_clear():
++    run = driver()
++    run.load_profile(0, list(range(64)))
++    assert run.arm(0, 2, profile=0) == ACCEPTED
++    for address in (0x000, 0x004, 0x008, 0x100, 0x108, 0x10C, 0x400, 0x500):
++        assert not run.access(False, address)[0]
++    run.write(0x118, 0x0021)
++    run.write(0x00C, 0x100)
++    assert error_word(run) == 0
++
++
++def test_clear_keeps_late_and_cadence():
++    run = driver()
++    run.pool.present(run.time, 0, 0, 0, False)
++    run.pool.present(run.time + 1, 1, 0, 0, False)
++    run.time += 3
++    run.pool.late = True
++    read_arm(run)
++    assert error_word(run) == 7
++    run.write(ADDR_ERROR, REFUSED)
++    assert error_word(run) == 3
++    read_arm(run)
++    run.write(ADDR_ERROR, 3)
++    assert error_word(run) == REFUSED
++
++
++def test_zero_in_bit_2_leaves_it():
++    run = driver()
++    write_id(run)
++    for data in (0, 3, 0xFFFFFFFB):
++        run.write(ADDR_ERROR, data)
++        assert error_word(run) == REFUSED
++
++
++def test_error_write_is_never_refused():
++    run = driver()
++    for data in (0, 1, 2, 4, 0xF8, 0xFFFFFFFF):
++        assert run.access(True, ADDR_ERROR, data) == (False, 0)
++    assert error_word(run) == 0
++    arm_while_busy(run)
++    run.write(0x00C, 3)
++    assert run.access(True, ADDR_ERROR, 0xFFFFFFFF) == (False, 0)
++    assert error_word(run) == 0
++
++
++def test_pool_reset_clears_it():
++    run = driver()
++    read_arm(run)
++    run.pool.reset()
++    assert error_word(run) == 0
++
++
++# a refused write cut by dsp_rst_n, then a transfer refused because the domain
++# is not yet ready; neither may leave the flag set
++RESET_CASE = """
++seed 0x13572468
++at 10
++read_err 0x00c
++read {before}
++at 60
++write_err 0x000 0
++dsp_reset {cut} 9
++at reset
++write_notready 0x000 0
++at 30
++read {after}
++read_err 0x010
++read 0x008 4
++end 60
++"""
++
++
++@pytest.mark.parametrize("cut", [61, 62, 64, 66])
++def test_dsp_reset_clears_it_and_cut_transfers_leave_it_clear(cut):
++    text = RESET_CASE.format(before="0x008 4", cut=cut, after="0x008 0")
++    report = Runner(parse(text)).run()
++    assert report.problems == []
++    kinds = [(line, kind, outcome) for line, kind, outcome in report.checks if kind != "poll"]
++    assert [outcome for _, kind, outcome in kinds if kind in ("write_err", "write_notready")] == ["PSLVERR", "PSLVERR"]
++
++
++def test_wrong_error_expectations_are_flagged():
++    report = Runner(parse(RESET_CASE.format(before="0x008 0", cut=62, after="0x008 4"))).run()
++    assert "line 5: read 0x008 gives 0x00000004 in the model, expected 0x0 under mask 0xffffffff" in report.problems
++    assert "line 12: read 0x008 gives 0x00000000 in the model, expected 0x4 under mask 0xffffffff" in report.problems
+--- a/model/tests/test_vectors.py
++++ b/model/tests/test_vectors.py
+@@ -127,7 +127,7 @@
+ at reset
+ read_notready 0x000
+ at 20
+-read 0x000 0x0ddc0104
++read 0x000 0x0ddc0204
+ read 0x004 0
+ write 0x100 0x10000000
+ write 0x108 0x3001
