@@ -1,9 +1,10 @@
 ddc_pool interface
 ==================
 
-This document gives what is seen at the ports and registers of ``ddc_pool``.
-Behaviour behind them, the arithmetic and the timing rules are in the
-specification.
+This document gives what is seen at the ports and registers of ``ddc_pool``
+in revision 2. Behaviour behind them, the arithmetic and the timing rules are
+in the specification. Revision 1 differs only in the ``ID`` revision and in
+bit 2 of ``ERROR``, as noted in their tables.
 
 Ports
 -----
@@ -141,7 +142,8 @@ The slave follows APB3. Every transfer to a register or to the coefficient
 window is carried into the ``dsp_clk`` domain and executed there, so
 ``apb_pready`` is low for about four to six ``apb_clk`` cycles of the access
 phase. A transfer to an unmapped address, a write to a read-only register, or a
-read of a write-only register completes with PSLVERR and has no effect.
+read of a write-only register completes with PSLVERR and has no effect. Every
+transfer that the register file refuses also sets ``ERROR.REFUSED``.
 
 Registers
 ---------
@@ -159,9 +161,9 @@ All registers are 32 bits. Fields not listed read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0DDC0104
-     - 0x0DDC0104: bits 31:16 are 0x0DDC, bits 11:8 the revision (1), bits
-       3:0 the number of MAC units (4)
+     - 0x0DDC0204
+     - 0x0DDC0204: bits 31:16 are 0x0DDC, bits 11:8 the revision (2), bits
+       3:0 the number of MAC units (4). Revision 1 reads 0x0DDC0104.
    * - 0x004
      - ``STATUS``
      - RO
@@ -245,6 +247,22 @@ All registers are 32 bits. Fields not listed read 0 and ignore writes.
    * - 1
      - ``CADENCE``
      - A sample came in the clock after an accepted one
+   * - 2
+     - ``REFUSED``
+     - The register file refused a transfer. Reads 0 in revision 1, where
+       writes to it are ignored.
+
+A 1 written to a bit clears it and a 0 leaves it. Every bit is cleared by
+``dsp_rst_n``. A write to ``ERROR`` is never refused.
+
+The register file refuses a transfer to an unmapped address, a write to
+``ID``, ``STATUS`` or ``LIVE[p]``, a read of ``ARM``, a write to ``ARM`` while
+``STATUS.BUSY`` is set, a write into an armed bank or the bank under check, and
+a coefficient write into a profile in use. ``REFUSED`` is set in the
+``dsp_clk`` clock in which the refusal is made and is kept over an ``apb_clk``
+reset. A transfer that ends with PSLVERR because the ``dsp_clk`` domain is in
+reset or not yet ready, or because ``dsp_rst_n`` cut it, does not set
+``REFUSED``.
 
 .. list-table:: ARM (write)
    :header-rows: 1
@@ -328,8 +346,14 @@ Requests that meet
      - Judged against the state after the strobe.
    * - Any APB transfer while the ``dsp_clk`` domain is in reset
      - Completes in its first access cycle with PSLVERR, no effect.
+       ``ERROR.REFUSED`` is not set.
    * - APB transfer under way when ``dsp_rst_n`` is asserted
-     - Completes with PSLVERR. Whatever it wrote is cleared by the reset.
+     - Completes with PSLVERR. Whatever it wrote is cleared by the reset,
+       and ``ERROR.REFUSED`` is clear after it.
    * - APB transfer under way when ``apb_rst_n`` is asserted
      - Does not complete on APB. If the ``dsp_clk`` side had taken the
-       request, it is executed exactly once.
+       request, it is executed exactly once, and a refused one sets
+       ``ERROR.REFUSED``.
+   * - A refusal and a write of 1 to ``ERROR`` bit 2
+     - Cannot meet, since one transfer at a time reaches the register file
+       and a write to ``ERROR`` is never refused.

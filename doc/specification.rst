@@ -7,7 +7,9 @@ Tikopia-DDC carrier down-converter pool
 block on IHP SG13G2, clocked by ``dsp_clk`` at 138.24 MHz (7.234 ns). Registers
 are reached over APB3 on ``apb_clk`` at 50 MHz, which is asynchronous to
 ``dsp_clk``. Ports and registers are listed in the interface document. The
-parameter ``MAC_UNITS`` (U) is 4.
+parameter ``MAC_UNITS`` (U) is 4. This specification describes revision 2 of
+the block. Revision 1 differs only in two register fields, as given under
+Revisions.
 
 Planned size
 ------------
@@ -398,6 +400,33 @@ when the result has returned. A coefficient write can therefore never meet a
 MAC read of the same word, and an armed bank cannot change after its admission
 check.
 
+Refused transfers
+~~~~~~~~~~~~~~~~~
+
+The register file refuses six kinds of transfer:
+
+- a transfer to an unmapped address,
+- a write to a read-only register (``ID``, ``STATUS`` or ``LIVE[p]``),
+- a read of ``ARM``,
+- a write to ``ARM`` while ``STATUS.BUSY`` is set, a disarm included,
+- a write into the shadow bank of an armed position, or of the position whose
+  check is running,
+- a coefficient write into a profile in use.
+
+A refused transfer has no effect and completes with PSLVERR. A bridge that does
+not carry PSLVERR (an APB2 fabric, or one that drops the response error) would
+leave a refused configuration write unnoticed, so the register file also sets
+the sticky flag ``ERROR.REFUSED`` in the ``dsp_clk`` clock in which it refuses
+the transfer. Software clears the flag by writing a 1 to bit 2 of ``ERROR``,
+and a 0 there leaves it. A write to ``ERROR`` is never refused, and only one
+transfer at a time reaches the register file, so a set and a clear never meet
+in one clock.
+
+The flag belongs to the ``dsp_clk`` domain, so ``dsp_rst_n`` clears it and an
+``apb_clk`` reset keeps it. A transfer that completes with PSLVERR because the
+``dsp_clk`` domain is in reset or not yet ready, or that the ``dsp_clk`` reset
+cuts, does not set it, whatever its address.
+
 Clocks, resets and test
 -----------------------
 
@@ -511,3 +540,27 @@ is carried by a chain of buffers to the middle of its registers, where its
 tree is rooted. The macros' clock pins are
 served about 0.5 ns ahead of their registers, because their inputs need about
 1.0 ns of hold at the slow corner.
+
+Revisions
+---------
+
+Revision 2 is made from the signed-off layout of release 1.2 by a change in
+metal only, on the spare cells that it carries. Every other register,
+port and output is the same in both revisions, bit for bit, at the latency of
+28 clocks.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``ID``
+     - ``ERROR`` bit 2
+   * - 1
+     - 1.1 and 1.2
+     - 0x0DDC0104
+     - Reads 0, writes ignored
+   * - 2
+     - 1.3
+     - 0x0DDC0204
+     - ``REFUSED``
