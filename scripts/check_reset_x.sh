@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 WORK=${WORK:-build/reset_x}
 SOURCE=${SOURCE:-.}
+BENCH=${BENCH:-tb/reset_x_tb.sv}
 ORDERS=(dsp_first apb_first together)
 mkdir -p "$WORK"
 
@@ -72,7 +73,7 @@ else
     echo "sources: ${#sources[@]} files from $SOURCE, models from $kit"
 fi
 if ! iverilog -g2012 "${defines[@]}" -s reset_x_tb -o "$WORK/reset_x.vvp" \
-        "${sources[@]}" tb/reset_x_tb.sv "${libraries[@]}" >"$WORK/compile.log" 2>&1; then
+        "${sources[@]}" "$BENCH" "${libraries[@]}" >"$WORK/compile.log" 2>&1; then
     grep -v 'sorry:' "$WORK/compile.log" | head -n 20
     fail "compile error, see $WORK/compile.log"
 fi
