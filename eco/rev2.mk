@@ -142,7 +142,7 @@ rev2-check-reset-x-netlist-test: $(REV2_ECO)/final/$(TOP).odb
 
 rev2-add-drop: $(REV2)/design.json $(REV2_ECO)/final/$(TOP).odb
 	WORK=$(REV2)/add_drop NETLIST=$(REV2_ECO)/final/$(TOP).v DESIGN_JSON=$(REV2)/design.json \
-	    BENCH_TB=$(REV2_SRC)/tb/ddc_pool_tb.sv scripts/add_drop.sh
+	    BENCH_TB=$(REV2_SRC)/tb/ddc_pool_tb.sv MODEL_DIR=$(REV2_SRC)/model scripts/add_drop.sh
 
 rev2-check-clock-gates: $(REV2)/design.json
 	WORK=$(REV2)/clock_gates DESIGN_JSON=$(REV2)/design.json BENCH_TB=$(REV2_SRC)/tb/ddc_pool_tb.sv \

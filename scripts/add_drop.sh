@@ -44,6 +44,20 @@ python3 scripts/liberty_cells.py "$liberty" "$WORK/cells.sv" || fail "cannot der
 # bench runs and period, from design.json
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$DESIGN_JSON")
 ((${#runs[@]} > 0)) || fail "no bench runs in design.json"
+
+# A run that chains a second scenario (+then=NAME, in revision 2's bench) is
+# split in two, since the report judges one scenario a log.
+split=()
+for plusargs in "${runs[@]}"; do
+    if [[ $plusargs =~ ^(.*)\ \+then=([^ ]+)(.*)$ ]]; then
+        first="${BASH_REMATCH[1]}${BASH_REMATCH[3]}"
+        scenario=${first%% *}
+        split+=("$first" "$(dirname "${scenario#+scenario=}" | sed 's/^/+scenario=/')/${BASH_REMATCH[2]}${BASH_REMATCH[3]}")
+    else
+        split+=("$plusargs")
+    fi
+done
+runs=("${split[@]}")
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$DESIGN_JSON") ||
     fail "no clock period in design.json"
 mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN_JSON")

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+sys.path.insert(0, os.environ.get("MODEL_DIR", str(Path(__file__).resolve().parent.parent / "model")))
 
 from admission import LATENCY, PLANS  # noqa: E402
 from scenario import Runner, ScenarioError, parse  # noqa: E402

@@ -31,7 +31,7 @@
    logic [15:0] hold_i = '0;
    logic [15:0] hold_q = '0;
  
-@@ -728,17 +734,21 @@
+@@ -728,18 +734,25 @@
      note("dsp_rst_n released");
    endtask
  
@@ -53,11 +53,16 @@
               expected.size());
  
 -    // initial reset, with a falling edge so that asynchronous resets act at once
-+    // both resets, with a falling edge so that asynchronous resets act at once
-     #1;
+-    #1;
++    // both resets, with a falling edge so that asynchronous resets act at once;
++    // a chained scenario's resets start at a dsp_clk falling edge, as a
++    // scenario's own resets do
++    if (loaded > 1) @(negedge dsp_clk);
++    else #1;
      dsp_rst_n = 1'b0;
      apb_rst_n = 1'b0;
-@@ -763,10 +773,29 @@
+     @(negedge dsp_clk);
+@@ -763,10 +776,29 @@
        if (tail > APB_LIMIT) abort("watchdog: the register transfers did not finish");
      end
      flush_segment("by the end of the run");
@@ -88,7 +93,7 @@
      if (measure_segment >= 0) begin
        if (!measure_done) fail("the run ended before its measurement window");
        $display("measured %0d outputs in %0d periods of %0d clocks", measured, measure_periods, PERIOD_CLOCKS);
-@@ -777,13 +806,13 @@
+@@ -777,13 +809,13 @@
      $display("checked %0d outputs and %0d transfers", checked, transfers);
      if (dsp_cycles_met != 0) $display("dsp_rst_n fell in transfer cycles %b (cycle 0 rightmost, the setup phase)", dsp_cycles_met);
      if (apb_cycles_met != 0) $display("apb_rst_n fell in transfer cycles %b (cycle 0 rightmost, the setup phase)", apb_cycles_met);
@@ -108,7 +113,7 @@
      $finish;
    endtask
  
-@@ -1030,20 +1059,56 @@
+@@ -1030,20 +1062,56 @@
      present_next(group.first + group.count);
    endtask
  
