@@ -168,3 +168,74 @@ tables are those printed by the reference model (model/tables.py).
      - The power check's table split by cell kind and gate group on the
        first routed database, against the budget, and on the release 1.2
        sign-off run's database (37.133 mW against 41.0 mW).
+
+The release 1.3 plan, revision 2 made in metal only on release 1.2's spare
+cells, was reviewed with the signed-off release 1.2 design at hand.
+
+.. list-table:: Findings of the revision 2 review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - A used spare flip-flop fails the scan or the floorplan check, which
+       fault any spare flip-flop on a chain or with a clock, reset or scan
+       enable not tied. Renamed to pass them, it fails the frozen check as
+       one cell removed and one added.
+     - Serious
+     - Spares keep their names. The ECO writes the list of spares it took
+       (spares_taken.txt), and both checks hold taken spares to the rules
+       of working flip-flops. The splice goes into chains 0 to 6 only.
+     - rev2-check-scan and rev2-check-final-floorplan on the ECO database
+       with the list; check-scan-taken-test and
+       check-final-floorplan-taken-test, which must fail on a taken spare
+       left off its chain and on an untaken spare that is clocked; frozen
+       in the ECO's sign-off run.
+   * - 18
+     - equiv-r11 fails on the ECO netlist by construction, since it proves
+       against release 1.1's function and ID and ERROR now read otherwise.
+     - Serious
+     - On the ECO database the own proof is against the patched copy
+       synthesized without register gates. equiv-r11 stays on release 1.2's
+       database.
+     - rev2-equiv-ungated in make signoff, and the ECO sign-off's equiv
+       against the patched copy's synthesis.
+   * - 19
+     - A late tag for a dropped output is not available at the late pulse,
+       and a correct select needs about 20 multiplexers and 8 flip-flops,
+       more than the spares near the output queue hold. The ID revision is
+       folded into the read multiplexer rather than held as constants.
+     - Serious
+     - Function changed to the sticky ERROR.REFUSED flag and revision 2.
+       The late tag is left out, and spares are counted by what a group
+       holds.
+     - Scenario refused_flag of the patched testbench (each refusal kind,
+       a clear, a refusal after a clear, a read while set, a dsp_rst_n in
+       mid-transfer and the first access after it, ID 0x0DDC0204), chained
+       after refusals in one run. Every locked scenario passes on the
+       patched copy.
+   * - 20
+     - Under a fanout rule of 16, one more load on the reset or scan enable
+       nets, which already carry up to 8, fails the electrical check, which
+       applies the kit's default_max_fanout of 8.
+     - Serious
+     - Every net that the ECO joins stays within 8 loads, and a full net
+       hands one load to a spare buffer.
+     - Electrical check in the ECO's sign-off run; joined_nets.txt of the
+       patch stage, with each net's fanout before and after.
+   * - 21
+     - Routing as in release 1.2's ECO removes the fillers, inserts antenna
+       diodes and places fillers again, which changes the base layers and
+       breaks the no-cell goal.
+     - Medium
+     - Only the changed nets are routed, with the fillers in place, no
+       diode and every other net held. A held net in the way of a changed
+       pin is routed again in the next session and counted. An antenna or
+       a cell count change stops the script.
+     - Frozen check (base layers) and the goals cells_added, cells_removed
+       and cells_moved at 0 in the ECO's sign-off; its antenna check and
+       rev2-check-antenna-strict on the ECO's GDS.
