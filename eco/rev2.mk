@@ -17,7 +17,7 @@ RELEASE_FINAL := $(addprefix $(FLOW_DIR)/final/$(TOP).,odb def sdc)
     rev2-views rev2-equiv-ungated rev2-check-trunks rev2-check-clock-slew rev2-check-reset-x rev2-check-reset-x-netlist \
     rev2-check-abstract rev2-check-timing-model rev2-add-drop rev2-check-clock-gates rev2-check-antenna-strict \
     rev2-check-trunks-test rev2-check-clock-slew-test rev2-check-reset-x-netlist-test rev2-check-abstract-test \
-    rev2-check-timing-model-test rev2-signoff
+    rev2-check-timing-model-test rev2-signoff rev2-picture
 
 # patched copy of the sources
 $(REV2)/copy.stamp: FORCE
@@ -190,3 +190,9 @@ rev2-signoff: $(REV2)/design.json $(REV2)/flow/synth/$(TOP).v $(REV2_ECO)/final/
 	wait $$antenna || { echo "own check: rev2-check-antenna-strict FAILED"; status=1; }; \
 	cat $(REV2_ECO)/logs/check_antenna_strict.out; \
 	exit $$status
+
+# the ECO's wiring against release 1.2's around the register file
+runs/eco_rev2.png: $(REV2_ECO)/final/$(TOP).gds $(FLOW)/eco_picture.py
+	klayout -zz -rd before=$(FLOW_DIR)/final/$(TOP).gds -rd after=$< -rd def_file=$(REV2_ECO)/final/$(TOP).def \
+	    -rd taken=$(REV2_ECO)/final/spares_taken.txt -rd box=1090,150,1490,290 -rd image=$@ -r $(FLOW)/eco_picture.py
+rev2-picture: runs/eco_rev2.png

@@ -162,6 +162,13 @@ Only SIGNOFF PASS from `signoff` is signed off.
 | `make equiv-r11` | sign-off's equivalence check of the final netlist against release 1.1's synthesized netlist |
 | `make spare-table` | the table of spare cell groups in doc/integration.rst, from the placed database |
 | `make add-drop` | every bench run on the RTL and the final netlist with per-output records, and the add and drop report (runs/add_drop.rst) |
+| `make rev2-copy` | revision 2's sources: a copy of rtl, tb, model, tests/cases and design.json in `build/rev2/src` with eco/rev2/*.patch applied, its expected outputs from the patched model, and `build/rev2/design.json` |
+| `make rev2-bench`, `rev2-model-test`, `rev2-vectors` | the patched copy's bench (`signoff run signoff/ddc_pool_rev2.toml --only lock,design,bench`), its model tests, and the locked scenarios' expected outputs from the patched model against the committed ones |
+| `make rev2-synth`, `rev2-ungated` | the patched copy synthesized by the unchanged script, with register gates (revision 2's files.synth) and without |
+| `make rev2-final` | the ECO on release 1.2's final database: the patch on spare cells (`build/rev2/eco/patch/`, with spares_taken.txt, joined_nets.txt and the hold and setup of the new paths before routing), the route of the changed nets with every other net held, and GDS (`build/rev2/eco/final/`) |
+| `make rev2-signoff` | `signoff run signoff/ddc_pool_rev2.toml` on the ECO database, then release 1.2's own checks on the ECO database and netlist; `make signoff` runs it beside release 1.2's sign-off |
+| `make rev2-views` | release 1.3's hand-off views from the ECO database into `build/rev2/views/` |
+| `make rev2-picture` | runs/eco_rev2.png, the ECO's wiring against release 1.2's around the register file |
 
 The project's own checks cover what `signoff` does not measure:
 
@@ -195,7 +202,8 @@ again only when the content of its inputs changes.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | kit copy, synthesis and OpenROAD stages, make rules |
 | scripts/ | test driver and the project's own checks |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configurations (release 1.2 and revision 2) and the locked limits |
+| eco/ | revision 2: its patches to the sources, the patch on spare cells, and the make rules |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Open items
