@@ -916,6 +916,46 @@ Without it the stricter check found that gate at a ratio of 200.33 against
 200. On this database four of the router's diodes stand on clock tree nets,
 and the stricter check of the sign-off run found no gate over 200.
 
+Revision 2
+----------
+
+Revision 2 adds ``ERROR.REFUSED`` and reads 0x0DDC0204 in ``ID``
+(doc/interface.rst). It is release 1.2's final database changed in metal
+only: every cell, filler and pin stays where release 1.2 placed it, and the
+change is wired on spare cells. Its views (``make rev2-views``, into
+``build/rev2/views/``) have the same outline, pins, pin order and supply
+grid as release 1.2's, so the chip's floorplan and pin plan stand.
+
+The ECO took ten spare cells in three groups near the register file, listed
+by ``build/rev2/eco/final/spares_taken.txt``:
+
+.. list-table:: Spare cells taken by revision 2
+   :header-rows: 1
+
+   * - Cell
+     - Use
+   * - ``spare_x1275_y0225_flop``
+     - the ``REFUSED`` flag, on chain 4 between ``u_sched.shadow_rphase[3]_reg``
+       and ``u_sched.shadow_rphase[2]_reg``, on the ungated leaf
+       ``clknet_leaf_123_clock_entry_4_net_regs``
+   * - ``spare_x1425_y0225_inv``, ``spare_x1425_y0225_nor2``
+     - the set term, a judged transfer that is refused
+   * - ``spare_x1275_y0225_nand2``, ``spare_x1275_y0225_mux2``
+     - the flag's next state, kept unless ``ERROR`` is written with bit 2
+   * - ``spare_x1275_y0225_inv``, ``spare_x1275_y0225_nor2``,
+       ``spare_x1125_y0225_nand2``, ``spare_x1125_y0225_mux2``
+     - bit 2 of the read data for ``ERROR``
+   * - ``spare_x1425_y0225_mux2``
+     - the revision, moved from bit 8 to bit 9 of the read data (with two
+       inputs of the bit 8 and bit 9 read cells moved to existing nets)
+
+Every other spare cell is free, with its inputs tied as before: 84
+flip-flops, 83 each of ``inv_1``, ``nand2_1`` and ``nor2_1``, 82 of
+``mux2_1`` and 85 of ``buf_1``, in the other 82 groups and the rest of
+these three. Chain 4
+is one stage longer (714), and the scan ports and chain ends are unchanged.
+A further change takes its spares from this list onward.
+
 What the chip provides
 ----------------------
 

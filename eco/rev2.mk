@@ -13,6 +13,10 @@ REV2_VIEWS := $(REV2)/views
 REV2_MAKE = $(MAKE) -s FLOW_DIR=$(REV2_ECO) VIEWS_DIR=$(REV2_VIEWS) VIEWS_TEST_DIR=$(REV2)/views_test THREADS=$(THREADS)
 RELEASE_FINAL := $(addprefix $(FLOW_DIR)/final/$(TOP).,odb def sdc)
 
+# The views of the ECO database are made by a make of its own with FLOW_DIR
+# on the ECO's folder, which must not see the ECO's rules beside the flow's.
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(REV2_ECO)))
+
 .PHONY: rev2-copy rev2-model-test rev2-vectors rev2-bench rev2-synth rev2-ungated rev2-patch rev2-eco rev2-final rev2-timing \
     rev2-views rev2-equiv-ungated rev2-check-trunks rev2-check-clock-slew rev2-check-reset-x rev2-check-reset-x-netlist \
     rev2-check-abstract rev2-check-timing-model rev2-add-drop rev2-check-clock-gates rev2-check-antenna-strict \
@@ -104,6 +108,7 @@ rev2-final: $(REV2_ECO)/final/$(TOP).gds
 # timing of the ECO database, one session for each corner
 define rev2_report
 $(REV2_ECO)/reports/final_timing_$(1).txt: $(REV2_ECO)/final/$(TOP).odb
+	@mkdir -p $(REV2_ECO)/reports $(REV2_ECO)/logs
 	STAGE=final CORNER=$(1) FLOW_DIR=$(REV2_ECO) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) TOP=$(TOP) \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit -log $(REV2_ECO)/logs/final_timing_$(1).log $(FLOW)/report.tcl
 endef
@@ -196,3 +201,5 @@ runs/eco_rev2.png: $(REV2_ECO)/final/$(TOP).gds $(FLOW)/eco_picture.py
 	klayout -zz -rd before=$(FLOW_DIR)/final/$(TOP).gds -rd after=$< -rd def_file=$(REV2_ECO)/final/$(TOP).def \
 	    -rd taken=$(REV2_ECO)/final/spares_taken.txt -rd box=1090,150,1490,290 -rd image=$@ -r $(FLOW)/eco_picture.py
 rev2-picture: runs/eco_rev2.png
+
+endif

@@ -388,6 +388,16 @@ cell area without macros (macros add 615,149 um2).
      - routing 7 of 7, drc 3 of 3, lvs 11 of 11
      - 817,500
      - release_1_2.rst
+   * - revision 2 ECO on release 1.2's final database
+     - 5cc5239
+     - sign-off (SIGNOFF PASS, 30 checks)
+     - +0.220
+     - 0.00
+     - +0.030
+     - 0 markers
+     - 0
+     - 817,500
+     - eco_rev2.rst
 
 First clock tree
 ----------------

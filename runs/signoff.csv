@@ -16,3 +16,20 @@ ddc_pool,setup_slack_ns,0.220203
 ddc_pool,synth_cells,40608
 ddc_pool,timed_endpoints,27763
 ddc_pool,wire_length_um,2.29413e+06
+ddc_pool-rev2,bench_aggregate_msps,46.08
+ddc_pool-rev2,bench_latency_clocks,28
+ddc_pool-rev2,bench_steady_from_ns,59800
+ddc_pool-rev2,bench_steady_to_ns,80627
+ddc_pool-rev2,cell_area_um2,817500
+ddc_pool-rev2,core_area_um2,2.71944e+06
+ddc_pool-rev2,die_area_um2,2.79291e+06
+ddc_pool-rev2,excepted_endpoints,10704
+ddc_pool-rev2,exceptions,21
+ddc_pool-rev2,hold_slack_ns,0.030192
+ddc_pool-rev2,max_delays_ns,77.234
+ddc_pool-rev2,period_ns,7.234
+ddc_pool-rev2,power_mw,37.1413
+ddc_pool-rev2,setup_slack_ns,0.220147
+ddc_pool-rev2,synth_cells,40688
+ddc_pool-rev2,timed_endpoints,27769
+ddc_pool-rev2,wire_length_um,2.29563e+06

@@ -58,6 +58,7 @@ its record, runs/antenna_signoff.rst.
 | Routing, DRC, LVS | no violation | routing 7 of 7 (0 router violations), drc 3 of 3 (2825 s), lvs 11 of 11, parasitics 3 of 3 | sign-off run | closed |
 | Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 24 of 24 runs: 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | add-drop in the sign-off run, runs/add_drop.rst | closed |
 | Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by the own checks and `make views` from the signed-off database; the abstract matches its 174 signal ports; 298 model arcs per corner within 0.000 ns of the block; the hand-off netlist, model and SDCs in plain OpenSTA within 0.000 ns of the block's port slacks at both corners (tolerance 0.010 ns) | check-abstract and check-timing-model in the sign-off run, `make views` on the same build, doc/integration.rst | built |
+| Revision 2 (release 1.3), metal-only ECO | SIGNOFF PASS on the ECO database; no cell added, removed or moved; power at most 41.0 mW | SIGNOFF PASS, 30 checks; frozen 5 of 5 with 0 changes, cells added, removed, moved 0, nets rerouted 36; power 37.141 mW, setup +0.220 ns, hold +0.030 ns; own checks all pass on the ECO database | ECO run of runs/eco_rev2.rst (5cc5239, release 1.2 database of the clean-clone run) | open: the clean-clone `make signoff` of both is not run yet |
 | Antennas | no violation | antenna 1 of 1; stricter deck (check-antenna-strict): no gate over the kit's limit of 200, with no instance named by hand | sign-off run, stricter deck in the same run | closed |
 
 The logic cell count sets `MAC_UNITS`. Each MAC unit adds about 2,325 logic
@@ -139,6 +140,38 @@ three scan chain heads behind late register gates (runs/gated_signoff_2.rst).
 The design review's faults in the release 1.2 plan are rows 12 to 16 of
 doc/design_review.rst, each with the test or run that covers it.
 
+## Release 1.3
+
+Release 1.3 is revision 2 of the block: the sticky `ERROR.REFUSED` flag,
+set in the `dsp_clk` clock in which the register file refuses a transfer
+and cleared by a 1 written to bit 2, and `ID` 0x0DDC0204
+(doc/interface.rst). Everything else stays bit-exact at latency 28. It is
+made in metal only on release 1.2's final database: release 1.2's RTL,
+testbench, scenarios and stage scripts stay as they are, and `make final`
+still builds release 1.2. The RTL, model, testbench and scenario changes
+are patches in eco/rev2/ that `make rev2-copy` applies to a copy in
+`build/rev2/src`. The patched copy is synthesized by the unchanged script,
+and flow/eco_spares.tcl maps the change onto ten spare cells in three
+groups next to the register file, with the flip-flop spliced into chain 4
+on an ungated leaf and every joined net within 8 loads. Only the changed
+nets are routed, with every other net, the fillers and the clock trunks
+held; four held nets that lay over the new pins were routed again with
+them (36 nets in all). signoff/ddc_pool_rev2.toml signs the ECO database
+off against the patched copy, with release 1.2's limits, modes and
+crossings, a frozen check of the base layers, pins, pin order, outline and
+ports against release 1.2's final database, and goals of no cell added,
+removed or moved and power at most 41.0 mW.
+
+The first whole sign-off run of the ECO (runs/eco_rev2.rst), on the
+release 1.2 database of the clean-clone run, gave SIGNOFF PASS with 30
+checks: frozen with 0 changes, 0 cells added, removed or moved, power
+37.141 mW, setup +0.220 ns and hold +0.030 ns as in release 1.2, and
+every own check of release 1.2 passed again on the ECO database. Release
+1.3 is **not yet signed off**: its sign-off is `make signoff` from a clean
+clone, which builds release 1.2 and the ECO from an empty folder and signs
+off both, and that run has not been made. The design review's faults in the
+release 1.3 plan are rows 17 to 21 of doc/design_review.rst.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
@@ -151,7 +184,7 @@ Only SIGNOFF PASS from `signoff` is signed off.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command, run by CI: `make test` |
-| `make test` | lock, NCO table and vectors up to date, model tests, `signoff --only lock,design,bench`, mutants, coverage, the four-state reset simulation and the clock gate check with their bad cases, the flow through placement with its checks, `signoff --early` on the placed database, the floorplan and scan check |
+| `make test` | lock, NCO table and vectors up to date, model tests, `signoff --only lock,design,bench`, mutants, coverage, the four-state reset simulation and the clock gate check with their bad cases, revision 2's copy, model tests, vectors and bench; beside them the flow through placement with its checks, `signoff --early` on the placed database, the floorplan and scan check |
 | `make vectors` | expected outputs of every scenario from the reference model |
 | `make tables` | the scheduling tables in doc/scheduling_tables.rst |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement, stitching |
@@ -207,6 +240,23 @@ again only when the content of its inputs changes.
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Open items
+
+- Release 1.3 is not signed off until `make signoff THREADS=4
+  SIGNOFF_ARGS=--record` has run from a clean clone with an empty build
+  folder, followed by `signoff run signoff/ddc_pool_rev2.toml --release`
+  and `make rev2-views` on the same build. The ECO's sign-off so far
+  (runs/eco_rev2.rst) started from release 1.2's clean-clone database.
+- eco/rev2/patch.tcl names its taps by the nets of release 1.2's final
+  netlist, which `make final` rebuilds exactly at THREADS=4. The ECO checks
+  the driver of each tap and stops if the database differs, so a rebuilt
+  release 1.2 with another netlist needs the taps found again.
+- The ECO's handover of a full net's load to a spare buffer has not run:
+  the reset and scan enable nets nearest the flag had room.
+- The scan and floorplan checks hold a taken gate only to the list, not to
+  its connections, which the equivalence checks cover instead.
+- doc/interface.rst states that a refused transfer that `apb_rst_n` cuts
+  after the `dsp_clk` side has taken it still sets `REFUSED`. Neither the
+  model nor a scenario tests that case.
 
 - flow/eco_route_held.tcl repeats the route stage's antenna rounds and
   whole-layout check loop (about 60 lines of flow/route.tcl), since moving
