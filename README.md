@@ -25,6 +25,11 @@ trunk rule (no trunk shape below Metal4) without the post-route trunk
 stage, and the stricter antenna check. Nothing is pending. The RTL is
 frozen at 2c6fc7e (runs/rtl_freeze.rst) and unchanged in release 1.2.
 
+Release 1.3, revision 2 as a metal-only ECO on release 1.2's spare cells,
+passed its first whole sign-off run (SIGNOFF PASS with 30 checks,
+runs/eco_rev2.rst) but is not signed off yet: the clean-clone run of both
+releases is still to be made (see Release 1.3).
+
 ## Targets and results
 
 Figures come from the commit and run named in each row. "Sign-off run" is
