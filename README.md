@@ -194,7 +194,7 @@ Only SIGNOFF PASS from `signoff` is signed off.
 | `make tables` | the scheduling tables in doc/scheduling_tables.rst |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement, stitching |
 | `make final` | clock tree, routing (the clock trunks first, on Metal4 and Metal5, then the signals with the trunks held), one ECO round whose routing holds the trunks, fill and GDS (`build/flow/final/`) |
-| `make signoff` | every stage to GDS, `signoff run` on the result, then the project's own checks and each of them on a bad input |
+| `make signoff` | every stage to GDS, `signoff run` on the result, then the project's own checks and each of them on a bad input; beside them revision 2's ECO on the final database, its sign-off and its own checks (`make rev2-signoff`) |
 | `make views` | hand-off views from the final database into `build/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist with supplies, SPEF per corner, SDC of each mode, and doc/pin_order.rst |
 | `make r11-synth` | release 1.1's synthesized netlist, byte for byte, from the same script without register gates (`build/r11/synth/`) |
 | `make equiv-r11` | sign-off's equivalence check of the final netlist against release 1.1's synthesized netlist |
