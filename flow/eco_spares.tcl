@@ -183,12 +183,10 @@ proc tap_net {name point} {
 # Each gate takes the free spare of its kind nearest the cells it joins:
 # the taps' drivers, the loads it feeds and gates already mapped.
 set outputs {}
-set gate_of {}
 foreach {gate kind pins output} $gates {
     dict set outputs $output $gate
 }
 set placed {}
-set remaining [llength $gates]
 while {[dict size $placed] < [llength $gates] / 4} {
     set progress 0
     foreach {gate kind pins output} $gates {
@@ -233,7 +231,6 @@ while {[dict size $placed] < [llength $gates] / 4} {
         }
         dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
         dict set placed $gate $best
-        dict set anchor_of $gate [list $x $y]
         lappend taken [list [$best getName] [[$best getMaster] getName] $gate]
         set progress 1
     }
