@@ -60,7 +60,8 @@ setup before routing, slow      +1.463 ns worst (into the flag)
 The handover of a full net's load to a spare buffer is written in the
 script but was not needed on this database, so it has not run. After this
 run three lines that set unused variables were taken out of
-flow/eco_spares.tcl, which changes nothing that it writes but makes its
+flow/eco_spares.tcl, which leaves its lists and timing report the same (run again
+on the same database) but makes its
 next make run the patch and route stages again.
 
 Routing
