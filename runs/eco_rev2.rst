@@ -159,6 +159,13 @@ margin after routing: hold at the fast corner +0.27 ns into the flag's D,
 +0.18 ns from the flag into ``reg_rdata[2]_reg``; setup at the slow
 corner +1.27 ns into the flag and +5.25 ns from it.
 
+``signoff run signoff/ddc_pool_rev2.toml --release -j 7 --out
+build/signoff/rev2_release`` on the same build at 3af0eb0, whose
+runs/signoff.csv holds the figures that the run above recorded, gave
+SIGNOFF PASS with 31 checks in 23 minutes, record 19 of 19 among them
+(coverage 99.55% of lines and 99.42% of branches, mutants 93.3% of all and
+90.0% in control, with release 1.2's four survivors).
+
 Own checks
 ----------
 

@@ -63,7 +63,7 @@ its record, runs/antenna_signoff.rst.
 | Routing, DRC, LVS | no violation | routing 7 of 7 (0 router violations), drc 3 of 3 (2825 s), lvs 11 of 11, parasitics 3 of 3 | sign-off run | closed |
 | Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 24 of 24 runs: 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | add-drop in the sign-off run, runs/add_drop.rst | closed |
 | Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by the own checks and `make views` from the signed-off database; the abstract matches its 174 signal ports; 298 model arcs per corner within 0.000 ns of the block; the hand-off netlist, model and SDCs in plain OpenSTA within 0.000 ns of the block's port slacks at both corners (tolerance 0.010 ns) | check-abstract and check-timing-model in the sign-off run, `make views` on the same build, doc/integration.rst | built |
-| Revision 2 (release 1.3), metal-only ECO | SIGNOFF PASS on the ECO database; no cell added, removed or moved; power at most 41.0 mW | SIGNOFF PASS, 30 checks; frozen 5 of 5 with 0 changes, cells added, removed, moved 0, nets rerouted 36; power 37.141 mW, setup +0.220 ns, hold +0.030 ns; own checks all pass on the ECO database | ECO run of runs/eco_rev2.rst (5cc5239, release 1.2 database of the clean-clone run) | open: the clean-clone `make signoff` of both is not run yet |
+| Revision 2 (release 1.3), metal-only ECO | SIGNOFF PASS on the ECO database; no cell added, removed or moved; power at most 41.0 mW | SIGNOFF PASS, 30 checks (release run 31); frozen 5 of 5 with 0 changes, cells added, removed, moved 0, nets rerouted 36; power 37.141 mW, setup +0.220 ns, hold +0.030 ns; own checks all pass on the ECO database | ECO run of runs/eco_rev2.rst (5cc5239, release 1.2 database of the clean-clone run; release run at 3af0eb0) | open: the clean-clone `make signoff` of both is not run yet |
 | Antennas | no violation | antenna 1 of 1; stricter deck (check-antenna-strict): no gate over the kit's limit of 200, with no instance named by hand | sign-off run, stricter deck in the same run | closed |
 
 The logic cell count sets `MAC_UNITS`. Each MAC unit adds about 2,325 logic
@@ -171,7 +171,8 @@ The first whole sign-off run of the ECO (runs/eco_rev2.rst), on the
 release 1.2 database of the clean-clone run, gave SIGNOFF PASS with 30
 checks: frozen with 0 changes, 0 cells added, removed or moved, power
 37.141 mW, setup +0.220 ns and hold +0.030 ns as in release 1.2, and
-every own check of release 1.2 passed again on the ECO database. Release
+every own check of release 1.2 passed again on the ECO database. The
+release run on the same build gave SIGNOFF PASS with 31 checks. Release
 1.3 is **not yet signed off**: its sign-off is `make signoff` from a clean
 clone, which builds release 1.2 and the ECO from an empty folder and signs
 off both, and that run has not been made. The design review's faults in the
