@@ -115,52 +115,67 @@ endef
 $(foreach corner,$(CORNERS),$(eval $(call rev2_report,$(corner))))
 rev2-timing: $(foreach corner,$(CORNERS),$(REV2_ECO)/reports/final_timing_$(corner).txt)
 
-# release 1.2's own checks on the ECO database and netlist
-rev2-equiv-ungated: $(REV2_ECO)/final/$(TOP).odb $(REV2)/ungated/synth/$(TOP).v
+# release 1.2's own checks on the ECO database and netlist; they name no
+# prerequisite, so that several of them can run at once beside the command
+rev2_needs = @for file in $(1); do test -s $$file || { echo "rev2: $$file is missing, run make rev2-final"; exit 1; }; done
+
+rev2-equiv-ungated:
+	$(call rev2_needs,$(REV2_ECO)/final/$(TOP).odb $(REV2)/ungated/synth/$(TOP).v)
 	signoff run $(REV2_CONFIG) --only equiv -D synth=$(REV2)/ungated/synth/$(TOP).v --out build/signoff/rev2_equiv_ungated
 
-rev2-check-trunks: $(REV2_ECO)/final/$(TOP).odb
-	ODB=$< $(OPENROAD) -log $(REV2_ECO)/logs/check_trunks.log scripts/check_trunks.tcl
+rev2-check-trunks:
+	$(call rev2_needs,$(REV2_ECO)/final/$(TOP).odb)
+	ODB=$(REV2_ECO)/final/$(TOP).odb $(OPENROAD) -log $(REV2_ECO)/logs/check_trunks.log scripts/check_trunks.tcl
 
-rev2-check-trunks-test: $(REV2_ECO)/final/$(TOP).odb
+rev2-check-trunks-test:
+	$(call rev2_needs,$(REV2_ECO)/final/$(TOP).odb)
 	FLOW_DIR=$(REV2_ECO) $(OPENROAD) -log $(REV2_ECO)/logs/bad_trunks.log tests/cases/trunks/bad_trunks.tcl
 
-rev2-check-clock-slew: $(REV2_ECO)/final/$(TOP).odb
+rev2-check-clock-slew:
+	$(call rev2_needs,$(REV2_ECO)/final/$(TOP).odb)
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
-	    ODB=$< MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(REV2_ECO)/logs/clock_slew_$${mode}_$$corner.log \
+	    ODB=$(REV2_ECO)/final/$(TOP).odb MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(REV2_ECO)/logs/clock_slew_$${mode}_$$corner.log \
 	        scripts/check_clock_slew.tcl || status=1; \
 	done; done; exit $$status
 
-rev2-check-clock-slew-test: $(REV2_ECO)/final/$(TOP).odb
+rev2-check-clock-slew-test:
+	$(call rev2_needs,$(REV2_ECO)/final/$(TOP).odb)
 	FLOW_DIR=$(REV2_ECO) $(OPENROAD) -log $(REV2_ECO)/logs/bad_clock_slew.log tests/cases/clock_slew/bad_clock_slew.tcl
 
-rev2-check-reset-x: $(REV2)/design.json
+rev2-check-reset-x:
+	$(call rev2_needs,$(REV2)/design.json)
 	WORK=$(REV2)/reset_x SOURCE=$(REV2_SRC) RESET_TB=$(REV2_SRC)/tb/reset_x_tb.sv scripts/check_reset_x.sh
 
-rev2-check-reset-x-netlist: $(REV2_ECO)/final/$(TOP).odb
+rev2-check-reset-x-netlist:
+	$(call rev2_needs,$(REV2_ECO)/final/$(TOP).odb)
 	WORK=$(REV2_ECO)/reset_x NETLIST=$(REV2_ECO)/final/$(TOP).v SOURCE=$(REV2_SRC) RESET_TB=$(REV2_SRC)/tb/reset_x_tb.sv \
 	    scripts/check_reset_x.sh
 
-rev2-check-reset-x-netlist-test: $(REV2_ECO)/final/$(TOP).odb
+rev2-check-reset-x-netlist-test:
+	$(call rev2_needs,$(REV2_ECO)/final/$(TOP).odb)
 	WORK=$(REV2_ECO)/reset_x_bad NETLIST=$(REV2_ECO)/final/$(TOP).v SOURCE=$(REV2_SRC) RESET_TB=$(REV2_SRC)/tb/reset_x_tb.sv \
 	    tests/cases/reset_x/run_bad_netlist.sh
 
-rev2-add-drop: $(REV2)/design.json $(REV2_ECO)/final/$(TOP).odb
+rev2-add-drop:
+	$(call rev2_needs,$(REV2)/design.json $(REV2_ECO)/final/$(TOP).odb)
 	WORK=$(REV2)/add_drop NETLIST=$(REV2_ECO)/final/$(TOP).v DESIGN_JSON=$(REV2)/design.json \
 	    BENCH_TB=$(REV2_SRC)/tb/ddc_pool_tb.sv MODEL_DIR=$(REV2_SRC)/model scripts/add_drop.sh
 
-rev2-check-clock-gates: $(REV2)/design.json
+rev2-check-clock-gates:
+	$(call rev2_needs,$(REV2)/design.json)
 	WORK=$(REV2)/clock_gates DESIGN_JSON=$(REV2)/design.json BENCH_TB=$(REV2_SRC)/tb/ddc_pool_tb.sv \
 	    scripts/check_clock_gates.sh
 
-rev2-check-antenna-strict: $(REV2_ECO)/final/$(TOP).gds
-	GDS=$< TOP=$(TOP) WORK=$(REV2_ECO)/antenna_strict scripts/antenna_strict.sh
+rev2-check-antenna-strict:
+	$(call rev2_needs,$(REV2_ECO)/final/$(TOP).gds)
+	GDS=$(REV2_ECO)/final/$(TOP).gds TOP=$(TOP) WORK=$(REV2_ECO)/antenna_strict scripts/antenna_strict.sh
 
 # the views of the ECO database, which are release 1.3's hand-off
 REV2_VIEW_FILES := $(addprefix $(REV2_VIEWS)/$(TOP),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner)_early.lib .$(corner).spef) \
     $(foreach mode,$(MODES),.$(mode).sdc))
 
-rev2-views: $(REV2_FINAL) $(REV2_ECO)/final/$(TOP).gds
+rev2-views:
+	$(call rev2_needs,$(REV2_FINAL) $(REV2_ECO)/final/$(TOP).gds)
 	$(REV2_MAKE) $(REV2_VIEW_FILES)
 
 rev2-check-abstract: rev2-views
@@ -180,17 +195,19 @@ REV2_OWN_CHECKS := rev2-equiv-ungated rev2-check-trunks rev2-check-clock-slew re
 REV2_OWN_CHECK_TESTS := rev2-check-trunks-test rev2-check-clock-slew-test \
     rev2-check-reset-x-netlist-test rev2-check-abstract-test rev2-check-timing-model-test
 
-# the ECO's sign-off, then its own checks; the stricter antenna deck runs on
-# one thread beside the command
+# The ECO's own checks need no result of the command, so they run beside it,
+# and the stricter antenna deck on one thread beside both.
 REV2_JOBS ?= 6
-rev2-signoff: $(REV2)/design.json $(REV2)/flow/synth/$(TOP).v $(REV2_ECO)/final/$(TOP).gds
+rev2-signoff: $(REV2)/design.json $(REV2)/flow/synth/$(TOP).v $(REV2)/ungated/synth/$(TOP).v $(REV2_ECO)/final/$(TOP).gds
 	@status=0; mkdir -p $(REV2_ECO)/logs; \
 	$(MAKE) -s rev2-check-antenna-strict > $(REV2_ECO)/logs/check_antenna_strict.out 2>&1 & antenna=$$!; \
-	signoff run $(REV2_CONFIG) --out build/signoff/rev2_full -j $(REV2_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(REV2_OWN_CHECKS) $(REV2_OWN_CHECK_TESTS); do \
+	( checks=0; for check in $(REV2_OWN_CHECKS) $(REV2_OWN_CHECK_TESTS); do \
 	    echo "own check: $$check"; \
-	    $(MAKE) -s $$check THREADS=$(THREADS) || { echo "own check: $$check FAILED"; status=1; }; \
-	done; \
+	    $(MAKE) -s $$check THREADS=$(THREADS) || { echo "own check: $$check FAILED"; checks=1; }; \
+	done; exit $$checks ) > $(REV2_ECO)/logs/own_checks.out 2>&1 & own=$$!; \
+	signoff run $(REV2_CONFIG) --out build/signoff/rev2_full -j $(REV2_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(REV2_ECO)/logs/own_checks.out; \
 	echo "own check: rev2-check-antenna-strict"; \
 	wait $$antenna || { echo "own check: rev2-check-antenna-strict FAILED"; status=1; }; \
 	cat $(REV2_ECO)/logs/check_antenna_strict.out; \
