@@ -246,6 +246,20 @@ ddc_pool.func.sdc             d4604d1fadd76ed88348d422188a5ff4c7a7da3349a6648266
 ddc_pool.shift.sdc            84ef017ac883de0ebb412bb794503786ae7576cd564befafc8bc4c5683abae29
 ============================= ================================================================
 
+Second run, from a clean clone
+------------------------------
+
+``make rev2-signoff THREADS=4`` on a clean clone of f7c6b3a, whose build
+folder held only the kit copy and release 1.2's final database (copied
+from the build above), made the copy, both syntheses, the ECO, the GDS, the
+sign-off and the own checks in 93 minutes, with the own checks beside the
+command. The route again took three sessions, releasing the same four
+held nets. The ECO's DEF, netlist and list of taken spares and the patched
+copy's synthesized netlist were byte for byte those of the first run. The
+command gave SIGNOFF PASS with 31 checks, record 19 of 19 among them
+against the figures of the first run, and every own check passed, the
+stricter antenna check included.
+
 Not done yet
 ------------
 

@@ -172,7 +172,12 @@ release 1.2 database of the clean-clone run, gave SIGNOFF PASS with 30
 checks: frozen with 0 changes, 0 cells added, removed or moved, power
 37.141 mW, setup +0.220 ns and hold +0.030 ns as in release 1.2, and
 every own check of release 1.2 passed again on the ECO database. The
-release run on the same build gave SIGNOFF PASS with 31 checks. Release
+release run on the same build gave SIGNOFF PASS with 31 checks, and
+`make rev2-signoff` on a clean clone of f7c6b3a, given release 1.2's final
+database, rebuilt the ECO byte for byte and passed again with 31. Four
+locked scenarios read `ERROR` as 0 after a refusal, and on revision 2 the
+flag makes it 0x4, so the patched copy's scenarios expect 0x4 there
+(runs/eco_rev2.rst). Release
 1.3 is **not yet signed off**: its sign-off is `make signoff` from a clean
 clone, which builds release 1.2 and the ECO from an empty folder and signs
 off both, and that run has not been made. The design review's faults in the
