@@ -1,3 +1,19 @@
+--- a/rtl/context_banks.sv
++++ b/rtl/context_banks.sv
+@@ -180,9 +180,12 @@
+         else if (arm_here)
+           armed[position] <= 1'b1;
+ 
++        // prime_done is registered a clock after the last priming write, so
++        // it marks the position primed only while it is still armed: a
++        // disarm in the clock of that write is not undone.
+         if (switch_now[position] || disarm)
+           primed[position] <= 1'b0;
+-        else if (prime_done[position])
++        else if (prime_done[position] && armed[position])
+           primed[position] <= 1'b1;
+       end
+     end
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
 @@ -56,7 +56,7 @@
@@ -38,3 +54,46 @@
      else if (is_bank) begin
        case (addr[3:2])
          2'd0: read_data = shadow_freq[position];
+@@ -212,8 +215,9 @@
+     end
+   end
+ 
+-  // Port A read data of unit 0 is taken two clocks after the read edge, a
+-  // multicycle path, since the macro holds it until its next port A read.
++  // Port A read data of unit 0 is registered in the MAC unit and sampled
++  // here two clocks after the read edge, each stage timed in one clock; the
++  // macro holds its output until its next port A read.
+   logic coef_wait;
+   logic coef_ready;
+ 
+@@ -221,8 +225,6 @@
+     if (!rst_n) begin
+       coef_a_we <= 1'b0;
+       coef_a_re <= 1'b0;
+-      coef_a_addr <= '0;
+-      coef_a_wdata <= '0;
+       coef_wait <= 1'b0;
+       coef_ready <= 1'b0;
+     end else begin
+@@ -230,10 +232,17 @@
+       coef_a_re <= execute && is_coef && !write;
+       coef_wait <= coef_a_re;
+       coef_ready <= coef_wait;
+-      if (execute && is_coef) begin
+-        coef_a_addr <= addr[9:2];
+-        coef_a_wdata <= wdata[15:0];
+-      end
++    end
++  end
++
++  // Address and data of port A have no reset: a dsp_clk reset that falls
++  // in the clock of a write can cut the write enable, but cannot move the
++  // address or change the data, so a cut write reaches only the word it
++  // addressed. They are loaded with every coefficient transfer.
++  always_ff @(posedge clk) begin
++    if (execute && is_coef) begin
++      coef_a_addr <= addr[9:2];
++      coef_a_wdata <= wdata[15:0];
+     end
+   end
+ 
