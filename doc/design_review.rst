@@ -60,7 +60,10 @@ tables are those printed by the reference model (model/tables.py).
        2, 5 and 6 leave no phase for a 15 MHz add within capacity.
      - Serious
      - Phase search at arming, a refusal with its own code, and the remedy
-       (replace the blocking carrier at the same strobe) stated.
+       stated: the blocking carriers re-armed before the add at the same
+       strobe, in place or at a free position where the search gives the
+       same phases again, and with no free position a drop at an earlier
+       strobe.
      - Scheduling tables (reachable refused sequences). Bench: refusals,
        asserting the code and that live carriers are untouched.
    * - 6

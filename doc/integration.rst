@@ -131,7 +131,10 @@ asynchronously and released through a two-flop synchronizer of its own domain.
 Each reset must be held low for at least 60 ns (three ``apb_clk`` periods), so
 that the other domain's view of it and both ends of the crossing are cleared
 before release. A ``dsp_clk`` reset keeps the coefficient RAM contents, and an
-APB transfer during it completes with PSLVERR.
+APB transfer during it completes with PSLVERR. A coefficient write that the
+reset cuts may still change the word it addressed. In revision 1 it can change
+another word, so there the coefficients must be loaded again after a
+``dsp_clk`` reset that may have met a coefficient write.
 
 Port timing budgets
 -------------------

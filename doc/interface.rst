@@ -87,7 +87,8 @@ Ports
      - out
      - 32
      - ``apb_clk``
-     - Read data, valid with ``apb_pready`` in a read, else 0
+     - Read data, valid with ``apb_pready`` in a read, else 0 (also 0 in a
+       refused read)
    * - ``apb_pready``
      - out
      - 1
@@ -121,9 +122,11 @@ A sample is accepted at a ``dsp_clk`` edge where ``rx_valid`` is high, the
 ``dsp_clk`` domain is out of reset, and the previous edge accepted no sample.
 Samples are expected on alternate clocks. A sample presented at the edge right
 after an accepted one is dropped and sets ``ERROR.CADENCE``. The latency is
-guaranteed only while the samples arrive on alternate clocks without gaps.
-Start slots come with accepted samples, so outputs still queued when the
-samples stop are delivered only once they resume.
+guaranteed only while the samples arrive on alternate clocks without gaps, and
+so is the admission check's promise that no output of an accepted set is
+late. Start slots come with accepted samples, so outputs still queued when the
+samples stop wait for them to resume. An output whose deadline passes first is
+dropped and sets ``ERROR.LATE``.
 ``rx_frame`` marks the strobe sample. Strobes may come at any spacing, back to
 back included.
 
@@ -140,8 +143,13 @@ APB
 
 The slave follows APB3. Every transfer to a register or to the coefficient
 window is carried into the ``dsp_clk`` domain and executed there, so
-``apb_pready`` is low for about four to six ``apb_clk`` cycles of the access
-phase. A transfer to an unmapped address, a write to a read-only register, or a
+``apb_pready`` is low for 5 to 8 ``apb_clk`` cycles of the access phase, a
+range that counts the cycle that a synchronizer resolving late can add. A
+transfer after an idle cycle takes 5 and a coefficient read 6, since it waits
+for the RAM. A transfer that follows another at once takes one or two more,
+because its request waits for the acknowledge of the last one to fall through
+its synchronizer.
+A transfer to an unmapped address, a write to a read-only register, or a
 read of a write-only register completes with PSLVERR and has no effect. Every
 transfer that the register file refuses also sets ``ERROR.REFUSED``.
 
@@ -193,7 +201,7 @@ All registers are 32 bits. Fields not listed read 0 and ignore writes.
      - ``CONFIG[p]``
      - RW
      - 0
-     - Shadow bank plan, profile, tag and enable; phases once armed
+     - Shadow bank plan, profile, tag and enable, and phases (see below)
    * - 0x10C + 16p
      - ``LIVE[p]``
      - RO
@@ -204,7 +212,8 @@ All registers are 32 bits. Fields not listed read 0 and ignore writes.
      - RW
      - kept over a ``dsp_clk`` reset, unknown at power-up
      - Coefficient word a (0 to 255), bits 15:0, signed; a = profile*64 +
-       phase*6 + tap; reads return bits 31:16 as 0
+       phase*6 + tap; reads return bits 31:16 as 0. A write cut by a
+       ``dsp_clk`` reset may have changed the word it addressed, and no other
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -230,10 +239,12 @@ All registers are 32 bits. Fields not listed read 0 and ignore writes.
    * - 18:16
      - ``RESULT``
      - Result code of the last arming (0 none, 1 ACCEPTED, 2 CAPACITY,
-       3 PHASE, 4 WAIT, 5 ARMED, 6 DISARMED)
+       3 PHASE, 4 WAIT, 5 ARMED, 6 DISARMED), kept from the last completed
+       arming while ``BUSY`` is set
    * - 21:20
      - ``RESULT_POS``
-     - Position of the last arming
+     - Position of the last arming, kept from the last completed arming
+       while ``BUSY`` is set
 
 .. list-table:: ERROR
    :header-rows: 1
@@ -297,10 +308,14 @@ reset or not yet ready, or because ``dsp_rst_n`` cut it, does not set
      - Carrier tag
    * - 18:16
      - ``DPHASE``
-     - Decimation phase chosen at arming (read only)
+     - Decimation phase (read only)
    * - 27:24
      - ``RPHASE``
-     - Resampler phase chosen at arming (read only)
+     - Resampler phase (read only)
+
+``DPHASE`` and ``RPHASE`` hold the phases of the bank's last accepted arming
+or, after a switch, those of the bank that was live, and 0 after reset. A
+``CONFIG`` write does not change them.
 
 Arming
 ~~~~~~
@@ -345,11 +360,18 @@ Requests that meet
        its profile free or in use
      - Judged against the state after the strobe.
    * - Any APB transfer while the ``dsp_clk`` domain is in reset
-     - Completes in its first access cycle with PSLVERR, no effect.
+     - Completes in its first access cycle with PSLVERR once the slave
+       answers, no effect.
        ``ERROR.REFUSED`` is not set.
+   * - APB transfer started while the APB slave is in reset or has not yet
+       left it after ``apb_rst_n`` rises
+     - Waits in its access phase until the slave answers (clocks and resets
+       in the specification), then completes as any other.
    * - APB transfer under way when ``dsp_rst_n`` is asserted
-     - Completes with PSLVERR. Whatever it wrote is cleared by the reset,
-       and ``ERROR.REFUSED`` is clear after it.
+     - Completes with PSLVERR, and ``ERROR.REFUSED`` is clear after it.
+       Register state that it wrote is cleared by the reset. A coefficient
+       write that the ``dsp_clk`` side had executed stays in the RAM, in the
+       word it addressed only.
    * - APB transfer under way when ``apb_rst_n`` is asserted
      - Does not complete on APB. If the ``dsp_clk`` side had taken the
        request, it is executed exactly once, and a refused one sets

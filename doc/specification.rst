@@ -8,8 +8,8 @@ block on IHP SG13G2, clocked by ``dsp_clk`` at 138.24 MHz (7.234 ns). Registers
 are reached over APB3 on ``apb_clk`` at 50 MHz, which is asynchronous to
 ``dsp_clk``. Ports and registers are listed in the interface document. The
 parameter ``MAC_UNITS`` (U) is 4. This specification describes revision 2 of
-the block. Revision 1 differs only in two register fields, as given under
-Revisions.
+the block. Revision 1 differs in two register fields and in two faults, as
+given under Revisions.
 
 Planned size
 ------------
@@ -313,7 +313,8 @@ first idle start slot at or after the strobe sample's c0 + 6. Withheld outputs
 take no slot and are never delivered. The first output delivered by a new
 carrier is the first whose ready time is later than that idle slot. A further
 switch during settling adds its new carriers to the withheld set, and settling
-ends for all of them together.
+ends for all of them together. A further switch that only drops carriers does
+not move the window.
 
 This rule keeps the queue from carrying a surplus from one configuration into
 the next. At full load the pool has no idle slot, so a backlog left by a switch
@@ -353,6 +354,12 @@ position with its live bank. It ends with one of these results.
      - ``ARMED``
      - The position was already armed
 
+Where several results apply, ``ARMED`` comes first, then a drop's
+``ACCEPTED``, then ``CAPACITY``, ``PHASE`` and ``WAIT``. For example, a 20 MHz
+add to 10 MHz on d = 0 and 5 MHz on d = 1 is over capacity and has no free
+phase, and gives ``CAPACITY``. A drop is armed with phases 0, so after its
+switch ``LIVE`` of the position reads the fields as written and phases 0.
+
 Phases are chosen by searching every decimation phase d in increasing order,
 skipping those that break the phase rule, and for each every resampler phase r
 in increasing order. For each candidate a shadow scheduler runs the resulting
@@ -384,14 +391,27 @@ carrier can block a later one. The scheduling tables give every case.
 After drops the phases of the carriers that stay can block a later add
 (for example three 5 MHz carriers on decimation phases 2, 5 and 6 leave no free
 phase for a 15 MHz carrier). Such an add is refused with ``PHASE`` or ``WAIT``
-and leaves the live carriers untouched. The remedy is to replace the blocking
-carrier at the same strobe. The reference model lists the reachable refusals.
+and leaves the live carriers untouched. The remedy is to re-arm the blocking
+carriers before the add, to switch at the same strobe. The search is
+deterministic, so a carrier re-armed in place with the same other carriers
+often gets its old phases back. It is then re-armed at a free position
+instead, with its old position armed as a drop. For example, with 10 MHz on
+position 0 (d = 0, r = 0) and 5 MHz on position 1 (d = 1, r = 0), a 15 MHz add
+at position 2 gives ``PHASE``, and so does the same add after the 5 MHz
+carrier is re-armed in place. Position 1 armed as a drop, then the add at
+position 2, then the 5 MHz carrier at position 3 are all accepted. Where no
+position is free, a carrier must first be dropped at an earlier strobe. For
+example, three 5 MHz carriers on positions 0, 1 and 3 at d = 0, 1 and 3 refuse
+a 15 MHz add at position 2 whatever order they are re-armed in. The reference
+model lists the reachable refusals.
 
 Write protection
 ~~~~~~~~~~~~~~~~
 
 A profile is in use while a live or armed position selects it, and until
 c0 + 28 of the strobe that drops or replaces the last carrier selecting it.
+A position selects a profile only while its bank has ``ENABLE`` set, so an
+armed drop leaves its profile free.
 A coefficient write into a profile in use is refused with PSLVERR and leaves
 the RAMs unchanged. A write into the shadow bank of an armed position is
 refused with PSLVERR. Both checks are made in the ``dsp_clk`` domain in the
@@ -453,17 +473,28 @@ of it and both ends of the crossing are cleared before release.
 
 A ``dsp_clk`` reset clears every carrier, bank, queue, pipeline valid bit and
 error, the raw sample counter and the ``dsp_clk`` end of the APB crossing. It
-also clears, asynchronously, the ``apb_clk`` end of the crossing. While the
-``dsp_clk`` domain is in reset or has not yet reported itself ready to the APB
-side, an APB transfer completes in its first access cycle with PSLVERR and has
-no effect, and ``rx_valid`` is ignored. The RAM contents are kept, so the
-coefficients survive a ``dsp_clk`` reset, and every history region is primed
-before a carrier uses it.
+also clears, asynchronously, the ``apb_clk`` end of the crossing. After
+``dsp_rst_n`` rises, the first sample is accepted at the third ``dsp_clk``
+edge, and the APB side sees the domain ready from the second ``apb_clk`` edge
+after that one. Each count is one edge later where a synchronizer resolves
+late. Until then ``rx_valid`` is ignored, and an APB transfer that the slave
+answers completes in its first access cycle with PSLVERR and has no effect.
+
+The RAM contents are kept, so the coefficients survive a ``dsp_clk`` reset.
+Port A's address and data registers have no reset, so a coefficient write
+that the reset cuts can change only the word it addressed, and it may have
+been written although its transfer ends with PSLVERR. The history RAMs' write
+address registers are cleared by the reset, so a history write that it cuts
+can land on another word. This is harmless, because every history region is
+primed before a carrier uses it.
 
 An ``apb_clk`` reset clears the APB slave and the ``apb_clk`` end of the
-crossing. A request already taken by the ``dsp_clk`` side is executed exactly
-once, and its result is discarded. No request is issued while the ``apb_clk``
-domain is in reset, and carriers keep running.
+crossing. The slave leaves reset at the second ``apb_clk`` edge after
+``apb_rst_n`` rises (the third where its synchronizer resolves late) and
+answers from the next edge on. A transfer started before then waits in its
+access phase until that edge. A request already taken by the ``dsp_clk`` side
+is executed exactly once, and its result is discarded. No request is issued
+while the ``apb_clk`` domain is in reset, and carriers keep running.
 
 Configuration crosses from ``apb_clk`` to ``dsp_clk`` by a four-phase request
 and acknowledge handshake, with address and data held stable from request to
@@ -545,9 +576,9 @@ Revisions
 ---------
 
 Revision 2 is made from the signed-off layout of release 1.2 by a change in
-metal only, on the spare cells that it carries. Every other register,
-port and output is the same in both revisions, bit for bit, at the latency of
-28 clocks.
+metal only, on the spare cells that it carries. Apart from the register fields
+in the table and the two faults below, every register, port and output is the
+same in both revisions, bit for bit, at the latency of 28 clocks.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -564,3 +595,19 @@ port and output is the same in both revisions, bit for bit, at the latency of
      - 1.3
      - 0x0DDC0204
      - ``REFUSED``
+
+Revision 1 has two faults that revision 2 mends:
+
+- A disarm that executes in the ``dsp_clk`` clock of a position's last priming
+  write clears ``ARMED`` and ``PRIMED``, but ``PRIMED`` is set again at the
+  next clock. When the position is armed again it is not primed again, and it
+  reads ``PRIMED`` as soon as the check accepts, so it can switch at the next
+  strobe. The cut priming has already zeroed the region, so no output is
+  wrong, but software cannot rely on the priming that the acceptance starts.
+- Port A's address and data registers of the coefficient RAMs are cleared by
+  the ``dsp_clk`` reset. A reset that falls in the clock of a coefficient
+  write can therefore move the write onto a word whose address has some of
+  the addressed word's 1 bits cleared (``COEF[0x45]``, ``COEF[0x85]`` or
+  ``COEF[0x05]`` for ``COEF[0xC5]``), possibly with some data bits cleared,
+  and nothing reports it. After a ``dsp_clk`` reset in a coefficient write,
+  software must reload the coefficients of every profile.
