@@ -14,6 +14,20 @@
            primed[position] <= 1'b1;
        end
      end
+--- a/rtl/hist_wr.sv
++++ b/rtl/hist_wr.sv
+@@ -14,7 +14,10 @@
+ );
+ 
+   // The sources are or-ed, because at most one is valid in a clock. A
+-  // priming write carries zeros.
++  // priming write carries zeros. Their address registers are cleared by the
++  // dsp_clk reset, so a reset can move a write in its clock onto another
++  // word. This is left, because every region is primed before a carrier
++  // reads it.
+   always_comb begin
+     hist_we = prime_valid;
+     hist_waddr = {8{prime_valid}} & prime_addr;
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
 @@ -56,7 +56,7 @@
