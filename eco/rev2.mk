@@ -20,8 +20,8 @@ ifneq ($(abspath $(FLOW_DIR)),$(abspath $(REV2_ECO)))
 .PHONY: rev2-copy rev2-model-test rev2-vectors rev2-bench rev2-synth rev2-ungated rev2-patch rev2-eco rev2-final rev2-timing \
     rev2-views rev2-equiv-ungated rev2-check-trunks rev2-check-clock-slew rev2-check-reset-x rev2-check-reset-x-netlist \
     rev2-check-abstract rev2-check-timing-model rev2-add-drop rev2-check-clock-gates rev2-check-antenna-strict \
-    rev2-check-trunks-test rev2-check-clock-slew-test rev2-check-reset-x-netlist-test rev2-check-abstract-test \
-    rev2-check-timing-model-test rev2-signoff rev2-picture
+    rev2-check-port-a-reset rev2-check-trunks-test rev2-check-clock-slew-test rev2-check-reset-x-netlist-test \
+    rev2-check-abstract-test rev2-check-timing-model-test rev2-check-port-a-reset-test rev2-signoff rev2-picture
 
 # patched copy of the sources
 $(REV2)/copy.stamp: FORCE
@@ -170,6 +170,21 @@ rev2-check-antenna-strict:
 	$(call rev2_needs,$(REV2_ECO)/final/$(TOP).gds)
 	GDS=$(REV2_ECO)/final/$(TOP).gds TOP=$(TOP) WORK=$(REV2_ECO)/antenna_strict scripts/antenna_strict.sh
 
+# No flop with a live clear may drive port A address or data of a
+# coefficient RAM, in the patched copy's synthesis and in the ECO's netlist.
+# The test expects release 1.2's final netlist to fail.
+rev2-check-port-a-reset:
+	$(call rev2_needs,$(REV2)/flow/synth/$(TOP).v $(REV2_ECO)/final/$(TOP).v)
+	@mkdir -p $(REV2_ECO)/logs
+	@status=0; for stage in flow/synth eco/final; do \
+	    NETLIST=$(REV2)/$$stage/$(TOP).v $(OPENROAD) -log $(REV2_ECO)/logs/check_port_a_reset_$$(basename $$stage).log \
+	        scripts/check_port_a_reset.tcl || status=1; \
+	done; exit $$status
+
+rev2-check-port-a-reset-test:
+	WORK=$(REV2)/port_a_reset NETLIST=$(FLOW_DIR)/final/$(TOP).v KIT_DIR=$(KIT_DIR) TOP=$(TOP) THREADS=$(THREADS) \
+	    tests/cases/port_a_reset/run_bad.sh
+
 # the views of the ECO database, which are release 1.3's hand-off
 REV2_VIEW_FILES := $(addprefix $(REV2_VIEWS)/$(TOP),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner)_early.lib .$(corner).spef) \
     $(foreach mode,$(MODES),.$(mode).sdc))
@@ -191,9 +206,10 @@ rev2-check-timing-model-test: rev2-views
 	$(REV2_MAKE) check-timing-model-test
 
 REV2_OWN_CHECKS := rev2-equiv-ungated rev2-check-trunks rev2-check-clock-slew rev2-check-final-floorplan rev2-check-scan \
-    rev2-check-reset-x rev2-check-reset-x-netlist rev2-check-abstract rev2-check-timing-model rev2-add-drop rev2-check-clock-gates
+    rev2-check-reset-x rev2-check-reset-x-netlist rev2-check-abstract rev2-check-timing-model rev2-add-drop rev2-check-clock-gates \
+    rev2-check-port-a-reset
 REV2_OWN_CHECK_TESTS := rev2-check-trunks-test rev2-check-clock-slew-test \
-    rev2-check-reset-x-netlist-test rev2-check-abstract-test rev2-check-timing-model-test
+    rev2-check-reset-x-netlist-test rev2-check-abstract-test rev2-check-timing-model-test rev2-check-port-a-reset-test
 
 # The ECO's own checks need no result of the command, so they run beside it,
 # and the stricter antenna deck on one thread beside both.

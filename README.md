@@ -220,6 +220,7 @@ The project's own checks cover what `signoff` does not measure:
 |---|---|---|
 | scan shift through all eight chains on the final netlist | `check-scan` | `check-scan-test` (a chain cut, a flop held in reset) |
 | four-state reset simulation of the RTL and of the final netlist, no control output unknown | `check-reset-x`, `check-reset-x-netlist` | `check-reset-x-test`, `check-reset-x-netlist-test` |
+| coefficient RAM port A: no flop whose asynchronous clear or set is not held inactive by a tie cell drives A_ADDR or A_DIN, traced back through combinational cells by their Liberty arcs (the history RAMs' count is printed only) | `rev2-check-port-a-reset` (revision 2's synthesized netlist and the ECO's final netlist) | `rev2-check-port-a-reset-test` (release 1.2's final netlist, a copy with the 24 resets held active and one with an undriven address net, which must fail, and a copy mended on a tie-high net and a tie-low inverter, which must pass) |
 | clock gates: in every bench run and an idle-drop scenario, no edge of an engine's or MAC unit's gated clock while its positions are neither live nor armed (from a reset, or 32 samples after STATUS shows it) and an edge in every clock while a position is live or scan_en is high | `check-clock-gates` | `check-clock-gates-test` (engine 0's enable stuck at 1, scan_en inverted at engine 1's gate, the MAC pipeline count stuck, engine 1's mixer busy stuck) |
 | clock slew at every tree pin, 0.3 ns, each corner and mode | `check-clock-slew` | `check-clock-slew-test` |
 | clock trunks on Metal4 and Metal5 at double width | `check-trunks` | `check-trunks-test` |
