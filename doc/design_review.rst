@@ -242,3 +242,41 @@ cells, was reviewed with the signed-off release 1.2 design at hand.
      - Frozen check (base layers) and the goals cells_added, cells_removed
        and cells_moved at 0 in the ECO's sign-off; its antenna check and
        rev2-check-antenna-strict on the ECO's GDS.
+   * - 22
+     - A disarm that executes in the clock of a position's last priming write
+       is undone at the next edge, since the registered completion marks the
+       position primed without checking that it is still armed. Re-armed, the
+       position is never primed again and can switch as soon as its check
+       accepts.
+     - Medium
+     - Revision 2 marks a position primed only while it is armed, with two
+       spare gates for each position.
+     - Scenario disarm_primed of the patched testbench, which fails on
+       revision 2 without the mend; rev2-equiv-ungated and the ECO sign-off's
+       equiv against the patched copy.
+   * - 23
+     - The flip-flops that drive port A's address and data of every
+       coefficient RAM are cleared by the ``dsp_clk`` reset. A reset that falls
+       in the clock of a coefficient write can reach them at different times
+       and land the write on another profile's word.
+     - Serious
+     - Revision 2 takes the reset off these 24 flip-flops (their reset pins
+       tied high by three spare inverters). The history RAMs' write port
+       keeps its reset, because every region is primed before a carrier
+       reads it.
+     - rev2-check-port-a-reset on the patched copy's synthesis and on the
+       ECO netlist, and rev2-check-port-a-reset-test, which must fail on
+       release 1.2's final netlist.
+   * - 24
+     - An ``ARM`` write that executes in the clock of a strobe that switches
+       the same position weighs the enable and plan of the bank going live,
+       not of the bank left in the shadow, and can arm the shadow bank with
+       phases chosen for the other configuration. A dropped 20 MHz carrier
+       re-armed so came back on a decimation phase that breaks the phase rule
+       against a live 10 MHz carrier, in a simulation of the scheduler alone.
+     - Serious
+     - None in either revision. The interface document states the fault
+       and that software writes ``ARM`` for an armed position only to
+       disarm.
+     - Not covered: no committed test reaches the one clock in which it
+       occurs.

@@ -263,7 +263,8 @@ All registers are 32 bits. Fields not listed read 0 and ignore writes.
      - The register file refused a transfer. Reads 0 in revision 1, where
        writes to it are ignored.
 
-A 1 written to a bit clears it and a 0 leaves it. Every bit is cleared by
+A 1 written to a bit clears it and a 0 leaves it. An error raised in the clock
+in which the clearing write executes keeps its bit set. Every bit is cleared by
 ``dsp_rst_n``. A write to ``ERROR`` is never refused.
 
 The register file refuses a transfer to an unmapped address, a write to
@@ -341,7 +342,12 @@ Requests that meet
        ``dsp_clk`` domain
      - The strobe is judged first with the state before the write. A newly
        armed position is never primed in the clock of its arming, so it
-       waits for a later strobe.
+       waits for a later strobe. Where the strobe switches the position
+       that the write arms, the check weighs the enable and plan that the
+       strobe makes live instead of those left in the shadow bank, and can
+       arm that bank with phases chosen for the other configuration. This
+       is a fault of both revisions. Software avoids it by writing ``ARM``
+       for an armed position only to disarm.
    * - Frame strobe while a position is armed but not yet primed
      - No armed position switches at that strobe.
    * - Coefficient write and MAC reads
