@@ -86,10 +86,10 @@ $(REV2_ECO)/final/$(TOP).odb: $(REV2_ECO)/final/inputs.stamp
 	@mkdir -p $(REV2_ECO)/logs
 	rm -rf $(REV2_ECO)/route
 	mkdir -p $(REV2_ECO)/route
-	@for session in 1 2 3 4; do \
+	@for session in 1 2 3 4 5 6; do \
 	    $(ECO_OPENROAD) -log $(REV2_ECO)/logs/route_$$session.log $(FLOW)/eco_spares_route.tcl; status=$$?; \
 	    test $$status -eq 3 || exit $$status; \
-	done; echo "rev2: held nets still in the way after four sessions"; exit 1
+	done; echo "rev2: held nets still in the way after six sessions"; exit 1
 
 $(REV2_ECO)/final/$(TOP).def $(REV2_ECO)/final/$(TOP).v $(REV2_ECO)/final/$(TOP).sdc: $(REV2_ECO)/final/$(TOP).odb ;
 
