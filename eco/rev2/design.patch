@@ -1,6 +1,11 @@
 --- a/design.json
 +++ b/design.json
-@@ -68,7 +68,7 @@
+@@ -64,11 +64,11 @@
+     "seconds": 40,
+     "plusargs": [
+       "+scenario=tests/cases/workload",
+-      "+scenario=tests/cases/single_carrier",
++      "+scenario=tests/cases/single_carrier +then=disarm_primed",
        "+scenario=tests/cases/four_carriers",
        "+scenario=tests/cases/two_replacements",
        "+scenario=tests/cases/add_drop",

@@ -247,3 +247,72 @@
  read 0x004 0
  write 0x100 0x10000000
  write 0x108 0x3001
+--- a/model/tests/test_disarm.py
++++ b/model/tests/test_disarm.py
+@@ -0,0 +1,66 @@
++import pytest
++
++from admission import ACCEPTED, DISARMED
++from ddc_model import ADDR_ARM, ADDR_STATUS, REGION_WORDS, Pool
++
++ARMED_3 = 0x0080
++PRIMED_3 = 0x0800
++
++
++class Clock:
++
++    def __init__(self):
++        self.pool = Pool(check_clocks=8)
++        self.time = 0
++
++    # accesses of a clock come before its edge, as in the scenario runner
++    def tick(self):
++        self.pool.tick(self.time)
++        self.time += 1
++
++    def write(self, address, data):
++        assert self.pool.access(self.time, True, address, data) == (False, 0)
++
++    def status(self):
++        error, word = self.pool.access(self.time, False, ADDR_STATUS)
++        assert not error
++        return word
++
++
++def arm_3(clock):
++    clock.write(ADDR_ARM, 3)
++    while clock.pool.busy:
++        clock.tick()
++    status = clock.status()
++    assert (status >> 16) & 7 == ACCEPTED and (status >> 20) & 3 == 3
++    return status
++
++
++# With no carrier live, every clock is free of CIC writes, so the last word is
++# written in the clock in which 31 are done.
++@pytest.mark.parametrize("offset", [-1, 0, 1])
++def test_disarm_near_the_last_priming_write_leaves_the_rearm_unprimed(offset):
++    clock = Clock()
++    position = clock.pool.positions[3]
++    clock.write(0x130, 0x0e38e38e)
++    clock.write(0x138, 0x3031)
++    arm_3(clock)
++    while position.primed_words < REGION_WORDS - 1 + offset:
++        clock.tick()
++
++    clock.write(ADDR_ARM, 0x103)
++    status = clock.status()
++    assert status & (ARMED_3 | PRIMED_3) == 0
++    assert (status >> 16) & 7 == DISARMED
++    for _ in range(2 * REGION_WORDS):
++        clock.tick()
++    assert clock.status() & (ARMED_3 | PRIMED_3) == 0
++
++    # the bank is unchanged, and all 32 words are written again
++    assert arm_3(clock) & (ARMED_3 | PRIMED_3) == ARMED_3
++    clocks = 0
++    while not clock.status() & PRIMED_3:
++        clock.tick()
++        clocks += 1
++        assert clocks <= REGION_WORDS
++    assert clocks == REGION_WORDS
