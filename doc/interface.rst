@@ -350,6 +350,10 @@ Requests that meet
        for an armed position only to disarm.
    * - Frame strobe while a position is armed but not yet primed
      - No armed position switches at that strobe.
+   * - ``DISARM`` write in the clock of a position's last priming write
+     - The position is left neither armed nor primed, and an arming after it
+       primes the region again in full. Revision 1 differs here (Revisions
+       in the specification).
    * - Coefficient write and MAC reads
      - A write into a profile in use is refused, so it never meets a MAC read
        of the same word. Writes into other profiles go ahead in any clock.
