@@ -490,6 +490,12 @@ set stream [open $out/timing_placement.txt w]
 set worst {min {} max {}}
 foreach {gate kind pins output} $gates {
     set name [[dict get $placed $gate] getName]
+
+    # a gate left with its inputs on the group's tie drives a constant
+    if {![llength $pins]} {
+        puts $stream "# $gate, constant from $name, [fanout [find_net $output]] loads\n"
+        continue
+    }
     if {$kind eq "flop"} {
         set selections [list [list -to [get_pins [list $name/D $name/SCD]]] [list -from [get_pins $name/CLK]]]
     } else {

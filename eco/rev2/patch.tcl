@@ -16,6 +16,18 @@ set taps {
     rdata_9_low {_11612_ sg13g2_a21oi_1}
     refused_any {_11426_ sg13g2_nand3_1}
     id_or_refused {_11427_ sg13g2_or2_1}
+    prime_done_0 {u_sched.prime_done[0] sg13g2_sdfrbpq_1}
+    prime_done_1 {u_sched.prime_done[1] sg13g2_sdfrbpq_1}
+    prime_done_2 {u_sched.prime_done[2] sg13g2_sdfrbpq_1}
+    prime_done_3 {u_sched.prime_done[3] sg13g2_sdfrbpq_1}
+    armed_0     {u_sched.armed[0] sg13g2_sdfrbpq_1}
+    armed_1     {u_sched.armed[1] sg13g2_sdfrbpq_1}
+    armed_2     {u_sched.armed[2] sg13g2_sdfrbpq_1}
+    armed_3     {u_sched.armed[3] sg13g2_sdfrbpq_2}
+    primed_0    {u_sched.primed[0] sg13g2_sdfrbpq_1}
+    primed_1    {u_sched.primed[1] sg13g2_sdfrbpq_1}
+    primed_2    {u_sched.primed[2] sg13g2_sdfrbpq_1}
+    primed_3    {u_sched.primed[3] sg13g2_sdfrbpq_1}
 }
 
 # accepted is low in a clock that judges a refused transfer, clear is the
@@ -26,6 +38,13 @@ set taps {
 #   refusal_seen' = refusal_seen ? !(clear && wdata[2]) : judge && !accepted
 #
 # A set and a clear never meet: a refused transfer keeps clear low.
+#
+# The nor2 that closes each primed flop's next state takes
+# !(primed || prime_done) at A. It takes primed ? 0 : !(prime_done && armed)
+# instead (the mux's A1 stays tied low), so a completion registered after a
+# disarm no longer marks the position primed.
+#
+#   primed' = (switch || disarm) ? 0 : primed || (prime_done && armed)
 set gates {
     flag       flop  {D flag_next}                        u_sched.u_reg_file.refusal_seen
     flag_judge inv   {A judge}                            flag_judge_low
@@ -37,6 +56,17 @@ set gates {
     read_flag  nand2 {A read_error_sel B u_sched.u_reg_file.refusal_seen} read_flag_low
     read_mux   mux2  {S read_flag_low A1 rdata_2_low}     rdata_2_patched_low
     id_mux     mux2  {S is_id A0 rdata_9_low}             rdata_9_patched_low
+    done_armed_0  nand2 {A prime_done_0 B armed_0}        done_armed_low_0
+    done_armed_1  nand2 {A prime_done_1 B armed_1}        done_armed_low_1
+    done_armed_2  nand2 {A prime_done_2 B armed_2}        done_armed_low_2
+    done_armed_3  nand2 {A prime_done_3 B armed_3}        done_armed_low_3
+    primed_keep_0 mux2  {S primed_0 A0 done_armed_low_0}  primed_keep_low_0
+    primed_keep_1 mux2  {S primed_1 A0 done_armed_low_1}  primed_keep_low_1
+    primed_keep_2 mux2  {S primed_2 A0 done_armed_low_2}  primed_keep_low_2
+    primed_keep_3 mux2  {S primed_3 A0 done_armed_low_3}  primed_keep_low_3
+    coef_high_0   inv   {}                                coef_reset_high_0
+    coef_high_1   inv   {}                                coef_reset_high_1
+    coef_high_2   inv   {}                                coef_reset_high_2
 }
 
 # Bit 2 of the read data reads the flag for ERROR (the mux's A0 stays tied
@@ -48,6 +78,23 @@ set loads {
     _47369_ A2 rdata_9_patched_low
     _47383_ A1 id_or_refused
     _47369_ A1 refused_any
+    _69100_ A primed_keep_low_0
+    _69071_ A primed_keep_low_1
+    _69045_ A primed_keep_low_2
+    _69015_ A primed_keep_low_3
+}
+
+# Port A address and data flops of the coefficient RAMs lose their reset.
+# Each spare inverter keeps its input on the group's tie, so it drives a
+# constant high onto the reset pins of eight of them, grouped by place.
+foreach {output flops} {
+    coef_reset_high_0 {coef_a_addr[2] coef_a_addr[7] coef_a_wdata[0] coef_a_wdata[1] coef_a_wdata[2] coef_a_wdata[8] coef_a_wdata[9] coef_a_wdata[15]}
+    coef_reset_high_1 {coef_a_addr[1] coef_a_addr[3] coef_a_wdata[3] coef_a_wdata[4] coef_a_wdata[5] coef_a_wdata[12] coef_a_wdata[13] coef_a_wdata[14]}
+    coef_reset_high_2 {coef_a_addr[0] coef_a_addr[4] coef_a_addr[5] coef_a_addr[6] coef_a_wdata[6] coef_a_wdata[7] coef_a_wdata[10] coef_a_wdata[11]}
+} {
+    foreach flop $flops {
+        lappend loads ${flop}_reg RESET_B $output
+    }
 }
 
 # flop hook-up: the synchronized dsp_clk reset (with its test-mode bypass)
