@@ -232,7 +232,7 @@ rev2-signoff: $(REV2)/design.json $(REV2)/flow/synth/$(TOP).v $(REV2)/ungated/sy
 # the ECO's wiring against release 1.2's around the register file
 runs/eco_rev2.png: $(REV2_ECO)/final/$(TOP).gds $(FLOW)/eco_picture.py
 	klayout -zz -rd before=$(FLOW_DIR)/final/$(TOP).gds -rd after=$< -rd def_file=$(REV2_ECO)/final/$(TOP).def \
-	    -rd taken=$(REV2_ECO)/final/spares_taken.txt -rd box=1090,150,1490,290 -rd image=$@ -r $(FLOW)/eco_picture.py
+	    -rd taken=$(REV2_ECO)/final/spares_taken.txt -rd box=1050,40,1630,430 -rd image=$@ -r $(FLOW)/eco_picture.py
 rev2-picture: runs/eco_rev2.png
 
 endif

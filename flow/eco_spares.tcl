@@ -180,13 +180,35 @@ proc tap_net {name point} {
     return [lindex $best 1]
 }
 
-# Each gate takes the free spare of its kind nearest the cells it joins:
-# the taps' drivers, the loads it feeds and gates already mapped.
+# A gate that the patch pins takes the spare named. Each other gate takes
+# the free spare of its kind nearest the cells it joins: the taps' drivers,
+# the loads it feeds and gates already mapped.
 set outputs {}
 foreach {gate kind pins output} $gates {
     dict set outputs $output $gate
 }
 set placed {}
+if {![info exists pinned]} {
+    set pinned {}
+}
+foreach {gate kind pins output} $gates {
+    if {![dict exists $pinned $gate]} {
+        continue
+    }
+    set name [dict get $pinned $gate]
+    set best [find_inst $name]
+    if {$best eq "NULL" || [lsearch -exact [dict get $free $kind] $best] < 0} {
+        error "eco: $name for $gate is not a free spare $kind"
+    }
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    dict set placed $gate $best
+    lappend taken [list [$best getName] [[$best getMaster] getName] $gate]
+}
+foreach gate [dict keys $pinned] {
+    if {![dict exists $placed $gate]} {
+        error "eco: pinned gate $gate is not in the patch"
+    }
+}
 while {[dict size $placed] < [llength $gates] / 4} {
     set progress 0
     foreach {gate kind pins output} $gates {
@@ -525,6 +547,51 @@ foreach delay {min max} {
     if {[lindex $first 0] < 0} {
         error "eco: a new path misses [expr {$delay eq "min" ? "hold" : "setup"}] before routing"
     }
+}
+
+# Slew at the slow corner on every pin of the changed nets, on placement
+# parasitics. Routed, such nets read up to 0.16 ns more, so the bound on a
+# switching net is 0.44 ns against the limit of 0.6 ns. A constant net never
+# switches and is held to the limit itself.
+set constant {}
+foreach {gate kind pins output} $gates {
+    if {![llength $pins]} {
+        dict set constant $output 1
+    }
+}
+set slews {}
+set stream [open $out/changed_nets.txt]
+while {[gets $stream name] >= 0} {
+    foreach iterm [[find_net $name] getITerms] {
+        set pin [get_pins -quiet [string map [list "\\" ""] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {$pin eq ""} {
+            error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        with_output_to_variable text [list report_slews -corner slow $pin]
+        set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+        if {![llength $values]} {
+            error "eco: no slew read for $name at [get_full_name $pin]"
+        }
+        set bound [expr {[dict exists $constant $name] ? 0.6 : 0.44}]
+        lappend slews [list [tcl::mathfunc::max {*}$values] $bound $name [get_full_name $pin]]
+    }
+}
+close $stream
+set slews [lsort -real -decreasing -index 0 $slews]
+set over {}
+set stream [open $out/slew_placement.txt w]
+puts $stream "# slew_ns bound_ns net pin, slow corner, placement parasitics"
+foreach entry $slews {
+    puts $stream [join $entry " "]
+    lassign $entry slew bound name pin
+    if {$slew > $bound} {
+        lappend over "$pin ($name) [format %.3f $slew] ns"
+    }
+}
+close $stream
+puts [format "eco: worst slew on the changed nets %.3f ns (bound %.1f, %s at %s), placement parasitics" {*}[lindex $slews 0]]
+if {[llength $over]} {
+    error "eco: slews over their bound before routing: [join $over {, }]"
 }
 
 write_db $out/$top.odb.partial

@@ -24,10 +24,6 @@ set taps {
     armed_1     {u_sched.armed[1] sg13g2_sdfrbpq_1}
     armed_2     {u_sched.armed[2] sg13g2_sdfrbpq_1}
     armed_3     {u_sched.armed[3] sg13g2_sdfrbpq_2}
-    primed_0    {u_sched.primed[0] sg13g2_sdfrbpq_1}
-    primed_1    {u_sched.primed[1] sg13g2_sdfrbpq_1}
-    primed_2    {u_sched.primed[2] sg13g2_sdfrbpq_1}
-    primed_3    {u_sched.primed[3] sg13g2_sdfrbpq_1}
 }
 
 # accepted is low in a clock that judges a refused transfer, clear is the
@@ -39,34 +35,63 @@ set taps {
 #
 # A set and a clear never meet: a refused transfer keeps clear low.
 #
-# The nor2 that closes each primed flop's next state takes
-# !(primed || prime_done) at A. It takes primed ? 0 : !(prime_done && armed)
-# instead (the mux's A1 stays tied low), so a completion registered after a
-# disarm no longer marks the position primed.
+# Each position's nor2 of prime_done and primed feeds both the primed flop's
+# next state and the priming's waiting term. It takes prime_done && armed at
+# A instead, which marks a position primed only while it is armed, and leaves
+# the waiting term as it was, since that term holds armed already.
 #
 #   primed' = (switch || disarm) ? 0 : primed || (prime_done && armed)
+#
+# The AND is a mux with A0 on its tie, or a nand2 and an inverter.
 set gates {
     flag       flop  {D flag_next}                        u_sched.u_reg_file.refusal_seen
     flag_judge inv   {A judge}                            flag_judge_low
     flag_set   nor2  {A flag_judge_low B accepted}        flag_set
+    flag_repeat buf  {A flag_set}                         flag_set_repeated
     flag_keep  nand2 {A clear B wdata_2}                  flag_keep
-    flag_mux   mux2  {S u_sched.u_reg_file.refusal_seen A0 flag_set A1 flag_keep} flag_next
+    flag_mux   mux2  {S u_sched.u_reg_file.refusal_seen A0 flag_set_repeated A1 flag_keep} flag_next
     read_error inv   {A is_error}                         read_error_low
     read_sel   nor2  {A is_status B read_error_low}       read_error_sel
     read_flag  nand2 {A read_error_sel B u_sched.u_reg_file.refusal_seen} read_flag_low
-    read_mux   mux2  {S read_flag_low A1 rdata_2_low}     rdata_2_patched_low
+    read_repeat buf  {A rdata_2_low}                      rdata_2_repeated_low
+    read_mux   mux2  {S read_flag_low A1 rdata_2_repeated_low} rdata_2_patched_low
     id_mux     mux2  {S is_id A0 rdata_9_low}             rdata_9_patched_low
-    done_armed_0  nand2 {A prime_done_0 B armed_0}        done_armed_low_0
-    done_armed_1  nand2 {A prime_done_1 B armed_1}        done_armed_low_1
-    done_armed_2  nand2 {A prime_done_2 B armed_2}        done_armed_low_2
-    done_armed_3  nand2 {A prime_done_3 B armed_3}        done_armed_low_3
-    primed_keep_0 mux2  {S primed_0 A0 done_armed_low_0}  primed_keep_low_0
-    primed_keep_1 mux2  {S primed_1 A0 done_armed_low_1}  primed_keep_low_1
-    primed_keep_2 mux2  {S primed_2 A0 done_armed_low_2}  primed_keep_low_2
-    primed_keep_3 mux2  {S primed_3 A0 done_armed_low_3}  primed_keep_low_3
+    done_armed_0     nand2 {A prime_done_0 B armed_0}     done_armed_low_0
+    done_armed_inv_0 inv   {A done_armed_low_0}           done_armed_0
+    done_armed_1     mux2  {S armed_1 A1 prime_done_1}    done_armed_1
+    done_armed_2     mux2  {S armed_2 A1 prime_done_2}    done_armed_2
+    done_repeat_3    buf   {A prime_done_3}               prime_done_repeated_3
+    done_armed_3     nand2 {A prime_done_repeated_3 B armed_3} done_armed_low_3
+    done_armed_inv_3 inv   {A done_armed_low_3}           done_armed_3
     coef_high_0   inv   {}                                coef_reset_high_0
     coef_high_1   inv   {}                                coef_reset_high_1
     coef_high_2   inv   {}                                coef_reset_high_2
+}
+
+# Spares for the gates whose nets would be long for a weak driver, since the
+# nearest free spare of each gate alone spreads them over groups 300 um
+# apart. A buffer repeats a weak output or a flop's far tap next to its
+# driver.
+set pinned {
+    flag             spare_x1275_y0225_flop
+    flag_judge       spare_x1425_y0225_inv
+    flag_set         spare_x1425_y0225_nor2
+    flag_repeat      spare_x1425_y0225_buf
+    flag_keep        spare_x1275_y0225_nand2
+    flag_mux         spare_x1275_y0225_mux2
+    read_error       spare_x1275_y0225_inv
+    read_sel         spare_x1275_y0225_nor2
+    read_flag        spare_x1125_y0225_nand2
+    read_repeat      spare_x1275_y0225_buf
+    read_mux         spare_x1125_y0225_mux2
+    id_mux           spare_x1425_y0225_mux2
+    done_armed_0     spare_x1125_y0375_nand2
+    done_armed_inv_0 spare_x1125_y0375_inv
+    done_armed_1     spare_x1275_y0375_mux2
+    done_armed_2     spare_x1125_y0375_mux2
+    done_repeat_3    spare_x1125_y0375_buf
+    done_armed_3     spare_x1275_y0375_nand2
+    done_armed_inv_3 spare_x1275_y0375_inv
 }
 
 # Bit 2 of the read data reads the flag for ERROR (the mux's A0 stays tied
@@ -78,10 +103,10 @@ set loads {
     _47369_ A2 rdata_9_patched_low
     _47383_ A1 id_or_refused
     _47369_ A1 refused_any
-    _69100_ A primed_keep_low_0
-    _69071_ A primed_keep_low_1
-    _69045_ A primed_keep_low_2
-    _69015_ A primed_keep_low_3
+    _34367_ A done_armed_0
+    _34362_ A done_armed_1
+    _34350_ A done_armed_2
+    _34354_ A done_armed_3
 }
 
 # Port A address and data flops of the coefficient RAMs lose their reset.
