@@ -249,8 +249,8 @@ cells, was reviewed with the signed-off release 1.2 design at hand.
        position is never primed again and can switch as soon as its check
        accepts.
      - Medium
-     - Revision 2 marks a position primed only while it is armed, with two
-       spare gates for each position.
+     - Revision 2 marks a position primed only while it is armed, on a
+       spare mux, or a spare nand2 and inverter, for each position.
      - Scenario disarm_primed of the patched testbench, which fails on
        revision 2 without the mend; rev2-equiv-ungated and the ECO sign-off's
        equiv against the patched copy.

@@ -922,15 +922,16 @@ and the stricter check of the sign-off run found no gate over 200.
 Revision 2
 ----------
 
-Revision 2 adds ``ERROR.REFUSED`` and reads 0x0DDC0204 in ``ID``
-(doc/interface.rst). It is release 1.2's final database changed in metal
-only: every cell, filler and pin stays where release 1.2 placed it, and the
+Revision 2 adds ``ERROR.REFUSED``, reads 0x0DDC0204 in ``ID``
+(doc/interface.rst) and mends two faults of revision 1 (Revisions in the
+specification). It is release 1.2's final database changed in metal only:
+every cell, filler and pin stays where release 1.2 placed it, and the
 change is wired on spare cells. Its views (``make rev2-views``, into
 ``build/rev2/views/``) have the same outline, pins, pin order and supply
 grid as release 1.2's, so the chip's floorplan and pin plan stand.
 
-The ECO took ten spare cells in three groups near the register file, listed
-by ``build/rev2/eco/final/spares_taken.txt``:
+The ECO took 22 spare cells in eight groups near the register file and the
+scheduler, listed by ``build/rev2/eco/patch/spares_taken.txt``:
 
 .. list-table:: Spare cells taken by revision 2
    :header-rows: 1
@@ -941,23 +942,33 @@ by ``build/rev2/eco/final/spares_taken.txt``:
      - the ``REFUSED`` flag, on chain 4 between ``u_sched.shadow_rphase[3]_reg``
        and ``u_sched.shadow_rphase[2]_reg``, on the ungated leaf
        ``clknet_leaf_123_clock_entry_4_net_regs``
-   * - ``spare_x1425_y0225_inv``, ``spare_x1425_y0225_nor2``
-     - the set term, a judged transfer that is refused
+   * - ``spare_x1425_y0225_inv``, ``spare_x1425_y0225_nor2``,
+       ``spare_x1425_y0225_buf``
+     - the set term, a judged transfer that is refused, repeated towards the
+       flag
    * - ``spare_x1275_y0225_nand2``, ``spare_x1275_y0225_mux2``
      - the flag's next state, kept unless ``ERROR`` is written with bit 2
    * - ``spare_x1275_y0225_inv``, ``spare_x1275_y0225_nor2``,
-       ``spare_x1125_y0225_nand2``, ``spare_x1125_y0225_mux2``
+       ``spare_x1275_y0225_buf``, ``spare_x1125_y0225_nand2``,
+       ``spare_x1125_y0225_mux2``
      - bit 2 of the read data for ``ERROR``
    * - ``spare_x1425_y0225_mux2``
      - the revision, moved from bit 8 to bit 9 of the read data (with two
        inputs of the bit 8 and bit 9 read cells moved to existing nets)
+   * - ``spare_x1125_y0375_nand2`` and ``_inv`` (position 0),
+       ``spare_x1275_y0375_mux2`` (1), ``spare_x1125_y0375_mux2`` (2),
+       ``spare_x1125_y0375_buf``, ``spare_x1275_y0375_nand2`` and ``_inv`` (3)
+     - each position's completed priming counted only while it is armed
+   * - ``spare_x1425_y0375_inv``, ``spare_x1575_y0375_inv``,
+       ``spare_x1575_y0225_inv``
+     - a constant high, each input left on its group's tie, on the reset
+       pins of eight of the 24 port A address and data flip-flops
 
 Every other spare cell is free, with its inputs tied as before: 84
-flip-flops, 83 each of ``inv_1``, ``nand2_1`` and ``nor2_1``, 82 of
-``mux2_1`` and 85 of ``buf_1``, in the other 82 groups and the rest of
-these three. Chain 4
-is one stage longer (714), and the scan ports and chain ends are unchanged.
-A further change takes its spares from this list onward.
+flip-flops, 78 ``inv_1``, 81 ``nand2_1``, 83 ``nor2_1``, 80 ``mux2_1`` and
+82 ``buf_1``. Chain 4 is one stage longer (714), and the scan ports and
+chain ends are unchanged. A further change takes its spares from this list
+onward.
 
 What the chip provides
 ----------------------
