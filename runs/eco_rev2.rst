@@ -260,47 +260,10 @@ command gave SIGNOFF PASS with 31 checks, record 19 of 19 among them
 against the figures of the first run, and every own check passed, the
 stricter antenna check included.
 
-Disarm in the clock of the last priming write
----------------------------------------------
+Later work
+----------
 
-tests.patch adds the scenario disarm_primed, chained after single_carrier
-(``+then=disarm_primed``). With 10 MHz live on position 0 and 5 MHz on
-position 1, it arms position 3 and disarms it while it is primed, in
-sixteen rounds that place the disarm 40 or 42 clocks after the acceptance,
-around the last of the 32 priming writes. Each re-arming with the bank
-unchanged is read in ``STATUS`` 12 clocks after its acceptance, and the
-last is read again once primed and switched at a strobe. The copies before
-the mend were made with ``eco/rev2_copy.py --patches`` from a folder outside
-the tree and judged by ``signoff run --only lock,design,bench`` with a
-configuration naming their design.json.
-
-=================================================== ================================================
-RTL of the copy                                     Sign-off bench, run single_carrier, disarm_primed
-=================================================== ================================================
-rtl.patch of f3913aa, before the mend               BENCH FAIL (3 errors)
-rtl.patch with only ``&& armed[position]`` removed  BENCH FAIL (3 errors), the same lines
-rtl.patch with the mend (``make rev2-bench``)       BENCH PASS, 6,159 outputs and 321 transfers checked
-=================================================== ================================================
-
-The three failures are the rounds whose disarm met the last priming write
-in its clock::
-
-  ERROR 163120.001 ns: scenario line 53: read 0x004 gave 0x00310883, expected 0x00310083 under mask 0xffffffff
-  ERROR 269460.001 ns: scenario line 109: read 0x004 gave 0x00310883, expected 0x00310083 under mask 0xffffffff
-  ERROR 299840.001 ns: scenario line 125: read 0x004 gave 0x00310883, expected 0x00310083 under mask 0xffffffff
-
-Which rounds meet that clock depends on the phase of ``apb_clk``. Run alone,
-as the add and drop report splits it, the scenario fails on the copy before
-the mend at lines 53 and 77. The chained run takes 0.21 s of simulation,
-against 0.06 s for single_carrier alone, and the bench check 14 s with its
-build. The reference model already clears the primed words at a disarm and
-at every acceptance, and model.patch adds a test of a disarm one clock
-before, in and after the clock of the last priming write.
-
-Not done yet
-------------
-
-This is not release 1.3's sign-off. That is ``make signoff THREADS=4
-SIGNOFF_ARGS=--record`` from a clean clone with an empty build folder,
-which builds release 1.2 and signs it off, then runs the ECO and signs it
-off beside it, followed by the release run and ``make rev2-views``.
+This record is of the first revision 2 ECO, the refusal flag alone, whose
+patch runs at f3913aa. Release 1.3 carries two mends as well, and its ECO
+was made again from release 1.2's database and signed off from clean clones
+(runs/eco_rev2_mends.rst).
