@@ -398,6 +398,26 @@ cell area without macros (macros add 615,149 um2).
      - 0
      - 817,500
      - eco_rev2.rst
+   * - revision 2 ECO with the mends, first mapping
+     - clean clone of 46e6bd5, release 1.2 built at f3913aa in the same clone
+     - sign-off: SIGNOFF FAIL, electrical (10 pins over the 0.6 ns slew limit, worst 0.632 ns); release 1.2 beside it SIGNOFF PASS, 29 checks
+     - +0.220
+     - 0.00
+     - +0.030
+     - 0 markers
+     - 0
+     - 817,500
+     - eco_rev2_mends.rst
+   * - revision 2 ECO with the mends, pinned spares
+     - clean clone of bdfcdd6 with release 1.2's final database of the run above (release run at cfc8eb5); then make signoff on a clean clone of d09be56, one invocation
+     - sign-off: SIGNOFF PASS, 30 checks (release run 31); release 1.2 beside it SIGNOFF PASS, 29 checks (release run 30); nets rerouted 70
+     - +0.220
+     - 0.00
+     - +0.030
+     - 0 markers
+     - 0
+     - 817,500
+     - eco_rev2_mends.rst
 
 First clock tree
 ----------------

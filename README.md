@@ -25,10 +25,17 @@ trunk rule (no trunk shape below Metal4) without the post-route trunk
 stage, and the stricter antenna check. Nothing is pending. The RTL is
 frozen at 2c6fc7e (runs/rtl_freeze.rst) and unchanged in release 1.2.
 
-Release 1.3, revision 2 as a metal-only ECO on release 1.2's spare cells,
-passed its first whole sign-off run (SIGNOFF PASS with 30 checks,
-runs/eco_rev2.rst) but is not signed off yet: the clean-clone run of both
-releases is still to be made (see Release 1.3).
+Release 1.3 is revision 2, a metal-only ECO on release 1.2's spare cells
+that adds `ERROR.REFUSED` and mends two faults of the frozen RTL. It is
+**signed off by the sign-off command**: `make signoff THREADS=4
+SIGNOFF_ARGS=--record` from a clean clone of d09be56 with an empty build
+folder built both releases and gave SIGNOFF PASS for release 1.2 (29
+checks) and for the ECO (30), with every own check of both passing, and
+the release runs on the same build gave SIGNOFF PASS with 30 and 31
+checks (runs/eco_rev2_mends.rst). Power is 37.142 mW, setup +0.220 ns and
+hold +0.030 ns, as in release 1.2. One fault found on the way, an `ARM`
+write in the clock of a strobe that switches the same position, is in
+both revisions and is not mended (Open items).
 
 ## Targets and results
 
@@ -63,7 +70,7 @@ its record, runs/antenna_signoff.rst.
 | Routing, DRC, LVS | no violation | routing 7 of 7 (0 router violations), drc 3 of 3 (2825 s), lvs 11 of 11, parasitics 3 of 3 | sign-off run | closed |
 | Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 24 of 24 runs: 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | add-drop in the sign-off run, runs/add_drop.rst | closed |
 | Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by the own checks and `make views` from the signed-off database; the abstract matches its 174 signal ports; 298 model arcs per corner within 0.000 ns of the block; the hand-off netlist, model and SDCs in plain OpenSTA within 0.000 ns of the block's port slacks at both corners (tolerance 0.010 ns) | check-abstract and check-timing-model in the sign-off run, `make views` on the same build, doc/integration.rst | built |
-| Revision 2 (release 1.3), metal-only ECO | SIGNOFF PASS on the ECO database; no cell added, removed or moved; power at most 41.0 mW | SIGNOFF PASS, 30 checks (release run 31); frozen 5 of 5 with 0 changes, cells added, removed, moved 0, nets rerouted 36; power 37.141 mW, setup +0.220 ns, hold +0.030 ns; own checks all pass on the ECO database | ECO run of runs/eco_rev2.rst (5cc5239, release 1.2 database of the clean-clone run; release run at 3af0eb0) | open: the clean-clone `make signoff` of both is not run yet |
+| Revision 2 (release 1.3), metal-only ECO | SIGNOFF PASS on the ECO database; no cell added, removed or moved; power at most 41.0 mW | SIGNOFF PASS, 30 checks (release run 31); frozen 5 of 5 with 0 changes, cells added, removed, moved 0, nets rerouted 70, 22 spares taken; power 37.142 mW, setup +0.220 ns, hold +0.030 ns; every own check passes on the ECO database, rev2-check-port-a-reset among them; disarm_primed passes on the patched copy | `make signoff` on a clean clone of d09be56, release run on the same build (runs/eco_rev2_mends.rst) | closed |
 | Antennas | no violation | antenna 1 of 1; stricter deck (check-antenna-strict): no gate over the kit's limit of 200, with no instance named by hand | sign-off run, stricter deck in the same run | closed |
 
 The logic cell count sets `MAC_UNITS`. Each MAC unit adds about 2,325 logic
@@ -147,41 +154,58 @@ doc/design_review.rst, each with the test or run that covers it.
 
 ## Release 1.3
 
-Release 1.3 is revision 2 of the block: the sticky `ERROR.REFUSED` flag,
-set in the `dsp_clk` clock in which the register file refuses a transfer
-and cleared by a 1 written to bit 2, and `ID` 0x0DDC0204
-(doc/interface.rst). Everything else stays bit-exact at latency 28. It is
-made in metal only on release 1.2's final database: release 1.2's RTL,
-testbench, scenarios and stage scripts stay as they are, and `make final`
-still builds release 1.2. The RTL, model, testbench and scenario changes
-are patches in eco/rev2/ that `make rev2-copy` applies to a copy in
-`build/rev2/src`. The patched copy is synthesized by the unchanged script,
-and flow/eco_spares.tcl maps the change onto ten spare cells in three
-groups next to the register file, with the flip-flop spliced into chain 4
-on an ungated leaf and every joined net within 8 loads. Only the changed
-nets are routed, with every other net, the fillers and the clock trunks
-held; four held nets that lay over the new pins were routed again with
-them (36 nets in all). signoff/ddc_pool_rev2.toml signs the ECO database
-off against the patched copy, with release 1.2's limits, modes and
-crossings, a frozen check of the base layers, pins, pin order, outline and
-ports against release 1.2's final database, and goals of no cell added,
-removed or moved and power at most 41.0 mW.
+Release 1.3 is revision 2 of the block (doc/specification.rst, Revisions).
+It adds the sticky `ERROR.REFUSED` flag, set in the `dsp_clk` clock in
+which the register file refuses a transfer and cleared by a 1 written to
+bit 2, and reads 0x0DDC0204 in `ID`. It mends two faults of the frozen
+RTL: a disarm in the clock of a position's last priming write left the
+position primed, and a `dsp_clk` reset in the clock of a coefficient write
+could land the write on another profile's word, because port A's address
+and data flip-flops had a reset. Everything else stays bit-exact at
+latency 28.
 
-The first whole sign-off run of the ECO (runs/eco_rev2.rst), on the
-release 1.2 database of the clean-clone run, gave SIGNOFF PASS with 30
-checks: frozen with 0 changes, 0 cells added, removed or moved, power
-37.141 mW, setup +0.220 ns and hold +0.030 ns as in release 1.2, and
-every own check of release 1.2 passed again on the ECO database. The
-release run on the same build gave SIGNOFF PASS with 31 checks, and
-`make rev2-signoff` on a clean clone of f7c6b3a, given release 1.2's final
-database, rebuilt the ECO byte for byte and passed again with 31. Four
-locked scenarios read `ERROR` as 0 after a refusal, and on revision 2 the
-flag makes it 0x4, so the patched copy's scenarios expect 0x4 there
-(runs/eco_rev2.rst). Release
-1.3 is **not yet signed off**: its sign-off is `make signoff` from a clean
-clone, which builds release 1.2 and the ECO from an empty folder and signs
-off both, and that run has not been made. The design review's faults in the
-release 1.3 plan are rows 17 to 21 of doc/design_review.rst.
+It is made in metal only on release 1.2's final database: release 1.2's
+RTL, testbench, scenarios and stage scripts stay as they are, and
+`make final` still builds release 1.2. The RTL, model, testbench and
+scenario changes are patches in eco/rev2/ that `make rev2-copy` applies to
+a copy in `build/rev2/src`. The patched copy is synthesized by the
+unchanged script. eco/rev2/patch.tcl gives the change as 22 gates at taps
+of release 1.2's final netlist, and flow/eco_spares.tcl maps them onto
+spare cells in eight groups near the register file and the scheduler,
+with the flip-flop spliced into chain 4, three spare inverters holding the
+24 port A resets high, every joined net within 8 loads and every changed
+net within 0.44 ns of slew before routing. Only the changed nets are
+routed, with every other net, the fillers and the clock trunks held; six
+held nets that lay over the new pins were routed again with them (70 nets
+in all). signoff/ddc_pool_rev2.toml signs the ECO database off against the
+patched copy, with release 1.2's limits, modes and crossings, a frozen
+check of the base layers, pins, pin order, outline and ports against
+release 1.2's final database, and goals of no cell added, removed or moved
+and power at most 41.0 mW.
+
+The scenario disarm_primed of the patched testbench fails on revision 2
+without the mend (3 errors, `STATUS` 0x00310883 where 0x00310083 is
+expected) and passes with it. scripts/check_port_a_reset.tcl fails on
+release 1.2's netlists (24 flip-flops with a live clear on port A of the
+coefficient RAMs) and passes on the patched copy's synthesis and on the
+ECO netlist. The first ECO with the mends failed sign-off's slew limit on
+ten pins (0.632 ns at most 0.6 ns), because its gates were spread over
+groups up to 300 um apart; the second, with pinned spares, three
+repeating buffers and the slew bound in the patch stage, passed
+(runs/eco_rev2_mends.rst). `make signoff THREADS=4 SIGNOFF_ARGS=--record`
+on a clean clone of d09be56 with an empty build folder rebuilt release
+1.2 and the ECO byte for byte, in 115 minutes, and signed off both (SIGNOFF
+PASS, 29 and 30 checks, every own check passing); `signoff run
+--release` on that build passed for both (30 and 31 checks, record 19
+of 19 each), and `make rev2-views` found the hand-off views current.
+
+The first revision 2 ECO, the refusal flag alone, runs at f3913aa
+(runs/eco_rev2.rst). Four locked scenarios read `ERROR` as 0 after a
+refusal, and on revision 2 the flag makes it 0x4, so the patched copy's
+scenarios expect 0x4 there. The design review's faults in the release 1.3
+plan are rows 17 to 24 of doc/design_review.rst. Row 24, an `ARM` write
+in the clock of a strobe that switches the same position, is a fault of
+both revisions that is not mended (see Open items).
 
 ## Tools
 
@@ -209,7 +233,7 @@ Only SIGNOFF PASS from `signoff` is signed off.
 | `make rev2-copy` | revision 2's sources: a copy of rtl, tb, model, tests/cases and design.json in `build/rev2/src` with eco/rev2/*.patch applied, its expected outputs from the patched model, and `build/rev2/design.json` |
 | `make rev2-bench`, `rev2-model-test`, `rev2-vectors` | the patched copy's bench (`signoff run signoff/ddc_pool_rev2.toml --only lock,design,bench`), its model tests, and the locked scenarios' expected outputs from the patched model against the committed ones |
 | `make rev2-synth`, `rev2-ungated` | the patched copy synthesized by the unchanged script, with register gates (revision 2's files.synth) and without |
-| `make rev2-final` | the ECO on release 1.2's final database: the patch on spare cells (`build/rev2/eco/patch/`, with spares_taken.txt, joined_nets.txt and the hold and setup of the new paths before routing), the route of the changed nets with every other net held, and GDS (`build/rev2/eco/final/`) |
+| `make rev2-final` | the ECO on release 1.2's final database: the patch on spare cells (`build/rev2/eco/patch/`, with spares_taken.txt, joined_nets.txt, the hold and setup of the new paths and the slew of every changed pin before routing, slew_placement.txt), the route of the changed nets with every other net held, and GDS (`build/rev2/eco/final/`) |
 | `make rev2-signoff` | `signoff run signoff/ddc_pool_rev2.toml` on the ECO database, then release 1.2's own checks on the ECO database and netlist; `make signoff` runs it beside release 1.2's sign-off |
 | `make rev2-views` | release 1.3's hand-off views from the ECO database into `build/rev2/views/` |
 | `make rev2-picture` | runs/eco_rev2.png, the ECO's wiring against release 1.2's around the register file |
@@ -253,17 +277,26 @@ again only when the content of its inputs changes.
 
 ## Open items
 
-- Release 1.3 is not signed off until `make signoff THREADS=4
-  SIGNOFF_ARGS=--record` has run from a clean clone with an empty build
-  folder, followed by `signoff run signoff/ddc_pool_rev2.toml --release`
-  and `make rev2-views` on the same build. The ECO's sign-off so far
-  (runs/eco_rev2.rst) started from release 1.2's clean-clone database.
-- eco/rev2/patch.tcl names its taps by the nets of release 1.2's final
-  netlist, which `make final` rebuilds exactly at THREADS=4. The ECO checks
-  the driver of each tap and stops if the database differs, so a rebuilt
-  release 1.2 with another netlist needs the taps found again.
+- An `ARM` write that executes in the clock of a strobe that switches the
+  same position weighs the enable and plan of the bank going live, and can
+  arm the shadow bank with phases chosen for the other configuration
+  (design review row 24). It is a fault of both revisions, seen in a
+  simulation of the scheduler alone, with no committed test. The interface
+  document states it and its workaround (write `ARM` for an armed position
+  only to disarm).
+- disarm_primed meets the clock of the last priming write in some of its
+  sixteen rounds only (3 in the chained run, 2 alone), by the phase of
+  `apb_clk`. A change of the testbench's clocks could leave it with none,
+  and it would then pass without the mend.
+- eco/rev2/patch.tcl names its taps, loads and pinned spares by release
+  1.2's final database, which `make final` rebuilds exactly at THREADS=4.
+  The ECO checks the driver of each tap and that each pinned spare is free
+  and of its kind, and stops if the database differs, so a rebuilt release
+  1.2 with another netlist needs them found again.
 - The ECO's handover of a full net's load to a spare buffer has not run:
-  the reset and scan enable nets nearest the flag had room.
+  the reset and scan enable nets nearest the flag had room. The slew bound
+  of the patch stage (0.44 ns on placement parasitics) rests on the rise
+  seen on one database, up to 0.16 ns to the routed figure.
 - The scan and floorplan checks hold a taken gate only to the list, not to
   its connections, which the equivalence checks cover instead.
 - doc/interface.rst states that a refused transfer that `apb_rst_n` cuts
