@@ -1,3 +1,24 @@
+--- a/rtl/admission.sv
++++ b/rtl/admission.sv
+@@ -101,8 +101,16 @@
+           set_rphase[position] <= live_rphase[position];
+         end
+       end
+-      own_enable <= shadow_enable[command_position];
+-      own_plan <= shadow_plan[command_position];
++      // A strobe in this clock that switches the command position swaps its
++      // banks, so the check weighs the live bank, which the swap moves into
++      // the shadow.
++      if (switch_now[command_position]) begin
++        own_enable <= live_enable[command_position];
++        own_plan <= live_plan[command_position];
++      end else begin
++        own_enable <= shadow_enable[command_position];
++        own_plan <= shadow_plan[command_position];
++      end
+       check_position <= command_position;
+       already_armed <= armed_after[command_position];
+     end
 --- a/rtl/context_banks.sv
 +++ b/rtl/context_banks.sv
 @@ -180,9 +180,12 @@
