@@ -1,21 +1,34 @@
 --- a/rtl/admission.sv
 +++ b/rtl/admission.sv
-@@ -101,8 +101,16 @@
+@@ -77,14 +77,20 @@
+   assign armed_after = armed & ~switch_now;
+   assign start_check = state == IDLE && arm_start;
+ 
++  // The own enable and plan are read from the shadow bank of the position
++  // under check from the clock after the ARM, so a strobe in the ARM's clock
++  // has already swapped its banks. The bank holds still while they are used,
++  // because writes to it are refused during the check and only an armed
++  // position switches, which gives ARMED before they are read.
++  assign own_enable = shadow_enable[check_position];
++  assign own_plan = shadow_plan[check_position];
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       set_enable <= '0;
+       set_plan <= '0;
+       set_dphase <= '0;
+       set_rphase <= '0;
+-      own_enable <= 1'b0;
+-      own_plan <= '0;
+       check_position <= '0;
+       already_armed <= 1'b0;
+     end else if (start_check) begin
+@@ -101,8 +107,6 @@
            set_rphase[position] <= live_rphase[position];
          end
        end
 -      own_enable <= shadow_enable[command_position];
 -      own_plan <= shadow_plan[command_position];
-+      // A strobe in this clock that switches the command position swaps its
-+      // banks, so the check weighs the live bank, which the swap moves into
-+      // the shadow.
-+      if (switch_now[command_position]) begin
-+        own_enable <= live_enable[command_position];
-+        own_plan <= live_plan[command_position];
-+      end else begin
-+        own_enable <= shadow_enable[command_position];
-+        own_plan <= shadow_plan[command_position];
-+      end
        check_position <= command_position;
        already_armed <= armed_after[command_position];
      end
