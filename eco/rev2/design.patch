@@ -5,8 +5,9 @@
      "plusargs": [
        "+scenario=tests/cases/workload",
 -      "+scenario=tests/cases/single_carrier",
+-      "+scenario=tests/cases/four_carriers",
 +      "+scenario=tests/cases/single_carrier +then=disarm_primed",
-       "+scenario=tests/cases/four_carriers",
++      "+scenario=tests/cases/four_carriers +then=arm_at_switch",
        "+scenario=tests/cases/two_replacements",
        "+scenario=tests/cases/add_drop",
 -      "+scenario=tests/cases/refusals",

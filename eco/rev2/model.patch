@@ -316,3 +316,156 @@
 +        clocks += 1
 +        assert clocks <= REGION_WORDS
 +    assert clocks == REGION_WORDS
+--- a/model/tests/test_arm_switch.py
++++ b/model/tests/test_arm_switch.py
+@@ -0,0 +1,150 @@
++import pytest
++
++from admission import ACCEPTED, ARMED
++from ddc_model import ADDR_ARM, ADDR_STATUS, REGION_WORDS, Pool
++
++CARRIER = 0x7231
++DROP = 0x7230
++CONFIG_1 = 0x118
++LIVE_0 = 0x10c
++LIVE_1 = 0x11c
++ARMED_1 = 0x0020
++
++
++class Clock:
++
++    # A sample comes in every other clock. Accesses of a clock are made after
++    # its sample and before its edge, as in the scenario runner, so a strobe
++    # in the clock of an access is judged first.
++    def __init__(self):
++        self.pool = Pool(check_clocks=8)
++        self.time = 0
++        self.index = 0
++        self.pool.present(self.time, self.index, 0, 0, False)
++
++    def advance(self, frame=False):
++        self.pool.tick(self.time)
++        self.time += 1
++        if self.time % 2 == 0:
++            self.index += 1
++            self.pool.present(self.time, self.index, 0, 0, frame)
++
++    def to_sample(self, frame=False):
++        self.advance(frame)
++        while self.time % 2:
++            self.advance(frame)
++
++    def write(self, address, data):
++        assert self.pool.access(self.time, True, address, data) == (False, 0)
++
++    def read(self, address):
++        error, word = self.pool.access(self.time, False, address)
++        assert not error
++        return word
++
++    def finish_check(self):
++        while self.pool.busy:
++            self.advance()
++        status = self.read(ADDR_STATUS)
++        return (status >> 16) & 7
++
++    def arm(self, position):
++        self.write(ADDR_ARM, position)
++        return self.finish_check()
++
++    def prime(self, position):
++        clocks = 0
++        while not self.pool.positions[position].primed:
++            self.advance()
++            clocks += 1
++            assert clocks <= 4 * REGION_WORDS
++
++    # later accesses keep clear of the strobe's clock
++    def switch(self):
++        self.to_sample(frame=True)
++        assert not any(p.armed for p in self.pool.positions)
++        for _ in range(4):
++            self.advance()
++
++
++# 10 MHz on position 0, then 5 MHz on position 1 at a later strobe
++def two_carriers():
++    clock = Clock()
++    clock.write(0x100, 0x1c71c71c)
++    clock.write(0x108, 0x1021)
++    assert clock.arm(0) == ACCEPTED
++    clock.prime(0)
++    clock.switch()
++    clock.write(0x110, 0x0e38e38e)
++    clock.write(CONFIG_1, CARRIER)
++    assert clock.arm(1) == ACCEPTED
++    clock.prime(1)
++    clock.switch()
++    assert clock.read(LIVE_0) == 0x00001021
++    assert clock.read(LIVE_1) == 0x00017231
++    return clock
++
++
++def arm_drop(clock):
++    clock.write(CONFIG_1, DROP)
++    assert clock.arm(1) == ACCEPTED
++    clock.prime(1)
++
++
++# the carrier on position 1 about to be dropped
++def case_drop():
++    clock = two_carriers()
++    arm_drop(clock)
++    return clock
++
++
++# position 1 empty, the carrier armed to come back
++def case_add():
++    clock = two_carriers()
++    arm_drop(clock)
++    clock.switch()
++    assert clock.read(CONFIG_1) == 0x00017231
++    assert clock.arm(1) == ACCEPTED
++    clock.prime(1)
++    return clock
++
++
++# ARM POS 1 with its effect that many clocks from the strobe sample
++def arm_near_strobe(clock, offset):
++    clock.to_sample()
++    clock.advance()
++    if offset < 0:
++        clock.write(ADDR_ARM, 1)
++    clock.advance(frame=True)
++    for _ in range(offset):
++        clock.advance()
++    if offset >= 0:
++        clock.write(ADDR_ARM, 1)
++    return clock.finish_check()
++
++
++CASES = {"drop": (case_drop, 0x00017231, 0x0001), "add": (case_add, 0x00007230, 0x0003)}
++
++
++@pytest.mark.parametrize("offset, result", [(-1, ARMED), (0, ACCEPTED), (1, ACCEPTED)])
++@pytest.mark.parametrize("case", CASES)
++def test_arm_at_the_switch_checks_the_bank_moved_into_the_shadow(case, offset, result):
++    setup, shadow, live = CASES[case]
++    clock = setup()
++    assert arm_near_strobe(clock, offset) == result
++    assert clock.read(CONFIG_1) == shadow
++    status = clock.read(ADDR_STATUS)
++    assert status & 0x000f == live
++    assert bool(status & ARMED_1) == (result == ACCEPTED)
++
++    # the bank that was live is armed in the end, and goes live again beside
++    # position 0 with the phases it had
++    if result == ARMED:
++        assert clock.arm(1) == ACCEPTED
++    assert clock.arm(1) == ARMED
++    clock.prime(1)
++    clock.switch()
++    assert clock.read(LIVE_1) == shadow
++    for _ in range(400):
++        clock.advance()
++    assert clock.pool.faults == []
