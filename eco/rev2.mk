@@ -20,7 +20,8 @@ ifneq ($(abspath $(FLOW_DIR)),$(abspath $(REV2_ECO)))
 .PHONY: rev2-copy rev2-model-test rev2-vectors rev2-bench rev2-synth rev2-ungated rev2-patch rev2-eco rev2-final rev2-timing \
     rev2-views rev2-equiv-ungated rev2-check-trunks rev2-check-clock-slew rev2-check-reset-x rev2-check-reset-x-netlist \
     rev2-check-abstract rev2-check-timing-model rev2-add-drop rev2-check-clock-gates rev2-check-antenna-strict \
-    rev2-check-port-a-reset rev2-check-trunks-test rev2-check-clock-slew-test rev2-check-reset-x-netlist-test \
+    rev2-check-port-a-reset rev2-check-arm-at-switch rev2-check-arm-at-switch-test rev2-check-trunks-test \
+    rev2-check-clock-slew-test rev2-check-reset-x-netlist-test \
     rev2-check-abstract-test rev2-check-timing-model-test rev2-check-port-a-reset-test rev2-signoff rev2-picture
 
 # patched copy of the sources
@@ -185,6 +186,22 @@ rev2-check-port-a-reset-test:
 	WORK=$(REV2)/port_a_reset NETLIST=$(FLOW_DIR)/final/$(TOP).v KIT_DIR=$(KIT_DIR) TOP=$(TOP) THREADS=$(THREADS) \
 	    tests/cases/port_a_reset/run_bad.sh
 
+# The scenario arm_at_switch shows its fault only in the rounds whose ARM
+# executes in the clock of the strobe that switches its position, which the
+# phase of apb_clk decides. The probe counts them and fails on none, and its
+# test expects a run without the scenario to fail.
+rev2-check-arm-at-switch:
+	$(call rev2_needs,$(REV2)/design.json)
+	WORK=$(REV2)/arm_at_switch DESIGN_JSON=$(REV2)/design.json BENCH_TB=$(REV2_SRC)/tb/ddc_pool_tb.sv JOBS=$(THREADS) \
+	    tests/cases/arm_at_switch/run_probe.sh
+
+rev2-check-arm-at-switch-test:
+	$(call rev2_needs,$(REV2)/design.json)
+	@if WORK=$(REV2)/arm_at_switch_bad DESIGN_JSON=$(REV2)/design.json BENCH_TB=$(REV2_SRC)/tb/ddc_pool_tb.sv JOBS=$(THREADS) \
+	    tests/cases/arm_at_switch/run_probe.sh +scenario=$(REV2_SRC)/tests/cases/single_carrier; then \
+	    echo "rev2: the probe passed single_carrier, which never arms in a switching strobe's clock"; exit 1; \
+	else echo "rev2: the probe fails single_carrier alone, as it must"; fi
+
 # the views of the ECO database, which are release 1.3's hand-off
 REV2_VIEW_FILES := $(addprefix $(REV2_VIEWS)/$(TOP),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner)_early.lib .$(corner).spef) \
     $(foreach mode,$(MODES),.$(mode).sdc))
@@ -207,9 +224,10 @@ rev2-check-timing-model-test: rev2-views
 
 REV2_OWN_CHECKS := rev2-equiv-ungated rev2-check-trunks rev2-check-clock-slew rev2-check-final-floorplan rev2-check-scan \
     rev2-check-reset-x rev2-check-reset-x-netlist rev2-check-abstract rev2-check-timing-model rev2-add-drop rev2-check-clock-gates \
-    rev2-check-port-a-reset
+    rev2-check-port-a-reset rev2-check-arm-at-switch
 REV2_OWN_CHECK_TESTS := rev2-check-trunks-test rev2-check-clock-slew-test \
-    rev2-check-reset-x-netlist-test rev2-check-abstract-test rev2-check-timing-model-test rev2-check-port-a-reset-test
+    rev2-check-reset-x-netlist-test rev2-check-abstract-test rev2-check-timing-model-test rev2-check-port-a-reset-test \
+    rev2-check-arm-at-switch-test
 
 # The ECO's own checks need no result of the command, so they run beside it,
 # and the stricter antenna deck on one thread beside both.

@@ -96,19 +96,20 @@ declare -A commands=(
     [rev2_model]="make -s rev2-model-test"
     [rev2_vectors]="make -s rev2-vectors"
     [rev2_bench]="rev2_bench"
+    [rev2_arm_probe]="make -s rev2-check-arm-at-switch rev2-check-arm-at-switch-test THREADS=$THREADS"
     [flow]="make -s flow-ci flow-ci-test THREADS=$FLOW_THREADS"
     [place]="make -s place THREADS=$FLOW_THREADS"
     [early]="signoff_early"
     [floorplan]="make -s check-floorplan check-floorplan-test THREADS=$FLOW_THREADS"
 )
 order=(lock table model vectors bench mutants coverage reset_x clock_gates antenna_reader
-    rev2_copy rev2_model rev2_vectors rev2_bench flow place early floorplan)
+    rev2_copy rev2_model rev2_vectors rev2_bench rev2_arm_probe flow place early floorplan)
 
 # The flow's lane shares no file with the other, so the two run side by side.
 lane flow place early floorplan &
 flow_lane=$!
 lane lock table model vectors bench mutants coverage reset_x clock_gates antenna_reader \
-    rev2_copy rev2_model rev2_vectors rev2_bench
+    rev2_copy rev2_model rev2_vectors rev2_bench rev2_arm_probe
 wait $flow_lane
 
 passed=0
