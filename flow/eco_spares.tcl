@@ -300,7 +300,33 @@ foreach {load pin source} $loads {
     connect $inst $pin $net
 }
 
-puts "eco: [expr {[llength $gates] / 4}] gates mapped onto spares"
+# pins moved between nets of the database, each found first on the net
+# that the patch names
+if {![info exists moves]} {
+    set moves {}
+}
+foreach {load pin from source} $moves {
+    set inst [find_inst $load]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $load"
+    }
+    set iterm [$inst findITerm $pin]
+    set old [find_net $from]
+    if {$iterm eq "NULL" || $old eq "NULL" || [$iterm getNet] ne $old} {
+        error "eco: $load/$pin is not on the net $from"
+    }
+    if {[dict exists $tap_nets $source]} {
+        set net [tap_net $source [center $inst]]
+    } else {
+        set net [find_net $source]
+        if {$net eq "NULL"} {
+            error "eco: no net $source for $load/$pin"
+        }
+    }
+    connect $inst $pin $net
+}
+
+puts "eco: [expr {[llength $gates] / 4}] gates mapped onto spares, [expr {[llength $moves] / 4}] pins moved"
 
 # Flop hook-up. Each taken flop is spliced into a scan hop between two
 # registers of chains 0 to 6 behind no clock gate, nearest the flop, and
@@ -536,6 +562,23 @@ foreach {gate kind pins output} $gates {
             } else {
                 error "eco: no $delay path of $gate ([lindex $selection 0]) at the $corner corner"
             }
+        }
+    }
+}
+
+# the paths through each moved pin
+foreach {load pin from source} $moves {
+    set name [string map {"\\" ""} [[find_inst $load] getName]]
+    foreach {corner delay} {fast min slow max} {
+        set command [list report_checks -path_delay $delay -corner $corner -through [get_pins $name/$pin] \
+            -fields {slew cap fanout} -digits 3]
+        with_output_to_variable report_text $command
+        puts $stream "# $load/$pin, $corner corner"
+        puts $stream $report_text
+        if {[regexp {(-?[0-9.]+)\s+slack} $report_text -> slack]} {
+            dict lappend worst $delay [list $slack $load/$pin $corner]
+        } else {
+            error "eco: no $delay path through $load/$pin at the $corner corner"
         }
     }
 }

@@ -15,6 +15,7 @@ set ::sdc $out/patch/$top.sdc
 read_sdc $::sdc
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set cells_before [llength [$block getInsts]]
 
 set changed {}
@@ -96,6 +97,72 @@ foreach net $held {
     dict set held_names [$net getName] 1
 }
 lassign [router_markers $block $report $held_names] markers blocking
+
+# A marker between a changed net and a supply net alone means that the
+# changed net found no way to its pin among the held wires. Held signal
+# nets with a wire within 2 um of it go to the next session as well. Clock
+# nets stay held, since the signal route would take them off their layers.
+set supply_markers {}
+set stream [open $report]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        set supply 0
+        set held_source 0
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {![regexp {^net:(.+)$} $source -> name]} {
+                continue
+            }
+            set net [$block findNet [string map {\\ {}} $name]]
+            if {$net eq "NULL"} {
+                set net [$block findNet $name]
+            }
+            if {$net ne "NULL" && [$net isSpecial]} {
+                if {[dict exists $held_names [$net getName]]} {
+                    set held_source 1
+                } elseif {[$net getSigType] in {POWER GROUND}} {
+                    set supply 1
+                }
+            }
+        }
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        if {$supply && !$held_source} {
+            lappend supply_markers [list [expr {round(($x1 - 2.0) * $dbu)}] [expr {round(($y1 - 2.0) * $dbu)}] \
+                [expr {round(($x2 + 2.0) * $dbu)}] [expr {round(($y2 + 2.0) * $dbu)}]]
+        }
+        set supply 0
+        set held_source 0
+    }
+}
+close $stream
+proc clock_net {net} {
+    if {[$net getSigType] eq "CLOCK"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+if {[llength $supply_markers]} {
+    foreach net $held {
+        if {[clock_net $net]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                foreach area $supply_markers {
+                    lassign $area x1 y1 x2 y2
+                    if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+                        dict set blocking [$net getName] 1
+                    }
+                }
+            }
+        }
+    }
+    puts "eco route: [llength $supply_markers] markers against a supply net alone"
+}
 puts "eco route: $markers markers, [dict size $blocking] held nets named"
 if {[dict size $blocking]} {
     set stream [open $out/route/released_nets.txt a]

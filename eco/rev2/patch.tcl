@@ -24,6 +24,11 @@ set taps {
     armed_1     {u_sched.armed[1] sg13g2_sdfrbpq_1}
     armed_2     {u_sched.armed[2] sg13g2_sdfrbpq_1}
     armed_3     {u_sched.armed[3] sg13g2_sdfrbpq_2}
+    check_position_0     {u_sched.check_position[0] sg13g2_sdfrbpq_1}
+    check_position_low_1 {_11700_ sg13g2_inv_1}
+    own_enable_bank      {_00000_ sg13g2_mux4_1}
+    own_plan_bank_0      {_00001_[0] sg13g2_mux4_1}
+    own_plan_bank_1      {_00001_[1] sg13g2_mux4_1}
 }
 
 # accepted is low in a clock that judges a refused transfer, clear is the
@@ -120,6 +125,41 @@ foreach {output flops} {
     foreach flop $flops {
         lappend loads ${flop}_reg RESET_B $output
     }
+}
+
+# The check reads its own enable and plan from the shadow bank of the
+# position under check. The three mux4 cells that loaded the own enable and
+# plan registers with the bank of the ARM's position take check_position as
+# their selects instead, and drive the registers' loads, so the registers
+# are left on their scan hops only. check_position[1] has no room for three
+# more loads, so its inverter selects, with the data pins of positions 0 and
+# 1 swapped with those of 2 and 3.
+set moves {
+    _68943_ S0 net15870 check_position_0
+    _57143_ S0 net15870 check_position_0
+    _68942_ S0 net15870 check_position_0
+    _68943_ S1 net15854 check_position_low_1
+    _57143_ S1 net15854 check_position_low_1
+    _68942_ S1 net15854 check_position_low_1
+    _68943_ A0 u_sched.u_banks.g_position[0].u_next_index.enable u_sched.u_banks.g_position[2].u_next_index.enable
+    _68943_ A1 u_sched.u_banks.g_position[1].u_next_index.enable u_sched.u_banks.g_position[3].u_next_index.enable
+    _68943_ A2 u_sched.u_banks.g_position[2].u_next_index.enable u_sched.u_banks.g_position[0].u_next_index.enable
+    _68943_ A3 u_sched.u_banks.g_position[3].u_next_index.enable u_sched.u_banks.g_position[1].u_next_index.enable
+    _57143_ A0 u_sched.shadow_plan[0] u_sched.shadow_plan[4]
+    _57143_ A1 net15800 net15793
+    _57143_ A2 u_sched.shadow_plan[4] u_sched.shadow_plan[0]
+    _57143_ A3 net15793 net15800
+    _68942_ A0 u_sched.shadow_plan[1] u_sched.shadow_plan[5]
+    _68942_ A1 u_sched.shadow_plan[3] u_sched.shadow_plan[7]
+    _68942_ A2 u_sched.shadow_plan[5] u_sched.shadow_plan[1]
+    _68942_ A3 u_sched.shadow_plan[7] u_sched.shadow_plan[3]
+    _57791_ B_N u_sched.u_admission.own_enable own_enable_bank
+    _57746_ B1 u_sched.u_admission.own_plan[0] own_plan_bank_0
+    _57747_ A u_sched.u_admission.own_plan[0] own_plan_bank_0
+    place15765 A u_sched.u_admission.own_plan[0] own_plan_bank_0
+    _57715_ A u_sched.u_admission.own_plan[1] own_plan_bank_1
+    _57722_ A u_sched.u_admission.own_plan[1] own_plan_bank_1
+    place15764 A u_sched.u_admission.own_plan[1] own_plan_bank_1
 }
 
 # flop hook-up: the synchronized dsp_clk reset (with its test-mode bypass)
