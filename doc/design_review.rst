@@ -271,12 +271,18 @@ cells, was reviewed with the signed-off release 1.2 design at hand.
      - An ``ARM`` write that executes in the clock of a strobe that switches
        the same position weighs the enable and plan of the bank going live,
        not of the bank left in the shadow, and can arm the shadow bank with
-       phases chosen for the other configuration. A dropped 20 MHz carrier
-       re-armed so came back on a decimation phase that breaks the phase rule
-       against a live 10 MHz carrier, in a simulation of the scheduler alone.
+       phases chosen for the other configuration. A 5 MHz carrier re-armed
+       so goes live on the decimation phase of a live 10 MHz carrier, which
+       then loses about half its outputs with ``ERROR.LATE`` clear.
      - Serious
-     - None in either revision. The interface document states the fault
-       and that software writes ``ARM`` for an armed position only to
-       disarm.
-     - Not covered: no committed test reaches the one clock in which it
-       occurs.
+     - Revision 2 reads the check's own enable and plan from the shadow
+       bank of the position under check, from the clock after the ARM, when
+       the strobe has swapped the banks. In metal the three mux4 cells that
+       loaded the own enable and plan registers select by
+       ``check_position`` and drive those registers' loads, with no spare
+       cell.
+     - Scenario arm_at_switch of the patched testbench, which fails on
+       revision 2 without the mend; rev2-check-arm-at-switch, which counts
+       its ARMs that meet the clock and fails on none; the model test
+       test_arm_switch; rev2-equiv-ungated and the ECO sign-off's equiv
+       against the patched copy.

@@ -923,7 +923,7 @@ Revision 2
 ----------
 
 Revision 2 adds ``ERROR.REFUSED``, reads 0x0DDC0204 in ``ID``
-(doc/interface.rst) and mends two faults of revision 1 (Revisions in the
+(doc/interface.rst) and mends three faults of revision 1 (Revisions in the
 specification). It is release 1.2's final database changed in metal only:
 every cell, filler and pin stays where release 1.2 placed it, and the
 change is wired on spare cells. Its views (``make rev2-views``, into
@@ -969,6 +969,13 @@ flip-flops, 78 ``inv_1``, 81 ``nand2_1``, 83 ``nor2_1``, 80 ``mux2_1`` and
 82 ``buf_1``. Chain 4 is one stage longer (714), and the scan ports and
 chain ends are unchanged. A further change takes its spares from this list
 onward.
+
+The mend of an ``ARM`` in the clock of a switching strobe takes no spare cell.
+The three ``mux4_1`` cells that loaded the check's own enable and plan
+registers with the shadow bank of the ARM's position select by
+``check_position`` instead, and drive those registers' loads. The registers
+stay in their places on their scan chains and now feed only the next stage of
+their chain.
 
 What the chip provides
 ----------------------

@@ -3,8 +3,9 @@ ddc_pool interface
 
 This document gives what is seen at the ports and registers of ``ddc_pool``
 in revision 2. Behaviour behind them, the arithmetic and the timing rules are
-in the specification. Revision 1 differs only in the ``ID`` revision and in
-bit 2 of ``ERROR``, as noted in their tables.
+in the specification. Revision 1 differs in the ``ID`` revision and in bit 2
+of ``ERROR``, as noted in their tables, and in the three faults listed under
+Revisions in the specification.
 
 Ports
 -----
@@ -213,7 +214,7 @@ All registers are 32 bits. Fields not listed read 0 and ignore writes.
      - kept over a ``dsp_clk`` reset, unknown at power-up
      - Coefficient word a (0 to 255), bits 15:0, signed; a = profile*64 +
        phase*6 + tap; reads return bits 31:16 as 0. A write cut by a
-       ``dsp_clk`` reset may have changed the word it addressed, and no other
+       ``dsp_clk`` reset can change only the word it addressed.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -343,11 +344,10 @@ Requests that meet
      - The strobe is judged first with the state before the write. A newly
        armed position is never primed in the clock of its arming, so it
        waits for a later strobe. Where the strobe switches the position
-       that the write arms, the check weighs the enable and plan that the
-       strobe makes live instead of those left in the shadow bank, and can
-       arm that bank with phases chosen for the other configuration. This
-       is a fault of both revisions. Software avoids it by writing ``ARM``
-       for an armed position only to disarm.
+       that the write names, the position is no longer armed, and the
+       check weighs the configuration that the switch leaves in its shadow
+       bank, which is the one that was live. Revision 1 differs here
+       (Revisions in the specification).
    * - Frame strobe while a position is armed but not yet primed
      - No armed position switches at that strobe.
    * - ``DISARM`` write in the clock of a position's last priming write

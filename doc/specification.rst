@@ -577,7 +577,7 @@ Revisions
 
 Revision 2 is made from the signed-off layout of release 1.2 by a change in
 metal only, on the spare cells that it carries. Apart from the register fields
-in the table and the two faults below, every register, port and output is the
+in the table and the three faults below, every register, port and output is the
 same in both revisions, bit for bit, at the latency of 28 clocks.
 
 .. list-table:: Revisions
@@ -596,7 +596,7 @@ same in both revisions, bit for bit, at the latency of 28 clocks.
      - 0x0DDC0204
      - ``REFUSED``
 
-Revision 1 has two faults that revision 2 mends:
+Revision 1 has three faults that revision 2 mends:
 
 - A disarm that executes in the ``dsp_clk`` clock of a position's last priming
   write clears ``ARMED`` and ``PRIMED``, but ``PRIMED`` is set again at the
@@ -611,3 +611,11 @@ Revision 1 has two faults that revision 2 mends:
   ``COEF[0x05]`` for ``COEF[0xC5]``), possibly with some data bits cleared,
   and nothing reports it. After a ``dsp_clk`` reset in a coefficient write,
   software must reload the coefficients of every profile.
+- An ``ARM`` write that executes in the clock of a strobe that switches the
+  same position weighs the enable and plan of the bank that the strobe makes
+  live, not the configuration that the switch leaves in the shadow bank, and
+  can accept that configuration with phases chosen for the other one. A
+  carrier re-armed in this way can go live on the decimation phase of another
+  carrier. Both then emit on the same raw samples, and the other carrier loses
+  outputs with ``ERROR.LATE`` clear. Software avoids it by writing ``ARM`` for
+  an armed position only to disarm.
