@@ -25,11 +25,11 @@ ddc_pool-rev2,core_area_um2,2.71944e+06
 ddc_pool-rev2,die_area_um2,2.79291e+06
 ddc_pool-rev2,excepted_endpoints,10704
 ddc_pool-rev2,exceptions,21
-ddc_pool-rev2,hold_slack_ns,0.030372
+ddc_pool-rev2,hold_slack_ns,0.030379
 ddc_pool-rev2,max_delays_ns,77.234
 ddc_pool-rev2,period_ns,7.234
-ddc_pool-rev2,power_mw,37.1415
-ddc_pool-rev2,setup_slack_ns,0.220149
-ddc_pool-rev2,synth_cells,40795
+ddc_pool-rev2,power_mw,37.141
+ddc_pool-rev2,setup_slack_ns,0.168092
+ddc_pool-rev2,synth_cells,40725
 ddc_pool-rev2,timed_endpoints,27745
-ddc_pool-rev2,wire_length_um,2.29728e+06
+ddc_pool-rev2,wire_length_um,2.29756e+06
