@@ -256,7 +256,8 @@ Left open
 ---------
 
 - An ``ARM`` write in the clock of a strobe that switches the same position
-  (design review row 24) is not mended and has no committed test.
+  (design review row 24) is not mended in this ECO and has no committed
+  test. runs/eco_rev2_arm.rst mends and tests it.
 - disarm_primed reaches the critical clock in 3 of its 16 rounds in the
   chained run, by the phase of ``apb_clk``, not by construction.
 - The slew bound of the patch stage rests on the rise from placement to

@@ -418,6 +418,16 @@ cell area without macros (macros add 615,149 um2).
      - 0
      - 817,500
      - eco_rev2_mends.rst
+   * - revision 2 ECO with the third mend (moved pins)
+     - main's build at 4a6e714 with release 1.2's final database of the clean clone of d09be56; then make signoff on a clean clone of 1ca8a8a, one invocation (release run at 9c5ba3e)
+     - sign-off: SIGNOFF PASS, 30 checks (release run 31); release 1.2 beside it SIGNOFF PASS, 29 checks (release run 30); nets rerouted 106
+     - +0.168
+     - 0.00
+     - +0.030
+     - 0 markers
+     - 0
+     - 817,500
+     - eco_rev2_arm.rst
 
 First clock tree
 ----------------

@@ -26,16 +26,14 @@ stage, and the stricter antenna check. Nothing is pending. The RTL is
 frozen at 2c6fc7e (runs/rtl_freeze.rst) and unchanged in release 1.2.
 
 Release 1.3 is revision 2, a metal-only ECO on release 1.2's spare cells
-that adds `ERROR.REFUSED` and mends two faults of the frozen RTL. It is
+that adds `ERROR.REFUSED` and mends three faults of the frozen RTL. It is
 **signed off by the sign-off command**: `make signoff THREADS=4
-SIGNOFF_ARGS=--record` from a clean clone of d09be56 with an empty build
+SIGNOFF_ARGS=--record` from a clean clone of 1ca8a8a with an empty build
 folder built both releases and gave SIGNOFF PASS for release 1.2 (29
 checks) and for the ECO (30), with every own check of both passing, and
 the release runs on the same build gave SIGNOFF PASS with 30 and 31
-checks (runs/eco_rev2_mends.rst). Power is 37.142 mW, setup +0.220 ns and
-hold +0.030 ns, as in release 1.2. One fault found on the way, an `ARM`
-write in the clock of a strobe that switches the same position, is in
-both revisions and is not mended (Open items).
+checks (runs/eco_rev2_arm.rst). Power is 37.141 mW, setup +0.168 ns and
+hold +0.030 ns.
 
 ## Targets and results
 
@@ -70,7 +68,7 @@ its record, runs/antenna_signoff.rst.
 | Routing, DRC, LVS | no violation | routing 7 of 7 (0 router violations), drc 3 of 3 (2825 s), lvs 11 of 11, parasitics 3 of 3 | sign-off run | closed |
 | Carrier add and drop (exit criterion 3) | other carriers bit-exact across a switch, latency unchanged | 24 of 24 runs: 30,163 outputs bit-exact and all at 28 clocks on RTL and final netlist; 2,320 outputs of staying carriers across 37 switches | add-drop in the sign-off run, runs/add_drop.rst | closed |
 | Hand-off views | GDS, LEF, Liberty at both corners, SDC, pin order | built by the own checks and `make views` from the signed-off database; the abstract matches its 174 signal ports; 298 model arcs per corner within 0.000 ns of the block; the hand-off netlist, model and SDCs in plain OpenSTA within 0.000 ns of the block's port slacks at both corners (tolerance 0.010 ns) | check-abstract and check-timing-model in the sign-off run, `make views` on the same build, doc/integration.rst | built |
-| Revision 2 (release 1.3), metal-only ECO | SIGNOFF PASS on the ECO database; no cell added, removed or moved; power at most 41.0 mW | SIGNOFF PASS, 30 checks (release run 31); frozen 5 of 5 with 0 changes, cells added, removed, moved 0, nets rerouted 70, 22 spares taken; power 37.142 mW, setup +0.220 ns, hold +0.030 ns; every own check passes on the ECO database, rev2-check-port-a-reset among them; disarm_primed passes on the patched copy | `make signoff` on a clean clone of d09be56, release run on the same build (runs/eco_rev2_mends.rst) | closed |
+| Revision 2 (release 1.3), metal-only ECO | SIGNOFF PASS on the ECO database; no cell added, removed or moved; power at most 41.0 mW | SIGNOFF PASS, 30 checks (release run 31); frozen 5 of 5 with 0 changes, cells added, removed, moved 0, nets rerouted 106, 22 spares taken, 27 pins moved onto existing nets; power 37.141 mW, setup +0.168 ns, hold +0.030 ns; every own check passes on the ECO database, rev2-check-port-a-reset and rev2-check-arm-at-switch among them; disarm_primed and arm_at_switch pass on the patched copy | `make signoff` on a clean clone of 1ca8a8a, release run on the same build (runs/eco_rev2_arm.rst) | closed |
 | Antennas | no violation | antenna 1 of 1; stricter deck (check-antenna-strict): no gate over the kit's limit of 200, with no instance named by hand | sign-off run, stricter deck in the same run | closed |
 
 The logic cell count sets `MAC_UNITS`. Each MAC unit adds about 2,325 logic
@@ -157,55 +155,54 @@ doc/design_review.rst, each with the test or run that covers it.
 Release 1.3 is revision 2 of the block (doc/specification.rst, Revisions).
 It adds the sticky `ERROR.REFUSED` flag, set in the `dsp_clk` clock in
 which the register file refuses a transfer and cleared by a 1 written to
-bit 2, and reads 0x0DDC0204 in `ID`. It mends two faults of the frozen
-RTL: a disarm in the clock of a position's last priming write left the
-position primed, and a `dsp_clk` reset in the clock of a coefficient write
-could land the write on another profile's word, because port A's address
-and data flip-flops had a reset. Everything else stays bit-exact at
+bit 2, and reads 0x0DDC0204 in `ID`. It mends three faults of the frozen
+RTL (design review rows 22 to 24). A disarm in the clock of a position's
+last priming write left the position primed. A `dsp_clk` reset in the
+clock of a coefficient write could land the write on another profile's
+word, because port A's address and data flip-flops had a reset. An `ARM`
+in the clock of a strobe that switches the same position weighed the bank
+going live, and could arm the bank left in the shadow with phases that put
+it on another carrier's raw samples. Everything else stays bit-exact at
 latency 28.
 
-It is made in metal only on release 1.2's final database: release 1.2's
+It is made in metal only on release 1.2's final database. Release 1.2's
 RTL, testbench, scenarios and stage scripts stay as they are, and
 `make final` still builds release 1.2. The RTL, model, testbench and
 scenario changes are patches in eco/rev2/ that `make rev2-copy` applies to
-a copy in `build/rev2/src`. The patched copy is synthesized by the
-unchanged script. eco/rev2/patch.tcl gives the change as 22 gates at taps
-of release 1.2's final netlist, and flow/eco_spares.tcl maps them onto
-spare cells in eight groups near the register file and the scheduler,
-with the flip-flop spliced into chain 4, three spare inverters holding the
-24 port A resets high, every joined net within 8 loads and every changed
-net within 0.44 ns of slew before routing. Only the changed nets are
-routed, with every other net, the fillers and the clock trunks held; six
-held nets that lay over the new pins were routed again with them (70 nets
-in all). signoff/ddc_pool_rev2.toml signs the ECO database off against the
-patched copy, with release 1.2's limits, modes and crossings, a frozen
-check of the base layers, pins, pin order, outline and ports against
-release 1.2's final database, and goals of no cell added, removed or moved
-and power at most 41.0 mW.
+a copy in `build/rev2/src`, and the patched copy is synthesized by the
+unchanged script. eco/rev2/patch.tcl gives the change at taps of release
+1.2's final netlist as 22 gates and 25 pins moved between existing nets.
+flow/eco_spares.tcl maps the gates onto spare cells in eight groups near
+the register file and the scheduler, with the flip-flop spliced into
+chain 4 and three spare inverters holding the 24 port A resets high. The
+moved pins make the three mux4 cells of the check's own enable and plan
+select the shadow bank by `check_position` and drive those registers'
+loads. Every joined net stays within 8 loads and every changed net within
+0.44 ns of slew before routing. Only the changed nets are routed, with
+every other net, the fillers and the clock trunks held. Held signal nets
+that lay over a new pin, or within 2 um of a marker against a supply net,
+were routed again with them (106 nets in all, 19 of them held nets).
+signoff/ddc_pool_rev2.toml signs the ECO database off against the patched
+copy, with release 1.2's limits, modes and crossings, a frozen check of
+the base layers, pins, pin order, outline and ports against release 1.2's
+final database, and goals of no cell added, removed or moved and power at
+most 41.0 mW.
 
-The scenario disarm_primed of the patched testbench fails on revision 2
-without the mend (3 errors, `STATUS` 0x00310883 where 0x00310083 is
-expected) and passes with it. scripts/check_port_a_reset.tcl fails on
-release 1.2's netlists (24 flip-flops with a live clear on port A of the
-coefficient RAMs) and passes on the patched copy's synthesis and on the
-ECO netlist. The first ECO with the mends failed sign-off's slew limit on
-ten pins (0.632 ns at most 0.6 ns), because its gates were spread over
-groups up to 300 um apart; the second, with pinned spares, three
-repeating buffers and the slew bound in the patch stage, passed
-(runs/eco_rev2_mends.rst). `make signoff THREADS=4 SIGNOFF_ARGS=--record`
-on a clean clone of d09be56 with an empty build folder rebuilt release
-1.2 and the ECO byte for byte, in 115 minutes, and signed off both (SIGNOFF
-PASS, 29 and 30 checks, every own check passing); `signoff run
---release` on that build passed for both (30 and 31 checks, record 19
-of 19 each), and `make rev2-views` found the hand-off views current.
+Each mend has a test that fails on revision 2 without it. The scenarios
+disarm_primed and arm_at_switch of the patched testbench are chained after
+single_carrier and four_carriers, and scripts/check_port_a_reset.tcl fails
+on release 1.2's netlists. rev2-check-arm-at-switch counts the ARMs of
+arm_at_switch that execute in the clock of the strobe that switches their
+position (4 of 16 in the chained run) and fails on none. The records are
+runs/eco_rev2_mends.rst for the first two mends and runs/eco_rev2_arm.rst
+for the third, with the sign-off of the present layout.
 
 The first revision 2 ECO, the refusal flag alone, runs at f3913aa
-(runs/eco_rev2.rst). Four locked scenarios read `ERROR` as 0 after a
+(runs/eco_rev2.rst), and the ECO with the first two mends at 17d2c13
+(runs/eco_rev2_mends.rst). Four locked scenarios read `ERROR` as 0 after a
 refusal, and on revision 2 the flag makes it 0x4, so the patched copy's
 scenarios expect 0x4 there. The design review's faults in the release 1.3
-plan are rows 17 to 24 of doc/design_review.rst. Row 24, an `ARM` write
-in the clock of a strobe that switches the same position, is a fault of
-both revisions that is not mended (see Open items).
+plan are rows 17 to 24 of doc/design_review.rst.
 
 ## Tools
 
@@ -219,7 +216,7 @@ Only SIGNOFF PASS from `signoff` is signed off.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command, run by CI: `make test` |
-| `make test` | lock, NCO table and vectors up to date, model tests, `signoff --only lock,design,bench`, mutants, coverage, the four-state reset simulation and the clock gate check with their bad cases, revision 2's copy, model tests, vectors and bench; beside them the flow through placement with its checks, `signoff --early` on the placed database, the floorplan and scan check |
+| `make test` | lock, NCO table and vectors up to date, model tests, `signoff --only lock,design,bench`, mutants, coverage, the four-state reset simulation and the clock gate check with their bad cases, revision 2's copy, model tests, vectors, bench and the probe of arm_at_switch; beside them the flow through placement with its checks, `signoff --early` on the placed database, the floorplan and scan check |
 | `make vectors` | expected outputs of every scenario from the reference model |
 | `make tables` | the scheduling tables in doc/scheduling_tables.rst |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement, stitching |
@@ -245,6 +242,7 @@ The project's own checks cover what `signoff` does not measure:
 | scan shift through all eight chains on the final netlist | `check-scan` | `check-scan-test` (a chain cut, a flop held in reset) |
 | four-state reset simulation of the RTL and of the final netlist, no control output unknown | `check-reset-x`, `check-reset-x-netlist` | `check-reset-x-test`, `check-reset-x-netlist-test` |
 | coefficient RAM port A: no flop whose asynchronous clear or set is not held inactive by a tie cell drives A_ADDR or A_DIN, traced back through combinational cells by their Liberty arcs (the history RAMs' count is printed only) | `rev2-check-port-a-reset` (revision 2's synthesized netlist and the ECO's final netlist) | `rev2-check-port-a-reset-test` (release 1.2's final netlist, a copy with the 24 resets held active and one with an undriven address net, which must fail, and a copy mended on a tie-high net and a tie-low inverter, which must pass) |
+| the scenario arm_at_switch reaches its fault: in the chained run and alone, at least one ARM executes in the clock of a strobe that switches its position (Verilator, with a monitor of admission) | `rev2-check-arm-at-switch` | `rev2-check-arm-at-switch-test` (single_carrier alone, which must fail) |
 | clock gates: in every bench run and an idle-drop scenario, no edge of an engine's or MAC unit's gated clock while its positions are neither live nor armed (from a reset, or 32 samples after STATUS shows it) and an edge in every clock while a position is live or scan_en is high | `check-clock-gates` | `check-clock-gates-test` (engine 0's enable stuck at 1, scan_en inverted at engine 1's gate, the MAC pipeline count stuck, engine 1's mixer busy stuck) |
 | clock slew at every tree pin, 0.3 ns, each corner and mode | `check-clock-slew` | `check-clock-slew-test` |
 | clock trunks on Metal4 and Metal5 at double width | `check-trunks` | `check-trunks-test` |
@@ -277,22 +275,25 @@ again only when the content of its inputs changes.
 
 ## Open items
 
-- An `ARM` write that executes in the clock of a strobe that switches the
-  same position weighs the enable and plan of the bank going live, and can
-  arm the shadow bank with phases chosen for the other configuration
-  (design review row 24). It is a fault of both revisions, seen in a
-  simulation of the scheduler alone, with no committed test. The interface
-  document states it and its workaround (write `ARM` for an armed position
-  only to disarm).
 - disarm_primed meets the clock of the last priming write in some of its
   sixteen rounds only (3 in the chained run, 2 alone), by the phase of
   `apb_clk`. A change of the testbench's clocks could leave it with none,
-  and it would then pass without the mend.
-- eco/rev2/patch.tcl names its taps, loads and pinned spares by release
-  1.2's final database, which `make final` rebuilds exactly at THREADS=4.
-  The ECO checks the driver of each tap and that each pinned spare is free
-  and of its kind, and stops if the database differs, so a rebuilt release
-  1.2 with another netlist needs them found again.
+  and it would then pass without the mend. arm_at_switch has the same
+  dependence (4 of 16 rounds chained, 8 alone), but rev2-check-arm-at-switch
+  fails when it meets none.
+- The reference model leaves a dropped bank's phases as they were when the
+  drop is armed, where the specification and the RTL give phases 0. No
+  scenario reads `CONFIG` or `LIVE` after arming a drop over a bank with
+  other phases, so the bench does not compare them.
+- The check's own enable and plan registers stay in the ECO's netlist with
+  a scan hop as their only load, since a metal-only change cannot remove
+  them. The patched copy's synthesis has none, and equiv passes.
+- eco/rev2/patch.tcl names its taps, loads, moved pins and pinned spares by
+  release 1.2's final database, which `make final` rebuilds exactly at
+  THREADS=4. The ECO checks the driver of each tap, each moved pin on its
+  net, and that each pinned spare is free and of its kind, and stops if the
+  database differs, so a rebuilt release 1.2 with another netlist needs
+  them found again.
 - The ECO's handover of a full net's load to a spare buffer has not run:
   the reset and scan enable nets nearest the flag had room. The slew bound
   of the patch stage (0.44 ns on placement parasitics) rests on the rise
